@@ -499,17 +499,16 @@ The ports show the values below while each domain is in reset. The column
 ======================================  ==========  ==========  ============================
 Port                                    Core reset  CSR reset   From
 ======================================  ==========  ==========  ============================
-``issue_stall``                         high        unchanged   first edge after the fall
-``ret0_valid``, ``ret1_valid``          low         unchanged   first edge after the fall
+``issue_stall``                         high        unchanged   at once, gated by the reset
+``ret0_valid``, ``ret1_valid``          low         unchanged   at once, gated by the reset
 ``dma_req_ready``, ``dma_rsp_valid``    low         unchanged   at once, gated by the reset
 ``csr_ack``                             unchanged   low         at once, gated by the reset
 ======================================  ==========  ==========  ============================
 
-At the first ``core_clk`` edge after ``core_rst_n`` falls, ``issue_stall``
-can still be low, and the packet on the request ports is not accepted at
-that edge. A return shown in that cycle is the valid result of a load that
-completed before the reset. Data and tag outputs have no meaning while their
-valid or acknowledge is low.
+The synchronized reset asserts as soon as the reset input falls, so every
+port closes within the same cycle, and nothing is accepted at the next edge.
+Data and tag outputs have no meaning while their valid or acknowledge is
+low.
 
 6.2 Core-domain reset alone
 ---------------------------
@@ -524,8 +523,8 @@ until the next round brings the register-domain value.
 
 The synchronized reset is released at the second ``core_clk`` edge after
 ``core_rst_n`` rises (the third when the rise is close to an edge).
-``dma_req_ready`` rises at the next edge, and ``issue_stall`` falls one edge
-later, at the fourth edge after the rise. A packet presented in the first
+``dma_req_ready`` rises and ``issue_stall`` falls two edges later, at the
+fourth edge after the rise. A packet presented in the first
 cycle in which ``issue_stall`` is low is accepted, and so is a DMA request
 presented in the first cycle in which ``dma_req_ready`` is high.
 
