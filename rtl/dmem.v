@@ -4,7 +4,7 @@
 `default_nettype none
 
 module dmem #(
-    parameter BANK_QUEUE_DEPTH = 4
+    parameter BANK_QUEUE_DEPTH = 3
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
