@@ -1,0 +1,81 @@
+# ============================================================================
+# mk/model.mk                          Murphi models of the ordering rules
+# ============================================================================
+
+MODEL_DIR      := $(BUILD)/model
+MODEL_RUMUR    := rumur
+MODEL_CC       := gcc
+MODEL_CFLAGS   := -std=gnu11 -O2 -mcx16
+MODEL_TIMEOUT  := 300
+
+# ----------------------------------------------------------------------------
+# Runs: model file and the constants each run sets
+# ----------------------------------------------------------------------------
+
+MODEL_RUNS := messages_memory messages_register \
+              check_hazard check_returns check_rob check_stream
+
+messages_memory_SOURCE   := model/dmem_messages.m
+messages_memory_SET      :=
+messages_register_SOURCE := model/dmem_messages.m
+messages_register_SET    := MemoryTraffic=false RegisterTraffic=true
+
+check_hazard_SOURCE      := model/dmem_check_stage.m
+check_hazard_SET         :=
+check_returns_SOURCE     := model/dmem_check_stage.m
+check_returns_SET        := NumBanks=3 RowsPerBank=1 RobSize=3 Stores=0 Partial=1 Marks=0
+check_rob_SOURCE         := model/dmem_check_stage.m
+check_rob_SET            := NumBanks=2 RowsPerBank=1 RobSize=4 Stores=1 Partial=0 ResultSlots=1
+check_stream_SOURCE      := model/dmem_check_stage.m
+check_stream_SET         := NumBanks=2 RowsPerBank=1 QueueDepth=3 RobSize=16 Stores=0 \
+                            Partial=0 Marks=0 StreamOnly=true
+
+# ----------------------------------------------------------------------------
+# Generate, compile and check
+# ----------------------------------------------------------------------------
+
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS))) ## Murphi models, outside CI (about 12 minutes)
+	@echo "model: all $(words $(MODEL_RUNS)) runs passed"
+	@cat $^
+
+define MODEL_RUN
+$(MODEL_DIR)/$(1).m: $($(1)_SOURCE) mk/model.mk
+	@mkdir -p $(MODEL_DIR)
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "model: $(MODEL_RUMUR) not found (apt-get install rumur)"; exit 1; }
+	cp $$< $$@.tmp
+	@for setting in $($(1)_SET); do \
+	  name=$$$${setting%%=*}; \
+	  value=$$$${setting#*=}; \
+	  sed -i "s/^\(  $$$$name: *\)[^;]*;/\1$$$$value;/" $$@.tmp; \
+	  grep -q "^  $$$$name: *$$$$value;" $$@.tmp || { echo "model: $(1) cannot set $$$$setting"; exit 1; }; \
+	done
+	mv $$@.tmp $$@
+endef
+
+$(foreach run,$(MODEL_RUNS),$(eval $(call MODEL_RUN,$(run))))
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	$(MODEL_RUMUR) --threads 1 --pack-state off --deadlock-detection off --quiet $< --output $@
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# The liveness property is the deadlock check, so the verifier's own
+# deadlock detection stays off: the clock edge of the check-stage model and
+# the reset rules of the message model are always enabled.
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
+	@rm -f $@
+	@start=$$(date +%s); \
+	status=0; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_DIR)/$*.log | tail -1); \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	  echo "model: $* FAILED (exit $$status after $$seconds s), see $(MODEL_DIR)/$*.log"; \
+	  exit 1; \
+	fi; \
+	printf "%-20s %10s states %5s s\n" $* $$states $$seconds > $@
+	@cat $@
+
+.PHONY: model
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
