@@ -11,12 +11,16 @@ SLVT allowed, flat) was run at the planned ``BANK_QUEUE_DEPTH`` of 4 and again
 at 3, from the same RTL (commit c81c332 with the queue depth edited in a copy).
 Both counts are ORFS ``synth_stat`` figures before scan insertion.
 
-=====  ========  ==============  ==================  =====================
-Depth  Cells     Area (um2)      Sequential (um2)    Flip-flops (approx.)
-=====  ========  ==============  ==================  =====================
-4      80,874    21,959          4,588               15,730
-3      76,139    21,291          4,200               14,400
-=====  ========  ==============  ==================  =====================
+=====  ========  =====================  ==================  ==========
+Depth  Cells     Cell area (um2)        Sequential (um2)    Flip-flops
+=====  ========  =====================  ==================  ==========
+4      80,874    10,723                 4,588               15,727
+3      76,139    10,055                 4,200               14,399
+=====  ========  =====================  ==================  ==========
+
+The cell area is the ``synth_stat`` chip area (21,959 and 21,291 um2) less
+the sixteen SRAMs, which Yosys counts at their Liberty area of 702.2 um2
+each (11,236 um2 in all).
 
 The specification plans about 50,000 cells. Both counts lie above it and
 below the locked ceiling of 100,000 cells. Depth 3 comes nearest the plan,
