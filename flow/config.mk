@@ -1,0 +1,122 @@
+# ==============================================================================
+# config.mk                          ORFS settings for Rothesay-DMEM
+# ==============================================================================
+
+DMEM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DMEM_FLOW := $(DMEM_ROOT)/flow
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN_NAME     = dmem
+export DESIGN_NICKNAME = dmem
+export PLATFORM        = asap7
+
+DMEM_VERILOG          ?= $(sort $(wildcard $(DMEM_ROOT)/rtl/*.v))
+export VERILOG_FILES   = $(DMEM_VERILOG)
+export SDC_FILE        = $(DMEM_ROOT)/constraints/dmem.sdc
+
+# ORFS drops SDC_FILE after synthesis, so later hooks read it under this name.
+export DMEM_SDC        = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# Without the platform's adder map and Yosys's own ABC pass the flow's ABC
+# maps the whole design for delay. LVT comes first, so flops and clock
+# buffers are LVT.
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# The SDC sets the period through a variable, which the flow cannot parse.
+export ABC_CLOCK_PERIOD_IN_PS = 1156
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# DIE_AREA, CORE_AREA and DMEM_CHANNEL_WIDTH, written by flow/core_size.tcl
+include $(DMEM_FLOW)/core_area.mk
+
+# Outline sizing: hold buffers per SRAM input and per scan flop, and the
+# share of cell area kept for repair
+export DMEM_TARGET_UTILIZATION = 0.56
+export DMEM_REPAIR_ALLOWANCE   = 0.10
+export DMEM_SRAM_HOLD_BUFFERS  = 5
+export DMEM_SCAN_HOLD_BUFFERS  = 0.3
+
+export POST_FLOORPLAN_TCL  = $(DMEM_FLOW)/scan_swap.tcl
+
+# ==============================================================================
+# Macros, taps and power grid
+# ==============================================================================
+
+# The halo keeps 20 sites and 4 rows free around each SRAM for pin access.
+export MACRO_PLACEMENT_TCL = $(DMEM_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(DMEM_FLOW)/tapcell.tcl
+export PDN_TCL             = $(DMEM_FLOW)/pdn.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Chains are stitched after global placement, so that their thousands of
+# two-pin nets follow the placement instead of steering it.
+export PRE_IO_PLACEMENT_TCL   = $(DMEM_FLOW)/io_pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DMEM_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(DMEM_FLOW)/place_supply.tcl
+export IO_PLACER_H            = M6
+export IO_PLACER_V            = M5
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The target density sits a fifth of the way from the uniform density of the
+# cells to full, so the logic spreads along the SRAM columns beside its pins
+# instead of gathering in the middle of the core.
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# The stock stage reports take two minutes each at this size; the place
+# target writes its own.
+export SKIP_REPORT_METRICS    = 1
+
+# ==============================================================================
+# Repair and clock tree
+# ==============================================================================
+
+# Setup is repaired to 45 ps beyond zero slack, the margin that the 900 MHz
+# revision takes as an ECO.
+export SETUP_SLACK_MARGIN     = 45
+export HOLD_SLACK_MARGIN      = 10
+
+# SRAM clock pins come off the net before the tree and go onto register
+# leaves after it. The SDC is then read again, so port budgets count from the
+# mean register arrival, and repair runs there instead of in the stock step.
+export PRE_CTS_TCL            = $(DMEM_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(DMEM_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,122 @@
+# ==============================================================================
+# flow.mk                            ORFS stages, flow checks and reports
+# ==============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_CORES    ?= 8
+FLOW_VARIANT  := base
+FLOW_WORK     := $(abspath $(BUILD))/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/dmem/$(FLOW_VARIANT)
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/dmem/$(FLOW_VARIANT)
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+FLOW_CONFIG   := $(abspath flow/config.mk)
+
+# The platform sets DONT_USE_CELLS itself, so the flow's list goes on the
+# command line. DFFHQx4 has no scan twin; SDF and ICG cells enter only by name.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the digest of its inputs changes, so a stage
+# reruns on changed content and never on a fresh date alone. Comment lines of
+# the Tcl and make inputs are left out of the digest, and synthesis reads only
+# the settings above the floorplan section of config.mk.
+SYNTH_INPUTS     = $(or $(DMEM_VERILOG),$(sort $(wildcard rtl/*.v)))
+SYNTH_SETTINGS   = sed -n '1,/^\# Floorplan$$/p' flow/config.mk
+SDC_INPUTS       = constraints/dmem.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/core_area.mk flow/scan_swap.tcl flow/macro_place.tcl \
+	flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/io_pins.tcl flow/place_supply.tcl
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(1); do echo "$$file"; sed 's/^[[:space:]]*#.*//' "$$file"; done; \
+		$(if $(3),$(3) | sed 's/^[[:space:]]*#.*//';) echo '$(FLOW_DONT_USE) $(FLOW_VARIANT)'; \
+		cat $(2) /dev/null; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha1: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),,$(SYNTH_SETTINGS))
+
+$(FLOW_STAMPS)/sdc.sha1: $(FLOW_STAMPS)/synth.sha1 FORCE
+	$(call content_stamp,$(SDC_INPUTS),$(FLOW_STAMPS)/synth.sha1)
+
+$(FLOW_STAMPS)/floorplan.sha1: $(FLOW_STAMPS)/sdc.sha1 FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_STAMPS)/sdc.sha1)
+
+$(FLOW_STAMPS)/place.sha1: $(FLOW_STAMPS)/floorplan.sha1 FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_STAMPS)/floorplan.sha1)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha1
+	$(ORFS) do-yosys-canonicalize do-yosys
+	grep -E ' cells$$|Chip area|sequential' $(FLOW_WORK)/reports/asap7/dmem/$(FLOW_VARIANT)/synth_stat.txt \
+		| tee $(FLOW_WORK)/synth_cells.txt
+
+# The netlist does not depend on the SDC, so a changed SDC is copied in and
+# only the netlist database is made again.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.sha1
+	cp constraints/dmem.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha1
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha1
+	$(ORFS) do-place
+
+$(FLOW_WORK)/place_report.txt: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
+	DMEM_REPORT=$@ $(call ORFS_RUN,flow/place_report.tcl,place_report)
+
+synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place_report.txt ## global and detailed placement, with a timing report
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+core-size: synth ## derive flow/core_area.mk from the synthesized netlist
+	DMEM_CORE_AREA_MK=$(abspath flow/core_area.mk) $(call ORFS_RUN,flow/core_size.tcl,core_size)
+
+# ------------------------------------------------------------------------------
+# Checks and reports on the placed database
+# ------------------------------------------------------------------------------
+
+flow-check: place ## constraints, endpoints, macros and supplies after placement
+	$(call ORFS_RUN,flow/flow_check.tcl,flow_check)
+	@if grep -hE "STA-[0-9]+\] .*'[^']*' not found" $(FLOW_LOGS)/[123]_*.log; then \
+		echo "flow-check: the flow's SDC names objects that do not exist"; exit 1; fi
+
+check-floorplan: place ## floorplan, pin, layer and scan targets
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+check-floorplan-selftest: place ## the floorplan check must fail on each bad case
+	@for case in tests/cases/floorplan_*.tcl; do \
+		item=$$(sed -n 's/^# Fails: //p' $$case); \
+		log=$(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
+		if DMEM_CHECK_CASE=$(abspath .)/$$case $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_$$(basename $$case .tcl)) >/dev/null 2>&1; then \
+			echo "$$case: the check passed a bad input"; exit 1; fi; \
+		grep -q "^FAIL $$item" $$log || { echo "$$case: no 'FAIL $$item' in $$log"; exit 1; }; \
+		echo "$$case: failed on $$item as expected"; \
+	done
+
+place-timing-1111: place ## placed timing at the 900 MHz period
+	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
+		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
+
+.PHONY: synth floorplan place core-size flow-check check-floorplan check-floorplan-selftest \
+	place-timing-1111 FORCE
+FORCE:
