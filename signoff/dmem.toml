@@ -25,3 +25,15 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# The RTL carries the scan ports with scan_out tied low; the chains are
+# stitched on the database, and functional mode holds both enables low.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched on the placed database; func holds scan_en and scan_mode low"
