@@ -21,10 +21,17 @@ signoff-early: place ## signoff --early on the placed database
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------
+# Packages for the runs outside CI
+# ------------------------------------------------------------------------------
+
+model-tools: ## install rumur for make model
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+# ------------------------------------------------------------------------------
 # Everything that CI runs on a landing
 # ------------------------------------------------------------------------------
 
 ci: ## the landing checks, as CI runs them
 	scripts/ci_steps.sh
 
-.PHONY: signoff-function signoff-early ci
+.PHONY: signoff-function signoff-early model-tools ci

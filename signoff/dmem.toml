@@ -30,6 +30,14 @@ sdc  = ["constraints/shift.sdc"]
 # Scan
 # ==============================================================================
 
+# In func the scan ports are idle, and they keep the shift budget of 40% of
+# the clock of their chain, core_clk for chains 0 to 6 and csr_clk for 7.
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
 # The RTL carries the scan ports with scan_out tied low; the chains are
 # stitched on the database, and functional mode holds both enables low.
 [[inserted]]
