@@ -6,9 +6,13 @@ include = "signoff/dmem.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The routed database by default; -D stage=3_place judges the placed one.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/dmem/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dmem/base/6_final.odb"
+odb   = "build/flow/results/asap7/dmem/base/$stage.odb"
 gds   = "build/flow/results/asap7/dmem/base/6_final.gds"
 
 [[macro]]
@@ -45,3 +49,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched on the placed database; func holds scan_en and scan_mode low"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+# The memory aliases every 32 KB, and bits 2 to 0 give way to the byte enables.
+[[allow]]
+what   = "unread_input"
+names  = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[15]", "req0_addr[16]", "req0_addr[17]",
+          "req0_addr[18]", "req0_addr[19]", "req0_addr[20]", "req0_addr[21]", "req0_addr[22]", "req0_addr[23]",
+          "req0_addr[24]", "req0_addr[25]", "req0_addr[26]", "req0_addr[27]", "req0_addr[28]", "req0_addr[29]",
+          "req0_addr[30]", "req0_addr[31]",
+          "req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[15]", "req1_addr[16]", "req1_addr[17]",
+          "req1_addr[18]", "req1_addr[19]", "req1_addr[20]", "req1_addr[21]", "req1_addr[22]", "req1_addr[23]",
+          "req1_addr[24]", "req1_addr[25]", "req1_addr[26]", "req1_addr[27]", "req1_addr[28]", "req1_addr[29]",
+          "req1_addr[30]", "req1_addr[31]"]
+reason = "only addr[14:3] is decoded; the memory aliases every 32 KB and the byte enables replace addr[2:0]"
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+# Request and acknowledge flags of the two four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["csr.counter_ack_reg", "csr.counter_req", "csr.watermark_ack", "csr.watermark_req_reg"]
+reason = "four-phase handshake flags between core_clk and csr_clk, each through a two-flop dmem_sync"
+
+# Held data, captured only once the request flag has passed its synchronizer
+[[crossing]]
+scheme = "qualified"
+from   = ["csr.watermark_hold_reg", "csr.counter_hold"]
+reason = "held data of the handshakes, stable from before the request rises until the acknowledge returns"
+
+# Reset inputs, asserted asynchronously and released through dmem_reset_sync
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "csr_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs; each reaches only the two flops of its reset synchronizer"
