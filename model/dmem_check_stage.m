@@ -3,6 +3,26 @@
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
+-- Left out
+-- ----------------------------------------------------------------------------
+
+-- The runs use at most three banks of one or two rows, a store buffer of
+-- two or three, a ROB of four (sixteen in the stream run) and two byte lanes
+-- of one bit. The intake queue, issue_stall, DMA, reset, lane select and
+-- sign extension are not modelled, and the next packet reaches the check
+-- register at the edge at which the last one leaves. Store buffer entries
+-- are kept in age order, so the per-lane shadow marks and the staged drain
+-- banks stand as a youngest-older select and the bank of each entry.
+--
+-- With three banks the result pick may start at any bank in every cycle,
+-- which includes every order of the 16-step rotation pointer. The exact
+-- pointer takes check_returns past five minutes. With one or two banks every
+-- waiting head is picked. check_rob uses one result slot, because three
+-- slots fill only when a third bank keeps both return lanes busy, which needs
+-- a larger ROB. check_forward, which puts two returns and two forwarded
+-- loads into the ROB in one cycle, runs without the marked store.
+
+-- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 
@@ -22,6 +42,7 @@ const
   StoreChoices: Stores + (Partial > 2 ? 2 : Partial);
   PlainChoices: 1 + NumAddresses + Stores + Partial;
   NumChoices:   PlainChoices + Marks * StoreChoices;
+  Rotations:    (NumBanks > 2 ? NumBanks : 1);
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -34,7 +55,7 @@ type
   Mask:        array [Lane] of boolean;
   Data:        array [Lane] of 0..1;
   PacketSlot:  0..1;
-  DrainLane:   0..1;
+  GrantLane:   0..3;
   RobIndex:    0..RobSize-1;
   RobCount:    0..RobSize;
   SbIndex:     0..SbSize-1;
@@ -47,10 +68,10 @@ type
   Choice:      0..NumChoices-1;
   Sequence:    0..RobSize+1;
   Watermark:   0..SbSize;
+  Rotation:    0..Rotations-1;
 
   OpKind:      enum { NoOp, LoadOp, StoreOp };
   Outcome:     enum { ToBank, Forward, Hold };
-  DrainSource: enum { DrainNone, DrainBuffer, DrainPacket };
   RobState:    enum { RobFree, RobWaiting, RobDone };
 
   Request: record
@@ -84,19 +105,16 @@ type
     data:  Data;
   end;
 
-  Result: record
-    rob:   RobIndex;
-    shown: boolean;
-  end;
-
+  -- results is an in-order FIFO with its head at index 0, and rmw marks the
+  -- merge and write cycle of the partial store at the queue head
   BankState: record
     input:        BankOp;
     queue:        array [QueueIndex] of BankOp;
     count:        QueueCount;
-    merge:        BankOp;
+    rmw:          boolean;
     readValid:    boolean;
     readRob:      RobIndex;
-    results:      array [SlotIndex] of Result;
+    results:      array [SlotIndex] of RobIndex;
     resultCount:  SlotCount;
     creditReturn: boolean;
   end;
@@ -127,24 +145,25 @@ type
     accept:       boolean;
   end;
 
-  Drain: record
-    source: DrainSource;
-    index:  0..1;
-    bank:   Bank;
-    row:    Row;
-    mask:   Mask;
-    data:   Data;
-  end;
-
+  -- lanes 0 and 1 are the loads of slots 0 and 1, lanes 2 and 3 the drains
   Comb: record
-    candidate:  array [PacketSlot] of boolean;
+    pending:    array [PacketSlot] of boolean;
+    load:       array [PacketSlot] of boolean;
+    store:      array [PacketSlot] of boolean;
     outcome:    array [PacketSlot] of Outcome;
     forward:    array [PacketSlot] of Data;
     storeData:  array [PacketSlot] of Data;
-    loadGrant:  array [PacketSlot] of boolean;
-    drain:      array [DrainLane] of Drain;
-    drainGrant: array [DrainLane] of boolean;
+    empty:      boolean;
+    drainFirst: boolean;
+    request:    array [GrantLane] of boolean;
+    bank:       array [GrantLane] of Bank;
+    op:         array [GrantLane] of BankOp;
+    grant:      array [GrantLane] of boolean;
+    cancel:     array [GrantLane] of boolean;
     dispatch:   array [PacketSlot] of boolean;
+    drained:    array [PacketSlot] of boolean;
+    enter:      array [PacketSlot] of boolean;
+    draining:   0..2;
     held:       boolean;
     frees:      boolean;
   end;
@@ -215,15 +234,41 @@ begin
   return c0 = 1 & c1 = 2;
 end;
 
--- Presented result of a bank: oldest slot not shown in the previous cycle
-function Presented(b: Bank): 0..ResultSlots;
+-- Head in the next cycle, from result_valid, result_more and
+-- result_incoming. A head released in this cycle leaves at its end.
+function HeadNext(b: Bank): boolean;
 begin
-  for i: SlotIndex do
-    if i < s.bank[b].resultCount & !s.bank[b].results[i].shown then
-      return i;
-    end;
+  alias bk: s.bank[b] do
+    return bk.resultCount >= 2 | bk.readValid | (bk.resultCount >= 1 & !s.release[b]);
   end;
-  return ResultSlots;
+end;
+
+-- read issue against free result slots
+function SlotFree(b: Bank): boolean;
+begin
+  alias bk: s.bank[b] do
+    return bk.resultCount + (bk.readValid ? 1 : 0)
+           - (s.release[b] & bk.resultCount > 0 ? 1 : 0) < ResultSlots;
+  end;
+end;
+
+function HeadOp(b: Bank): BankOp;
+begin
+  if s.bank[b].count > 0 then
+    return s.bank[b].queue[0];
+  end;
+  return s.bank[b].input;
+end;
+
+function LoadWaits(b: Bank): boolean;
+var
+  head: BankOp;
+begin
+  if s.bank[b].rmw | (s.bank[b].count = 0 & !s.bank[b].input.valid) then
+    return false;
+  end;
+  head := HeadOp(b);
+  return !head.store & !SlotFree(b);
 end;
 
 procedure CheckData(data: Data; rob: RobIndex);
@@ -253,7 +298,7 @@ begin
           end;
         end;
       end;
-      if OpMarked(s.broadcast[b]) | OpMarked(bk.input) | OpMarked(bk.merge) then
+      if OpMarked(s.broadcast[b]) | OpMarked(bk.input) then
         return true;
       end;
       for q: QueueIndex do
@@ -331,27 +376,73 @@ begin
   end;
 end;
 
+function Clash(c: Comb; i: GrantLane; j: GrantLane): boolean;
+begin
+  if c.request[i] & c.request[j] then
+    return c.bank[i] = c.bank[j];
+  end;
+  return false;
+end;
+
+procedure StoreLane(var c: Comb; lane: GrantLane; p: PacketSlot);
+begin
+  alias r: s.check.slot[p] do
+    c.bank[lane] := r.bank;
+    c.op[lane].valid := true;
+    c.op[lane].store := true;
+    c.op[lane].row := r.row;
+    c.op[lane].mask := r.mask;
+    c.op[lane].data := c.storeData[p];
+  end;
+end;
+
+procedure BufferLane(var c: Comb; lane: GrantLane; i: SbIndex);
+begin
+  alias e: s.sb[i] do
+    c.bank[lane] := e.bank;
+    c.op[lane].valid := true;
+    c.op[lane].store := true;
+    c.op[lane].row := e.row;
+    c.op[lane].mask := e.mask;
+    c.op[lane].data := e.data;
+  end;
+end;
+
 procedure Evaluate(var c: Comb);
 var
-  credit:     array [Bank] of CreditCount;
-  taken:      array [Bank] of boolean;
-  loadsFirst: boolean;
-  order:      0..1;
-  k:          0..2;
-  slot0After: boolean;
-  robNeed:    0..2;
-  sbNeed:     0..2;
+  ok:          array [GrantLane] of boolean;
+  any:         array [PacketSlot] of boolean;
+  hold:        array [PacketSlot] of boolean;
+  split:       boolean;
+  robFree1:    boolean;
+  robFree2:    boolean;
+  bufFree1:    boolean;
+  bufFree2:    boolean;
+  turn1:       boolean;
+  readyLoad0:  boolean;
+  readyLoad1:  boolean;
+  readyStore0: boolean;
+  readyStore1: boolean;
+  after1:      boolean;
+  after2:      boolean;
+  splitDrain:  boolean;
 begin
   undefine c;
   c.held := false;
+  c.draining := 0;
+  c.empty := s.sbCount = 0;
   for p: PacketSlot do
-    c.candidate[p] := false;
-    c.loadGrant[p] := false;
+    c.pending[p] := false;
+    c.load[p] := false;
+    c.store[p] := false;
     c.dispatch[p] := false;
+    c.drained[p] := false;
+    c.enter[p] := false;
   end;
-  for d: DrainLane do
-    c.drain[d].source := DrainNone;
-    c.drainGrant[d] := false;
+  for g: GrantLane do
+    c.request[g] := false;
+    c.grant[g] := false;
+    c.cancel[g] := false;
   end;
 
   if !s.check.valid then
@@ -359,224 +450,215 @@ begin
     return;
   end;
 
-  -- candidates and the same-doubleword split
+  -- slots still pending
+  for p: PacketSlot do
+    alias r: s.check.slot[p] do
+      c.pending[p] := r.kind != NoOp & !(p = 0 & s.check.done0);
+      c.load[p] := c.pending[p] & r.kind = LoadOp;
+      c.store[p] := c.pending[p] & r.kind = StoreOp;
+    end;
+  end;
   alias p0: s.check.slot[0]; p1: s.check.slot[1] do
-    c.candidate[0] := p0.kind != NoOp & !s.check.done0;
-    c.candidate[1] := p1.kind != NoOp
-                      & !(c.candidate[0] & LoadStorePair(p0, p1) & SameDoubleword(p0, p1));
+    split := LoadStorePair(p0, p1) & SameDoubleword(p0, p1);
   end;
 
   -- store data and load compare
   for p: PacketSlot do
     alias r: s.check.slot[p] do
-      if c.candidate[p] & r.kind = StoreOp then
+      any[p] := false;
+      hold[p] := false;
+      if c.store[p] then
         for l: Lane do
           if r.mask[l] then
             c.storeData[p][l] := (r.mark ? 1 : 0);
           end;
         end;
       end;
-      if c.candidate[p] & r.kind = LoadOp then
+      if c.load[p] then
         Compare(r, c.outcome[p], c.forward[p]);
+        any[p] := c.outcome[p] != ToBank;
+        hold[p] := c.outcome[p] = Hold;
       end;
     end;
   end;
 
-  -- drain candidates: the buffer head, or with the buffer empty a store of
-  -- the packet that has no older op left in the packet
-  k := 0;
-  for i: SbIndex do
-    if i < s.sbCount & k < 2 then
-      c.drain[k].source := DrainBuffer;
-      c.drain[k].index := i;
-      c.drain[k].bank := s.sb[i].bank;
-      c.drain[k].row := s.sb[i].row;
-      c.drain[k].mask := s.sb[i].mask;
-      c.drain[k].data := s.sb[i].data;
-      k := k + 1;
-    end;
-  end;
-  if s.sbCount = 0 then
-    for p: PacketSlot do
-      alias r: s.check.slot[p] do
-        if c.candidate[p] & r.kind = StoreOp & k < 2
-           & (p = 0 | !c.candidate[0] | s.check.slot[0].kind = StoreOp) then
-          c.drain[k].source := DrainPacket;
-          c.drain[k].index := p;
-          c.drain[k].bank := r.bank;
-          c.drain[k].row := r.row;
-          c.drain[k].mask := r.mask;
-          c.drain[k].data := c.storeData[p];
-          k := k + 1;
-        end;
+  -- eligibility from flops
+  robFree1 := s.robCount + 1 <= RobSize;
+  robFree2 := s.robCount + 2 <= RobSize;
+  bufFree1 := s.sbCount + 1 <= SbSize;
+  bufFree2 := s.sbCount + 2 <= SbSize;
+
+  readyLoad0 := c.load[0] & robFree1;
+  readyStore0 := c.store[0] & bufFree1;
+  turn1 := !c.pending[0] | (!split & (s.check.slot[0].kind != StoreOp | readyStore0));
+  readyLoad1 := c.load[1] & turn1 & (c.load[0] ? robFree2 : robFree1);
+  readyStore1 := c.store[1] & turn1 & (c.store[0] ? bufFree2 : bufFree1);
+
+  -- lane requests, own-cycle drains from an empty buffer
+  for p: PacketSlot do
+    alias r: s.check.slot[p] do
+      if c.load[p] then
+        c.request[p] := (p = 0 ? readyLoad0 : readyLoad1);
+        c.bank[p] := r.bank;
+        c.op[p].valid := true;
+        c.op[p].store := false;
+        c.op[p].row := r.row;
       end;
     end;
+  end;
+  if c.empty then
+    if c.store[0] then
+      c.request[2] := readyStore0;
+      StoreLane(c, 2, 0);
+      c.request[3] := readyStore1;
+      if c.store[1] then
+        StoreLane(c, 3, 1);
+      end;
+    elsif c.store[1] then
+      c.request[2] := readyStore1;
+      StoreLane(c, 2, 1);
+    end;
+  else
+    c.request[2] := true;
+    BufferLane(c, 2, 0);
+    if s.sbCount >= 2 then
+      c.request[3] := true;
+      BufferLane(c, 3, 1);
+    end;
+  end;
+  after1 := c.load[0];
+  after2 := c.empty & !c.store[0] & c.load[0];
+  c.drainFirst := !c.empty & (s.held | s.sbCount >= s.watermark);
+
+  -- grants from the credit flops, one op per bank
+  for g: GrantLane do
+    ok[g] := c.request[g];
+    if ok[g] then
+      ok[g] := s.credit[c.bank[g]] > 0;
+    end;
+  end;
+  if c.drainFirst then
+    c.grant[2] := ok[2];
+    c.grant[3] := ok[3] & ok[2] & !Clash(c, 2, 3);
+    c.grant[0] := ok[0] & !(ok[2] & Clash(c, 0, 2)) & !(c.grant[3] & Clash(c, 0, 3));
+    c.grant[1] := ok[1] & (!after1 | c.grant[0]) & !(c.grant[0] & Clash(c, 0, 1))
+                  & !(ok[2] & Clash(c, 1, 2)) & !(c.grant[3] & Clash(c, 1, 3));
+  else
+    c.grant[0] := ok[0];
+    c.grant[1] := ok[1] & (!after1 | ok[0]) & !(ok[0] & Clash(c, 0, 1));
+    c.grant[2] := ok[2] & (!after2 | ok[0]) & !(ok[0] & Clash(c, 0, 2))
+                  & !(c.grant[1] & Clash(c, 1, 2));
+    c.grant[3] := ok[3] & c.grant[2] & !Clash(c, 2, 3) & !(ok[0] & Clash(c, 0, 3))
+                  & !(c.grant[1] & Clash(c, 1, 3));
   end;
 
-  -- grants from the credit flops and the registered hold, one op per bank
-  for b: Bank do
-    credit[b] := s.credit[b];
-    taken[b] := false;
+  -- dispatch, the compare only cancels grants
+  splitDrain := c.empty & c.store[0] & c.grant[2] & !c.grant[3];
+  if c.store[0] then
+    c.dispatch[0] := readyStore0;
+  else
+    c.dispatch[0] := c.pending[0] & c.grant[0] & !hold[0];
   end;
-  loadsFirst := s.sbCount < s.watermark & !s.held;
-  for pass: 0..1 do
-    order := (loadsFirst ? pass : 1 - pass);
-    if order = 0 then
-      for p: PacketSlot do
-        alias r: s.check.slot[p] do
-          if c.candidate[p] & r.kind = LoadOp & !taken[r.bank] & credit[r.bank] > 0 then
-            c.loadGrant[p] := true;
-            taken[r.bank] := true;
-            credit[r.bank] := credit[r.bank] - 1;
-          end;
-        end;
-      end;
-    else
-      for d: DrainLane do
-        alias e: c.drain[d] do
-          if e.source != DrainNone & (d = 0 | c.drainGrant[0])
-             & !taken[e.bank] & credit[e.bank] > 0 then
-            c.drainGrant[d] := true;
-            taken[e.bank] := true;
-            credit[e.bank] := credit[e.bank] - 1;
-          end;
-        end;
-      end;
-    end;
+  if c.store[1] then
+    c.dispatch[1] := readyStore1 & (!c.load[0] | (c.grant[0] & !hold[0])) & !splitDrain;
+  else
+    c.dispatch[1] := c.pending[1] & c.grant[1] & !hold[1] & !(c.load[0] & hold[0]);
+  end;
+  c.cancel[0] := any[0];
+  c.cancel[1] := any[1] | (c.load[0] & hold[0]);
+
+  c.drained[0] := c.empty & c.store[0] & c.grant[2];
+  c.drained[1] := c.empty & c.store[1] & (c.store[0] ? c.grant[3] : c.grant[2]);
+  for p: PacketSlot do
+    c.enter[p] := c.store[p] & c.dispatch[p] & !c.drained[p];
+  end;
+  if !c.empty then
+    c.draining := (c.grant[2] ? 1 : 0) + (c.grant[3] ? 1 : 0);
   end;
 
-  -- dispatch in program order; the compare only cancels
-  robNeed := 0;
-  sbNeed := 0;
-  alias p0: s.check.slot[0] do
-    if c.candidate[0] then
-      if p0.kind = LoadOp then
-        if c.outcome[0] = Hold then
-          c.held := true;
-        elsif (c.outcome[0] = Forward | c.loadGrant[0]) & s.robCount < RobSize then
-          c.dispatch[0] := true;
-          robNeed := 1;
-        end;
-      elsif s.sbCount < SbSize then
-        c.dispatch[0] := true;
-        sbNeed := 1;
-      end;
-    end;
-    slot0After := s.check.done0 | c.dispatch[0];
-  end;
-  alias p1: s.check.slot[1] do
-    if c.candidate[1] & slot0After then
-      if p1.kind = LoadOp then
-        if c.outcome[1] = Hold then
-          c.held := true;
-        elsif (c.outcome[1] = Forward | c.loadGrant[1]) & s.robCount + robNeed < RobSize then
-          c.dispatch[1] := true;
-        end;
-      elsif s.sbCount + sbNeed < SbSize then
-        c.dispatch[1] := true;
-      end;
-    end;
-    c.frees := slot0After & (p1.kind = NoOp | c.dispatch[1]);
-  end;
+  c.held := (c.load[0] & hold[0])
+            | (c.load[1] & hold[1] & turn1 & (!c.load[0] | (c.grant[0] & !hold[0])));
+  c.frees := (!c.pending[0] | c.dispatch[0]) & (!c.pending[1] | c.dispatch[1]);
 end;
 
 -- ----------------------------------------------------------------------------
--- Bank: result slots, merge cycle, arbiter, queue and input register
+-- Bank: result slots, arbiter, merge cycle, queue and input register
 -- ----------------------------------------------------------------------------
 
 procedure BankEdge(b: Bank; var n: Regs);
 var
-  head:      BankOp;
-  fromQueue: boolean;
-  issue:     boolean;
-  used:      0..ResultSlots+1;
-  shown:     0..ResultSlots;
-  presented: 0..ResultSlots;
-  results:   array [SlotIndex] of Result;
-  count:     SlotCount;
-  queued:    QueueCount;
+  head:        BankOp;
+  headValid:   boolean;
+  fromQueue:   boolean;
+  partial:     boolean;
+  issue:       boolean;
+  pop:         boolean;
+  releaseHead: boolean;
+  queued:      QueueCount;
+  inputHeld:   boolean;
 begin
   alias cur: s.bank[b]; nxt: n.bank[b] do
 
-  -- result slots: outcome of the slot shown last cycle, this cycle's
-  -- presentation, then the read captured from the SRAM
-  shown := ResultSlots;
-  for i: SlotIndex do
-    if i < cur.resultCount & cur.results[i].shown then
-      shown := i;
-    end;
-  end;
-  presented := Presented(b);
-  undefine results;
-  count := 0;
-  for i: SlotIndex do
-    if i < cur.resultCount & !(i = shown & s.release[b]) then
-      results[count].rob := cur.results[i].rob;
-      results[count].shown := i = presented;
-      count := count + 1;
-    end;
-  end;
-
-  -- a read may issue into the slot whose release arrives this cycle
-  used := cur.resultCount + (cur.readValid ? 1 : 0) - (s.release[b] ? 1 : 0);
-
-  if cur.readValid then
-    assert count < ResultSlots "result slot overwritten";
-    results[count].rob := cur.readRob;
-    results[count].shown := false;
-    count := count + 1;
-  end;
-  nxt.results := results;
-  nxt.resultCount := count;
-
-  -- merge and write cycle of a partial store
-  if cur.merge.valid then
-    for l: Lane do
-      if cur.merge.mask[l] then
-        n.mem[b][cur.merge.row][l] := cur.merge.data[l];
+  -- result FIFO, release then SRAM read
+  releaseHead := s.release[b] & cur.resultCount > 0;
+  assert !s.release[b] | releaseHead "release with no result";
+  if releaseHead then
+    for i: SlotIndex do
+      if i + 1 < cur.resultCount then
+        nxt.results[i] := cur.results[i + 1];
       end;
     end;
+    undefine nxt.results[cur.resultCount - 1];
+    nxt.resultCount := cur.resultCount - 1;
   end;
-  undefine nxt.merge;
-  nxt.merge.valid := false;
+  if cur.readValid then
+    assert nxt.resultCount < ResultSlots "result slot overwritten";
+    nxt.results[nxt.resultCount] := cur.readRob;
+    nxt.resultCount := nxt.resultCount + 1;
+  end;
 
-  -- arbiter: queue head, or the input register when the queue is empty
+  -- arbiter, queue head or bypass
   undefine head;
-  head.valid := false;
-  fromQueue := false;
-  if cur.count > 0 then
-    head := cur.queue[0];
-    fromQueue := true;
-  elsif cur.input.valid then
-    head := cur.input;
+  headValid := cur.count > 0 | cur.input.valid;
+  fromQueue := cur.count > 0;
+  partial := false;
+  if headValid then
+    head := HeadOp(b);
+    partial := head.store & !FullMask(head.mask);
   end;
-  issue := false;
+  issue := !cur.rmw & headValid;
+  if issue & !head.store then
+    issue := SlotFree(b);
+  end;
+  pop := (issue & !partial) | cur.rmw;
+
+  -- SRAM
   undefine nxt.readRob;
   nxt.readValid := false;
-  if head.valid & !cur.merge.valid then
-    if !head.store then
-      if used < ResultSlots then
-        issue := true;
-        CheckData(s.mem[b][head.row], head.rob);
-        undefine n.rob[head.rob].expect;
-        undefine n.rob[head.rob].mask;
-        nxt.readValid := true;
-        nxt.readRob := head.rob;
+  if cur.rmw then
+    assert fromQueue & partial "merge cycle without its partial store";
+    for l: Lane do
+      if head.mask[l] then
+        n.mem[b][head.row][l] := head.data[l];
       end;
-    elsif FullMask(head.mask) then
-      issue := true;
+    end;
+  elsif issue then
+    if !head.store then
+      CheckData(s.mem[b][head.row], head.rob);
+      undefine n.rob[head.rob].expect;
+      undefine n.rob[head.rob].mask;
+      nxt.readValid := true;
+      nxt.readRob := head.rob;
+    elsif !partial then
       n.mem[b][head.row] := head.data;
-    else
-      issue := true;
-      nxt.merge := head;
     end;
   end;
-  nxt.creditReturn := issue;
+  nxt.rmw := issue & partial;
+  nxt.creditReturn := pop;
 
-  -- queue and input register
+  -- queue with bypass, and the input register
   queued := cur.count;
-  nxt.queue := cur.queue;
-  if issue & fromQueue then
+  if pop & fromQueue then
     for i: QueueIndex do
       if i + 1 < cur.count then
         nxt.queue[i] := cur.queue[i + 1];
@@ -585,21 +667,22 @@ begin
     undefine nxt.queue[cur.count - 1];
     queued := queued - 1;
   end;
-  if cur.input.valid then
-    if issue & !fromQueue then
-      undefine nxt.input;
-      nxt.input.valid := false;
-    elsif queued < QueueDepth then
+  inputHeld := false;
+  if cur.input.valid & !(pop & !fromQueue) then
+    if queued < QueueDepth then
       nxt.queue[queued] := cur.input;
       queued := queued + 1;
-      undefine nxt.input;
-      nxt.input.valid := false;
+    else
+      inputHeld := true;
     end;
   end;
   nxt.count := queued;
   if s.broadcast[b].valid then
-    assert !nxt.input.valid "broadcast into a full input register";
+    assert !inputHeld "broadcast into a full input register";
     nxt.input := s.broadcast[b];
+  elsif !inputHeld then
+    undefine nxt.input;
+    nxt.input.valid := false;
   end;
 
   end;
@@ -609,21 +692,19 @@ end;
 -- Clock edge
 -- ----------------------------------------------------------------------------
 
-procedure Edge();
+procedure Edge(rotation: Rotation);
 var
   n:         Regs;
   c:         Comb;
-  shown:     array [Bank] of 0..ResultSlots;
-  select:    array [0..1] of 0..NumBanks;
-  best:      0..NumBanks;
-  bestAge:   RobCount;
+  available: array [Bank] of boolean;
+  picks:     0..2;
+  pick:      0..NumBanks;
   retired:   0..2;
   idx:       RobIndex;
   allocated: 0..2;
   op:        BankOp;
-  popped:    0..2;
-  granted:   array [Bank] of boolean;
-  cancelled: array [Bank] of boolean;
+  taken:     array [Bank] of boolean;
+  kept:      array [Bank] of boolean;
   writes:    0..4;
   k:         0..NumBanks;
 begin
@@ -635,40 +716,36 @@ begin
     BankEdge(b, n);
   end;
 
-  -- return crossbar: two of the presented results, oldest first
-  for b: Bank do
-    shown[b] := Presented(b);
-  end;
-  for j: 0..1 do
-    best := NumBanks;
-    bestAge := RobSize;
-    for b: Bank do
-      if shown[b] < ResultSlots & (j = 0 | select[0] != b) then
-        if s.bank[b].results[shown[b]].rob < bestAge then
-          best := b;
-          bestAge := s.bank[b].results[shown[b]].rob;
-        end;
-      end;
-    end;
-    select[j] := best;
-  end;
+  -- released heads go into the ROB at the end of this cycle
   writes := 0;
   for b: Bank do
-    n.release[b] := false;
-  end;
-  for j: 0..1 do
-    if select[j] < NumBanks then
-      idx := s.bank[select[j]].results[shown[select[j]]].rob;
-      assert s.rob[idx].state = RobWaiting "ROB entry written twice";
+    if s.release[b] & s.bank[b].resultCount > 0 then
+      idx := s.bank[b].results[0];
+      assert s.rob[idx].state = RobWaiting "result for an entry not waiting";
       n.rob[idx].state := RobDone;
-      n.release[select[j]] := true;
       writes := writes + 1;
     end;
   end;
+
+  -- pick for the next cycle, registered as the release
   k := 0;
   for b: Bank do
-    if shown[b] < ResultSlots then
+    available[b] := HeadNext(b);
+    n.release[b] := false;
+    if available[b] then
       k := k + 1;
+    end;
+  end;
+  picks := 0;
+  for j: 0..NumBanks*2-1 do
+    if j < NumBanks then
+      pick := j;
+    else
+      pick := j - NumBanks;
+    end;
+    if (j < NumBanks) = (pick >= rotation) & available[pick] & picks < 2 then
+      n.release[pick] := true;
+      picks := picks + 1;
     end;
   end;
   cover "three results for two lanes" NumBanks < 3 | k >= 3;
@@ -685,22 +762,38 @@ begin
     end;
   end;
 
-  -- check stage: ROB allocation, forwarding and the load broadcast
+  -- grants to the broadcast register
   for b: Bank do
-    granted[b] := false;
-    cancelled[b] := false;
+    taken[b] := false;
+    kept[b] := false;
     undefine n.broadcast[b];
     n.broadcast[b].valid := false;
   end;
+  for g: GrantLane do
+    if c.grant[g] then
+      assert !taken[c.bank[g]] "two grants for one bank";
+      taken[c.bank[g]] := true;
+      if !c.cancel[g] then
+        kept[c.bank[g]] := true;
+        n.broadcast[c.bank[g]] := c.op[g];
+      end;
+    end;
+  end;
+
+  -- ROB allocation and forwarding, stores in program order
   allocated := 0;
   for p: PacketSlot do
     alias r: s.check.slot[p] do
+      if c.load[p] & c.grant[p] & !c.cancel[p] then
+        assert c.dispatch[p] & c.outcome[p] = ToBank "load sent without dispatch";
+      end;
       if c.dispatch[p] then
         if r.kind = LoadOp then
           idx := s.robCount + allocated;
           allocated := allocated + 1;
           assert idx = r.seq "load dispatched out of program order";
           assert s.rob[idx].state = RobFree "ROB entry allocated twice";
+          assert c.grant[p] "load dispatched without a grant";
           undefine n.rob[idx];
           n.rob[idx].mask := r.mask;
           for l: Lane do
@@ -720,12 +813,7 @@ begin
             writes := writes + 1;
           else
             n.rob[idx].state := RobWaiting;
-            undefine op;
-            op.valid := true;
-            op.store := false;
-            op.row := r.row;
-            op.rob := idx;
-            n.broadcast[r.bank] := op;
+            n.broadcast[r.bank].rob := idx;
           end;
         else
           for l: Lane do
@@ -735,71 +823,49 @@ begin
           end;
         end;
       end;
-      if c.loadGrant[p] then
-        granted[r.bank] := true;
-        if !(c.dispatch[p] & c.outcome[p] = ToBank) then
-          cancelled[r.bank] := true;
-        end;
-      end;
     end;
   end;
-  cover "four ROB writes in one edge" Stores = 0 | RobSize < 4 | writes = 4;
+  -- Two forwarded loads need grants from two banks ahead of the drains, so
+  -- buffered stores to two banks below the watermark, in three entries.
+  cover "four ROB writes in one edge"
+    NumBanks < 2 | Stores < 2 | SbSize < 3 | RobSize < 4 | writes = 4;
 
-  -- store buffer: granted drains leave the head, dispatched stores enter
-  popped := 0;
-  for d: DrainLane do
-    alias e: c.drain[d] do
-      if c.drainGrant[d] then
-        granted[e.bank] := true;
-        if e.source = DrainPacket & !c.dispatch[e.index] then
-          cancelled[e.bank] := true;
-        else
-          undefine op;
-          op.valid := true;
-          op.store := true;
-          op.row := e.row;
-          op.mask := e.mask;
-          op.data := e.data;
-          n.broadcast[e.bank] := op;
-          if e.source = DrainBuffer then
-            popped := popped + 1;
-          end;
-        end;
+  -- store buffer drains and entries
+  if c.empty then
+    for p: PacketSlot do
+      if c.drained[p] then
+        assert c.dispatch[p] "own-cycle drain without its store";
       end;
     end;
   end;
   undefine n.sb;
   n.sbCount := 0;
   for i: SbIndex do
-    if i >= popped & i < s.sbCount then
+    if i >= c.draining & i < s.sbCount then
       n.sb[n.sbCount] := s.sb[i];
       n.sbCount := n.sbCount + 1;
     end;
   end;
   for p: PacketSlot do
     alias r: s.check.slot[p] do
-      if c.dispatch[p] & r.kind = StoreOp
-         & !(c.drain[0].source = DrainPacket & c.drain[0].index = p & c.drainGrant[0])
-         & !(c.drain[1].source = DrainPacket & c.drain[1].index = p & c.drainGrant[1]) then
+      if c.enter[p] then
         assert n.sbCount < SbSize "store buffer overflow";
         n.sb[n.sbCount].bank := r.bank;
         n.sb[n.sbCount].row := r.row;
         n.sb[n.sbCount].mask := r.mask;
-        for l: Lane do
-          if r.mask[l] then
-            n.sb[n.sbCount].data[l] := c.storeData[p][l];
-          end;
-        end;
+        n.sb[n.sbCount].data := c.storeData[p];
         n.sbCount := n.sbCount + 1;
       end;
     end;
   end;
 
-  -- credits: a grant takes one, the bank and a cancelled grant give back
+  -- credit counters
   for b: Bank do
+    assert s.credit[b] + (s.bank[b].creditReturn ? 1 : 0) + (s.cancelReturn[b] ? 1 : 0)
+           - (taken[b] ? 1 : 0) <= QueueDepth + 1 "credit returned to a full counter";
     n.credit[b] := s.credit[b] + (s.bank[b].creditReturn ? 1 : 0)
-                   + (s.cancelReturn[b] ? 1 : 0) - (granted[b] ? 1 : 0);
-    n.cancelReturn[b] := cancelled[b];
+                   + (s.cancelReturn[b] ? 1 : 0) - (taken[b] ? 1 : 0);
+    n.cancelReturn[b] := taken[b] & !kept[b];
   end;
   n.robCount := s.robCount + allocated - retired;
   n.held := c.held;
@@ -833,14 +899,14 @@ begin
         end;
         for r: SlotIndex do
           if r < bk.resultCount then
-            bk.results[r].rob := bk.results[r].rob - retired;
+            bk.results[r] := bk.results[r] - retired;
           end;
         end;
       end;
     end;
   end;
 
-  -- packet in check; seq counts the older loads still in the ROB
+  -- packet in check, seq follows the ROB head
   if c.frees then
     undefine n.check;
     n.check.valid := false;
@@ -865,21 +931,19 @@ begin
   cover "load held on partial cover" StreamOnly | Partial = 0 | c.held;
   cover "load forwarded" StreamOnly | Stores = 0 & Partial < 2
     | exists p: PacketSlot do
-        c.dispatch[p] & s.check.slot[p].kind = LoadOp & c.outcome[p] = Forward end;
+        c.dispatch[p] & c.load[p] & c.outcome[p] = Forward end;
   cover "granted load cancelled" StreamOnly
-    | exists p: PacketSlot do c.loadGrant[p] & !(c.dispatch[p] & c.outcome[p] = ToBank) end;
+    | exists p: PacketSlot do c.grant[p] & c.cancel[p] end;
   cover "packet split on one doubleword" StreamOnly | Stores = 0
-    | c.candidate[0] & !c.candidate[1] & s.check.slot[1].kind != NoOp;
+    | c.pending[0] & c.pending[1] & LoadStorePair(s.check.slot[0], s.check.slot[1])
+      & SameDoubleword(s.check.slot[0], s.check.slot[1]);
   cover "store drained in its check cycle" StreamOnly | Stores = 0
-    | c.drainGrant[0] & c.drain[0].source = DrainPacket;
+    | c.empty & c.grant[2];
   cover "drain takes a bank from a load" StreamOnly | Stores = 0
-    | exists d: DrainLane do exists p: PacketSlot do
-        c.drainGrant[d] & c.candidate[p] & s.check.slot[p].kind = LoadOp
-        & s.check.slot[p].bank = c.drain[d].bank & !c.loadGrant[p] end end;
+    | exists d: 2..3 do exists p: PacketSlot do
+        c.grant[d] & c.load[p] & c.bank[p] = c.bank[d] & !c.grant[p] end end;
   cover "read waits for a result slot" StreamOnly | ResultSlots >= 3 & RobSize < 6
-    | exists b: Bank do s.bank[b].count > 0 & !s.bank[b].queue[0].store
-        & s.bank[b].resultCount + (s.bank[b].readValid ? 1 : 0) - (s.release[b] ? 1 : 0)
-          >= ResultSlots end;
+    | exists b: Bank do LoadWaits(b) end;
 
   n.accept := c.frees;
   s := n;
@@ -903,7 +967,7 @@ ruleset w: 0..1 do
       s.release[b] := false;
       s.bank[b].input.valid := false;
       s.bank[b].count := 0;
-      s.bank[b].merge.valid := false;
+      s.bank[b].rmw := false;
       s.bank[b].readValid := false;
       s.bank[b].resultCount := 0;
       s.bank[b].creditReturn := false;
@@ -927,11 +991,13 @@ end;
 -- The check register takes the next packet at the edge at which it frees.
 -- The model splits that edge in two rules, so that the registers are
 -- computed once for all packet choices.
-rule "clock edge"
-  !s.accept
-==>
-begin
-  Edge();
+ruleset rotation: Rotation do
+  rule "clock edge"
+    !s.accept
+  ==>
+  begin
+    Edge(rotation);
+  end;
 end;
 
 
@@ -975,8 +1041,8 @@ invariant "credits conserved"
     = QueueDepth + 1
   end;
 
--- every waiting ROB entry has exactly one load in flight; a result whose
--- release is on its way to the bank is already in the ROB
+-- Every waiting ROB entry has exactly one load in flight. A head released
+-- in this cycle is written into the ROB at its end.
 function Holders(i: RobIndex): 0..16;
 var
   k: 0..16;
@@ -999,8 +1065,7 @@ begin
         k := k + 1;
       end;
       for r: SlotIndex do
-        if r < bk.resultCount & bk.results[r].rob = i
-           & !(bk.results[r].shown & s.release[b]) then
+        if r < bk.resultCount & bk.results[r] = i then
           k := k + 1;
         end;
       end;
@@ -1028,7 +1093,7 @@ function Idle(): boolean;
 begin
   return !s.check.valid & s.sbCount = 0 & s.robCount = 0
          & forall b: Bank do
-             s.credit[b] = QueueDepth + 1 & !s.bank[b].merge.valid
+             s.credit[b] = QueueDepth + 1 & !s.bank[b].rmw
              & !s.bank[b].readValid & s.bank[b].resultCount = 0
            end;
 end;

@@ -3,26 +3,50 @@
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
+-- Left out
+-- ----------------------------------------------------------------------------
+
+-- The memory part runs one bank of two rows, a store buffer of two, a queue
+-- of one, a ROB of two with one result slot and one DMA request at a time.
+-- Core partial stores (Partial 1) take it past five minutes, so it runs
+-- with full stores only, and the check-stage model covers the hold on
+-- partial cover and the core read-modify-write. Its steps are untimed, so
+-- the pick of a read still on its way from the SRAM, the arbitration order
+-- and the credit timing are left to the check-stage model.
+--
+-- The register part runs both handshakes and both resets with one-bit
+-- counters and two watermark values. A transfer completes at a register
+-- clock edge without the csr_ack pulse. core_clk may run as slowly as
+-- CoreEdgesPerCsrEdge edges per csr_clk period (8.65 in the design, 9 after
+-- the timing ECO). At three edges a counter snapshot can change within one
+-- core_clk period of its capture. A held value counts as settled one
+-- core_clk period after it changes, which is the max delay of the held-data
+-- paths.
+--
+-- Without EarlyCoreReset no core reset comes before counter_hold is first
+-- loaded after power-on, because one that does lets a counter read return
+-- the never-loaded counter_hold (run messages_early_reset, a listed miss).
+
+-- ----------------------------------------------------------------------------
 -- Sizes and parts
 -- ----------------------------------------------------------------------------
 
--- Core partial stores (Partial 1) take the memory part past five minutes,
--- so it runs with full stores only. The check-stage model covers the hold
--- on partial cover and the core read-modify-write.
 const
-  NumBanks:        1;
-  RowsPerBank:     2;
-  SbSize:          2;
-  QueueDepth:      1;
-  RobSize:         2;
-  CountMax:        2;
-  Partial:         0;
-  MemoryTraffic:   true;
-  RegisterTraffic: false;
+  NumBanks:            1;
+  RowsPerBank:         2;
+  SbSize:              2;
+  QueueDepth:          1;
+  RobSize:             2;
+  CountMax:            1;
+  Partial:             0;
+  MemoryTraffic:       true;
+  RegisterTraffic:     false;
+  CoreEdgesPerCsrEdge: 4;
+  EarlyCoreReset:      false;
 
-  NumAddresses:    NumBanks * RowsPerBank;
-  Credits:         QueueDepth + 1;
-  NumChoices:      1 + NumAddresses + 2 + Partial;
+  NumAddresses:        NumBanks * RowsPerBank;
+  Credits:             QueueDepth + 1;
+  NumChoices:          1 + NumAddresses + 2 + Partial;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -53,7 +77,7 @@ type
   OpKind:      enum { NoOp, LoadOp, StoreOp };
   RobState:    enum { RobFree, RobWaiting, RobDone };
   DmaState:    enum { DmaIdle, DmaPending, DmaMerge, DmaResponse };
-  CsrOp:       enum { CsrNone, CsrRead, CsrWriteZero, CsrWriteMax };
+  CsrOp:       enum { CsrNone, CsrRead, CsrWrite };
 
   Request: record
     kind: OpKind;
@@ -93,8 +117,7 @@ type
     mergeData:  Data;
     result:     boolean;
     resultRob:  RobIndex;
-    collected:  boolean;
-    release:    boolean;
+    picked:     boolean;
     credits:    CreditCount;
   end;
 
@@ -113,53 +136,69 @@ type
     seen:   array [0..1] of array [0..1] of boolean;
   end;
 
-  -- register domain: watermark requester, counter responder
+  -- Register domain, the watermark requester and counter responder. Each
+  -- synchronizer is a first stage without reset and a second stage that
+  -- holds 1 during reset.
   CsrSide: record
-    reset:     boolean;
-    op:        CsrOp;
-    watermark: Watermark;
-    reqA:      boolean;
-    ackASync:  boolean;
-    ackB:      boolean;
-    reqBSync:  boolean;
-    snapshot:  Count;
-    fresh:     boolean;
+    reset:      boolean;
+    resetEdges: 0..2;
+    op:         CsrOp;
+    watermark:  Watermark;
+    reqA:       boolean;
+    ackAFirst:  boolean;
+    ackASync:   boolean;
+    ackB:       boolean;
+    reqBFirst:  boolean;
+    reqBSync:   boolean;
+    armed:      boolean;
+    valid:      boolean;
+    snapshot:   Count;
   end;
 
-  -- core domain: watermark responder, counter requester
+  -- core domain, watermark responder and counter requester
   CoreSide: record
-    reset:     boolean;
-    ackA:      boolean;
-    reqASync:  boolean;
-    watermark: Watermark;
-    reqB:      boolean;
-    ackBSync:  boolean;
-    count:     Count;
+    reset:      boolean;
+    resetEdges: 0..2;
+    edges:      0..CoreEdgesPerCsrEdge;
+    ackA:       boolean;
+    reqAFirst:  boolean;
+    reqASync:   boolean;
+    watermark:  Watermark;
+    reqB:       boolean;
+    primed:     boolean;
+    ackBFirst:  boolean;
+    ackBSync:   boolean;
+    count:      Count;
   end;
 
 var
-  check:    Packet;
-  sb:       array [SbIndex] of BufferEntry;
-  sbCount:  SbCount;
-  credit:   array [Bank] of CreditCount;
-  bank:     array [Bank] of BankState;
-  rob:      array [RobIndex] of RobEntry;
-  robCount: RobCount;
-  dma:      Dma;
-  mem:      array [Bank] of array [Row] of Data;
-  csr:      CsrSide;
-  core:     CoreSide;
+  check:     Packet;
+  sb:        array [SbIndex] of BufferEntry;
+  sbCount:   SbCount;
+  credit:    array [Bank] of CreditCount;
+  bank:      array [Bank] of BankState;
+  rob:       array [RobIndex] of RobEntry;
+  robCount:  RobCount;
+  dma:       Dma;
+  mem:       array [Bank] of array [Row] of Data;
+  csr:       CsrSide;
+  core:      CoreSide;
 
-  -- held data of the two handshakes, not reset
-  holdA:    Watermark;
-  holdB:    Count;
+  -- held data of the two handshakes, not reset, and whether it changed
+  -- less than one core_clk period ago
+  holdA:     Watermark;
+  holdB:     Count;
+  settlingA: boolean;
+  settlingB: boolean;
 
-  -- reference model, not hardware
-  pmem:     array [Bank] of array [Row] of Data;
-  roundA:   boolean;
-  takenA:   boolean;
-  roundB:   boolean;
-  takenB:   boolean;
+  -- Reference model, not hardware: the current round taken, a responder
+  -- reset with no round taken since, and a resent counter round.
+  pmem:      array [Bank] of array [Row] of Data;
+  takenA:    boolean;
+  abortA:    boolean;
+  takenB:    boolean;
+  abortB:    boolean;
+  resentB:   boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -347,9 +386,40 @@ begin
   return false;
 end;
 
+procedure BankPop(b: Bank);
+begin
+  alias bk: bank[b] do
+    for i: FifoIndex do
+      if i + 1 < bk.count then
+        bk.fifo[i] := bk.fifo[i + 1];
+      end;
+    end;
+    undefine bk.fifo[bk.count - 1];
+    bk.count := bk.count - 1;
+    bk.credits := bk.credits + 1;
+  end;
+end;
+
 function BankIdle(b: Bank): boolean;
 begin
   return bank[b].count = 0 & !bank[b].merge;
+end;
+
+-- Core edges that would change nothing are not taken, and a settled core
+-- counts as having had all of its edges since the last register-domain edge
+function CoreSettled(): boolean;
+begin
+  if settlingA | settlingB | isundefined(core.reqAFirst) | isundefined(core.ackBFirst) then
+    return false;
+  end;
+  if core.reqAFirst != csr.reqA | core.ackBFirst != csr.ackB then
+    return false;
+  end;
+  if core.reset then
+    return core.resetEdges = 2;
+  end;
+  return core.reqASync = core.reqAFirst & core.ackBSync = core.ackBFirst
+         & core.reqB != core.ackBSync & core.reqASync = core.ackA;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -369,7 +439,7 @@ begin
     bank[b].count := 0;
     bank[b].merge := false;
     bank[b].result := false;
-    bank[b].release := false;
+    bank[b].picked := false;
     bank[b].credits := 0;
   end;
   undefine rob;
@@ -380,26 +450,30 @@ begin
   undefine dma;
   dma.state := DmaIdle;
   pmem := mem;
+end;
 
-  core.ackA := false;
-  core.reqASync := false;
+-- register flops of each domain at an edge with its reset asserted
+procedure ResetCoreFlops();
+begin
+  core.ackA := true;
+  core.reqASync := true;
   core.watermark := WatermarkReset;
   core.reqB := false;
+  core.primed := false;
   core.ackBSync := true;
   core.count := 0;
 end;
 
-procedure ResetCsr();
+procedure ResetCsrFlops();
 begin
-  csr.reset := true;
   csr.op := CsrNone;
   csr.watermark := WatermarkReset;
   csr.reqA := false;
   csr.ackASync := true;
-  csr.ackB := false;
-  csr.reqBSync := false;
-  undefine csr.snapshot;
-  csr.fresh := false;
+  csr.ackB := true;
+  csr.reqBSync := true;
+  csr.armed := false;
+  csr.valid := false;
 end;
 
 ruleset w: Watermark do
@@ -413,39 +487,59 @@ begin
     end;
   end;
   ResetCore();
-  ResetCsr();
-  core.reset := false;
-  csr.reset := false;
+  ResetCoreFlops();
+  ResetCsrFlops();
+  core.reset := true;
+  csr.reset := RegisterTraffic;
+  core.resetEdges := 0;
+  csr.resetEdges := 0;
+  core.edges := 0;
+  undefine core.reqAFirst;
+  undefine core.ackBFirst;
+  undefine csr.ackAFirst;
+  undefine csr.reqBFirst;
+  undefine csr.snapshot;
   undefine holdA;
   undefine holdB;
-  roundA := false;
+  settlingA := false;
+  settlingB := false;
   takenA := false;
-  roundB := false;
+  abortA := false;
   takenB := false;
+  abortB := false;
+  resentB := false;
   if !RegisterTraffic then
     core.watermark := w;
   end;
 end;
 end;
 
--- A domain leaves reset only after the other domain has seen the reset
--- values of its handshake flags. The register domain meets this through
--- its reset synchronizer (two csr_clk edges are far longer than the core
--- synchronizer). For core_rst_n it is the minimum pulse width that the
--- specification requires.
+-- A reset asserts at any time, and the register flops of its domain take
+-- their reset values from the next edge of that domain's clock. The reset
+-- synchronizer holds the reset for at least two edges, and no minimum
+-- width is assumed beyond that. A core reset that finds the core settled
+-- may come at any point of the csr_clk period. The memory part is emptied
+-- at once.
+ruleset edges: 0..CoreEdgesPerCsrEdge do
 rule "core reset asserted"
   !core.reset
+  & (edges = core.edges | RegisterTraffic & edges < core.edges & CoreSettled())
+  & (EarlyCoreReset | !(RegisterTraffic & isundefined(holdB)))
 ==>
 begin
   cover "core reset with stores and loads in flight"
     !MemoryTraffic | sbCount > 0 & robCount > 0;
   cover "core reset during a counter round" !RegisterTraffic | core.reqB & !csr.ackB;
   ResetCore();
+  core.reset := true;
+  core.resetEdges := 0;
+  core.edges := edges;
+  abortA := true;
+end;
 end;
 
 rule "core reset released"
-  core.reset
-  & (!RegisterTraffic | csr.reset | csr.reqBSync = core.reqB & csr.ackASync = core.ackA)
+  core.reset & (!RegisterTraffic | core.resetEdges = 2)
 ==>
 begin
   core.reset := false;
@@ -455,11 +549,13 @@ rule "register reset asserted"
   RegisterTraffic & !csr.reset
 ==>
 begin
-  ResetCsr();
+  csr.reset := true;
+  csr.resetEdges := 0;
+  abortB := true;
 end;
 
 rule "register reset released"
-  csr.reset & (core.reset | core.reqASync = csr.reqA & core.ackBSync = csr.ackB)
+  csr.reset & csr.resetEdges = 2
 ==>
 begin
   csr.reset := false;
@@ -500,7 +596,9 @@ end;
 
 -- The slots that can leave together do so in one step. A load compares
 -- against the buffer as it was before the step, so a load and a store to
--- one doubleword in one packet leave in separate steps.
+-- one doubleword in one packet leave in separate steps. Each bank takes one
+-- load a step, and a forwarded load also needs its bank's grant, which is
+-- cancelled without spending the credit.
 rule "packet dispatched"
   !core.reset & check.valid
 ==>
@@ -511,7 +609,7 @@ var
   covered: Mask;
   any:     boolean;
   all:     boolean;
-  need:    array [Bank] of 0..2;
+  need:    array [Bank] of 0..1;
   robs:    0..2;
   stores:  0..2;
   stop:    boolean;
@@ -545,18 +643,13 @@ begin
             end;
           end;
           b := BankOf(r.addr);
-          if robCount + robs = RobSize then
+          if robCount + robs = RobSize | any & !all then
             stop := true;
-          elsif any & all then
-            go[p] := true;
-            forward[p] := true;
-            robs := robs + 1;
-          elsif any then
-            stop := true;
-          elsif credit[b] > need[b]
+          elsif need[b] = 0 & credit[b] > 0
                 & !(sbCount > 0 & BankOf(sb[0].addr) = b & WatermarkReached()) then
             go[p] := true;
-            need[b] := need[b] + 1;
+            forward[p] := any;
+            need[b] := 1;
             robs := robs + 1;
           else
             stop := true;
@@ -664,7 +757,6 @@ ruleset b: Bank do
         undefine rob[op.rob].mask;
         bk.result := true;
         bk.resultRob := op.rob;
-        bk.collected := false;
       elsif op.mask[0] & op.mask[1] then
         mem[b][op.row] := op.data;
         Seen(b + NumBanks * op.row);
@@ -675,14 +767,9 @@ ruleset b: Bank do
         bk.mergeMask := op.mask;
         bk.mergeData := op.data;
       end;
-      for i: FifoIndex do
-        if i + 1 < bk.count then
-          bk.fifo[i] := bk.fifo[i + 1];
-        end;
+      if !bk.merge then
+        BankPop(b);
       end;
-      undefine bk.fifo[bk.count - 1];
-      bk.count := bk.count - 1;
-      bk.credits := bk.credits + 1;
     end;
   end;
 
@@ -701,6 +788,8 @@ ruleset b: Bank do
         dma.state := DmaIdle;
         undefine dma;
         dma.state := DmaIdle;
+      else
+        BankPop(b);
       end;
       bk.merge := false;
       undefine bk.mergeDma;
@@ -710,29 +799,28 @@ ruleset b: Bank do
     end;
   end;
 
-  rule "result collected"
-    !core.reset & bank[b].result & !bank[b].collected
+  -- The centre picks a head one cycle ahead, and the registered pick is
+  -- the release, so the result is written into the ROB and leaves the bank
+  -- in the same cycle. The cycle model covers a pick made for a read still
+  -- coming from the SRAM.
+  rule "result picked"
+    !core.reset & bank[b].result & !bank[b].picked
+  ==>
+  begin
+    bank[b].picked := true;
+  end;
+
+  rule "result taken"
+    !core.reset & bank[b].picked
   ==>
   begin
     alias bk: bank[b] do
+      assert bk.result "release with no result";
       assert rob[bk.resultRob].state = RobWaiting "result for an entry not waiting";
       rob[bk.resultRob].state := RobDone;
       undefine bk.resultRob;
-      bk.collected := true;
-      assert !bk.release "release while one is in flight";
-      bk.release := true;
-    end;
-  end;
-
-  rule "release arrives"
-    !core.reset & bank[b].release
-  ==>
-  begin
-    alias bk: bank[b] do
-      assert bk.result & bk.collected "release without a collected result";
-      bk.release := false;
       bk.result := false;
-      undefine bk.collected;
+      bk.picked := false;
     end;
   end;
 end;
@@ -760,7 +848,7 @@ begin
           bk.fifo[i].rob := bk.fifo[i].rob - 1;
         end;
       end;
-      if bk.result & !bk.collected then
+      if bk.result then
         bk.resultRob := bk.resultRob - 1;
       end;
     end;
@@ -853,19 +941,6 @@ ruleset op: CsrOp do
   end;
 end;
 
--- writes are acknowledged at once, counter reads wait for a fresh snapshot
-rule "register acknowledge"
-  !csr.reset & csr.op != CsrNone & (csr.op != CsrRead | csr.fresh)
-==>
-begin
-  switch csr.op
-    case CsrWriteZero: csr.watermark := WatermarkZero;
-    case CsrWriteMax:  csr.watermark := WatermarkMax;
-  else
-  end;
-  csr.op := CsrNone;
-end;
-
 rule "counter event"
   RegisterTraffic & !MemoryTraffic & !core.reset & core.count < CountMax
 ==>
@@ -873,104 +948,117 @@ begin
   core.count := core.count + 1;
 end;
 
--- synchronizers: each side samples the other side's flag
-rule "core samples reqA"
-  RegisterTraffic & !core.reset & core.reqASync != csr.reqA
+-- A register-domain edge comes at least CoreEdgesPerCsrEdge core_clk
+-- edges after the one before
+rule "core clock edge"
+  RegisterTraffic & !CoreSettled()
 ==>
+var
+  settledA: boolean;
 begin
-  core.reqASync := csr.reqA;
+  settledA := !settlingA;
+  settlingA := false;
+  settlingB := false;
+  if core.reset then
+    ResetCoreFlops();
+    if core.resetEdges < 2 then
+      core.resetEdges := core.resetEdges + 1;
+    end;
+  else
+    -- counter snapshot, sending side
+    if !core.reqB & !core.ackBSync then
+      if core.primed then
+        holdB := core.count;
+        settlingB := true;
+      end;
+      takenB := false;
+      resentB := !core.primed;
+      core.reqB := true;
+      core.primed := true;
+    elsif core.reqB & core.ackBSync then
+      assert takenB | abortB | resentB "acknowledge of an earlier counter round";
+      core.reqB := false;
+    end;
+
+    -- watermark, receiving side
+    if core.reqASync & !core.ackA then
+      assert settledA "watermark changes while the core samples it";
+      core.ackA := true;
+      core.watermark := holdA;
+      takenA := true;
+      abortA := false;
+    elsif !core.reqASync & core.ackA then
+      core.ackA := false;
+    end;
+
+    core.reqASync := core.reqAFirst;
+    core.ackBSync := core.ackBFirst;
+  end;
+  core.reqAFirst := csr.reqA;
+  core.ackBFirst := csr.ackB;
+  if CoreSettled() | core.edges = CoreEdgesPerCsrEdge then
+    core.edges := CoreEdgesPerCsrEdge;
+  else
+    core.edges := core.edges + 1;
+  end;
 end;
 
-rule "core samples ackB"
-  RegisterTraffic & !core.reset & core.ackBSync != csr.ackB
+rule "register clock edge"
+  RegisterTraffic & core.edges = CoreEdgesPerCsrEdge
 ==>
+var
+  value: Watermark;
 begin
-  core.ackBSync := csr.ackB;
-end;
+  if csr.reset then
+    ResetCsrFlops();
+    if csr.resetEdges < 2 then
+      csr.resetEdges := csr.resetEdges + 1;
+    end;
+  else
+    -- counter snapshot, receiving side
+    if csr.reqBSync & !csr.ackB then
+      assert !settlingB "counters change while the register port samples them";
+      if isundefined(holdB) then
+        undefine csr.snapshot;
+      else
+        csr.snapshot := holdB;
+      end;
+      takenB := true;
+      abortB := false;
+      csr.ackB := true;
+      csr.valid := csr.armed;
+      csr.armed := true;
+    elsif !csr.reqBSync & csr.ackB then
+      csr.ackB := false;
+    end;
 
-rule "register samples ackA"
-  RegisterTraffic & !csr.reset & csr.ackASync != core.ackA
-==>
-begin
-  csr.ackASync := core.ackA;
-end;
+    -- watermark, sending side
+    value := csr.watermark;
+    if !csr.reqA & !csr.ackASync then
+      holdA := value;
+      settlingA := true;
+      takenA := false;
+      csr.reqA := true;
+    elsif csr.reqA & csr.ackASync then
+      assert takenA | abortA "acknowledge of an earlier watermark round";
+      csr.reqA := false;
+    end;
 
-rule "register samples reqB"
-  RegisterTraffic & !csr.reset & csr.reqBSync != core.reqB
-==>
-begin
-  csr.reqBSync := core.reqB;
-end;
+    -- transfers
+    if csr.op = CsrRead & csr.valid then
+      assert !isundefined(csr.snapshot) "counter read returns never-written data";
+      csr.op := CsrNone;
+    elsif csr.op = CsrWrite then
+      csr.watermark := WatermarkMax;
+      csr.op := CsrNone;
+    end;
 
--- watermark handshake, register domain to core domain
-rule "watermark round starts"
-  RegisterTraffic & !csr.reset & !csr.reqA & !csr.ackASync
-==>
-begin
-  assert core.reset | !(core.reqASync & !core.ackA) "watermark changes while the core samples it";
-  holdA := csr.watermark;
-  roundA := !roundA;
-  csr.reqA := true;
-end;
-
-rule "watermark round closes"
-  RegisterTraffic & !csr.reset & csr.reqA & csr.ackASync
-==>
-begin
-  assert takenA = roundA "acknowledge of an earlier watermark round";
-  csr.reqA := false;
-end;
-
-rule "core takes watermark"
-  RegisterTraffic & !core.reset & core.reqASync & !core.ackA
-==>
-begin
-  core.watermark := holdA;
-  takenA := roundA;
-  core.ackA := true;
-end;
-
-rule "core drops ackA"
-  RegisterTraffic & !core.reset & !core.reqASync & core.ackA
-==>
-begin
-  core.ackA := false;
-end;
-
--- counter handshake, core domain to register domain
-rule "counter round starts"
-  RegisterTraffic & !core.reset & !core.reqB & !core.ackBSync
-==>
-begin
-  assert csr.reset | !(csr.reqBSync & !csr.ackB) "counters change while the register port samples them";
-  holdB := core.count;
-  roundB := !roundB;
-  core.reqB := true;
-end;
-
-rule "counter round closes"
-  RegisterTraffic & !core.reset & core.reqB & core.ackBSync
-==>
-begin
-  assert takenB = roundB "acknowledge of an earlier counter round";
-  core.reqB := false;
-end;
-
-rule "register takes counters"
-  RegisterTraffic & !csr.reset & csr.reqBSync & !csr.ackB
-==>
-begin
-  csr.snapshot := holdB;
-  csr.fresh := true;
-  takenB := roundB;
-  csr.ackB := true;
-end;
-
-rule "register drops ackB"
-  RegisterTraffic & !csr.reset & !csr.reqBSync & csr.ackB
-==>
-begin
-  csr.ackB := false;
+    csr.ackASync := csr.ackAFirst;
+    csr.reqBSync := csr.reqBFirst;
+  end;
+  csr.ackAFirst := core.ackA;
+  csr.reqBFirst := core.reqB;
+  core.edges := (CoreSettled() ? CoreEdgesPerCsrEdge : 0);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -993,7 +1081,7 @@ begin
         k := k + 1;
       end;
     end;
-    if bank[b].result & !bank[b].collected & bank[b].resultRob = i then
+    if bank[b].result & bank[b].resultRob = i then
       k := k + 1;
     end;
   end;
@@ -1011,12 +1099,16 @@ cover "DMA waits for a busy bank"
   !MemoryTraffic | dma.state = DmaPending & !BankIdle(BankOf(dma.addr));
 cover "read waits for a release in flight"
   !MemoryTraffic
-  | exists b: Bank do bank[b].release & bank[b].count > 0 & !bank[b].fifo[0].store end;
+  | exists b: Bank do bank[b].picked & bank[b].count > 0 & !bank[b].fifo[0].store end;
 cover "load held behind a store of its doubleword"
   !MemoryTraffic | Partial = 0
   | check.valid & !check.done0 & check.slot[0].kind = LoadOp
     & exists i: SbIndex do i < sbCount & sb[i].addr = check.slot[0].addr & !sb[i].mask[1] end;
-cover "counter read waits for a fresh round" !RegisterTraffic | csr.op = CsrRead & !csr.fresh;
+cover "counter read waits for a fresh round" !RegisterTraffic | csr.op = CsrRead & !csr.valid;
+cover "watermark taken while the register domain is in reset"
+  !RegisterTraffic | csr.reset & !core.reset & core.reqASync & !core.ackA;
+cover "resent counter round captured"
+  !RegisterTraffic | resentB & !csr.reset & csr.reqBSync & !csr.ackB;
 cover "watermark taken while the register domain is in reset"
   !RegisterTraffic | csr.reset & core.ackA;
 
@@ -1032,4 +1124,5 @@ liveness "watermark copies agree"
   !RegisterTraffic | !core.reset & !csr.reset & core.watermark = csr.watermark;
 
 liveness "counter read sees the count"
-  !RegisterTraffic | !core.reset & !csr.reset & csr.fresh & csr.snapshot = core.count;
+  !RegisterTraffic
+  | !core.reset & !csr.reset & csr.valid & !isundefined(csr.snapshot) & csr.snapshot = core.count;

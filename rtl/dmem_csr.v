@@ -67,6 +67,7 @@ module dmem_csr (
     // ------------------------------------------------------------------------
     reg          counter_req;
     reg          counter_primed;
+    reg          counter_loaded;
     reg  [191:0] counter_hold;
     wire         counter_ack;
     wire         counter_ack_sync;
@@ -100,6 +101,17 @@ module dmem_csr (
     always @(posedge core_clk) begin
         if (core_reset_n & counter_start & counter_primed) begin
             counter_hold <= {dma_counter, stall_counter, hold_counter, forward_counter, store_counter, load_counter};
+        end
+    end
+
+    // The held data has no reset, so it is marked as loaded by a primed
+    // round. Without the mark, a core reset soon after power-on lets the
+    // register domain take two unloaded rounds as a valid snapshot.
+    always @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            counter_loaded <= 1'b0;
+        end else if (counter_start & counter_primed) begin
+            counter_loaded <= 1'b1;
         end
     end
 
@@ -170,7 +182,7 @@ module dmem_csr (
         end else if (snapshot_capture) begin
             counter_ack_reg <= 1'b1;
             snapshot_armed  <= 1'b1;
-            snapshot_valid  <= snapshot_armed;
+            snapshot_valid  <= snapshot_armed & counter_loaded;
         end else if (!counter_req_sync & counter_ack_reg) begin
             counter_ack_reg <= 1'b0;
         end
