@@ -35,7 +35,7 @@ model and the check-stage model.
      - The intake compares the doubleword addresses of the two slots in
        cycle 0, and such a packet dispatches one slot a cycle.
      - hazards (both slot orders, full and partial cover, held slot-0
-       load) and the check-stage model
+       load), check_hazard
    * - R2
      - A partial store delays one bank's read while two other banks
        complete. Three results meet two ROB lanes, the loser cannot be
@@ -45,8 +45,8 @@ model and the check-stage model.
      - Each bank keeps three result slots and reads only with a slot free,
        counting releases in flight. The centre takes two of the sixteen
        heads a cycle and releases through a register.
-     - conflicts (more than two banks completing in one cycle) and the
-       check-stage model (deadlock)
+     - conflicts (more than two banks completing in one cycle),
+       check_returns
    * - R3
      - A conflict-free two-load stream over one channel with DMA reads in
        idle banks. DMA data takes core return lanes or blocks a read
@@ -81,8 +81,8 @@ model and the check-stage model.
      - low
      - A store whose bank slot is free, with no older store buffered,
        drains in its own check cycle.
-     - workload at watermark 0 and 16, throughput printed for each, and
-       csr_watermark
+     - csr_watermark (stream of {load x, store x + 0x88} at watermark 0
+       and 16, throughput checked for each)
    * - R7
      - ``core_rst_n`` falls within a cycle, and ``issue_stall`` and
        ``dma_req_ready`` still accept at the next edge. A DMA read accepted
@@ -105,8 +105,7 @@ model and the check-stage model.
        real low, a read after either reset waits for a fresh round, and the
        specification states the bound of 24 ``csr_clk`` cycles.
      - core_reset and csr_reset (mid-handshake, watermark in use and
-       counter readback), csr_watermark, and the message model with both
-       resets
+       counter readback), csr_watermark, messages_register
    * - R9
      - Stitching by location ends chain 7 on a first synchronizer stage of
        the register port, which the crossing check rejects. The reset
@@ -155,7 +154,9 @@ model and the check-stage model.
 =====================
 
 Faults found after the review, and later changes to the architecture, are
-listed below with the same columns.
+listed below with the same columns. Model runs are named as in
+Rothesay-DMEM Specification, section 17. Where nothing covers a fault
+yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -172,27 +173,125 @@ listed below with the same columns.
        and index select, ROB decode and entry write mux. That is about 18
        gate levels and the wire against 12 to 14 that fit the cycle.
      - medium
-     - Each bank keeps its results in order and reports from flops whether
-       its head is valid, whether a second result waits and whether a read
-       arrives. The centre chooses one cycle ahead by a rotating priority,
-       and the registered choice steers the data and is the release.
-     - placed timing at 1.156 and 1.111 ns, conflicts, and the check-stage
-       model
+     - Each bank keeps its results in a plain in-order FIFO of three and
+       reports from flops whether its head is valid, whether a second
+       result waits and whether a read arrives. The centre chooses one
+       cycle ahead by a rotating priority, and the registered choice steers
+       the data and is the release, taken in its own cycle.
+     - workload (two-bank stream), conflicts, check_returns,
+       check_stream. Placed timing of the select is not recorded yet.
    * - R15
      - A DMA read result arrives while the first response waits on a low
        ``dma_rsp_ready``. In the next cycle with no transfer and no new
        result the second response entry is cleared, that read is never
        answered, and every later response is paired with the wrong request.
+       Found in a unit simulation of the centre.
      - high
      - The second entry stays valid until it moves to the first on a
-       transfer. Not yet in the RTL.
-     - dma (background DMA reads with a random ``dma_rsp_ready``)
+       transfer.
+     - dma (DMA reads beside a load stream with ``dma_rsp_ready`` high
+       10% of the time), random
    * - R16
      - The first DMA request waits for its bank while the second fills the
        skid buffer and ``dma_req_ready`` is low. In the next cycle with no
        take and no new request the second entry is cleared, so that write
-       is lost or that read is never answered.
+       is lost or that read is never answered. Found in the same unit
+       simulation.
      - high
      - The second entry stays valid unless it moves to the first on a take.
-       Not yet in the RTL.
-     - dma (DMA streams to busy banks)
+     - dma, conflicts (DMA partial writes queued for a busy bank), random
+   * - R17
+     - The DMA read data of each bank crosses the inner SRAM column on its
+       own 64-bit bus. With the valids that is 520 signals a channel and
+       1,406 crossing signals in all, 62% of the free M6 tracks, against
+       about 740 in the plan.
+     - medium
+     - The read data of the eight banks of each channel is merged by an OR
+       and registered in the centre, which adds two cycles to a DMA read
+       and leaves 951 crossing signals (42%).
+     - not covered yet: no placed or routed run has been checked for the
+       merge staying in the channels
+   * - R18
+     - A core reset of a few nanoseconds drops and raises the counter
+       request within one ``csr_clk`` period. The register domain captures
+       the held counters in the cycle in which the core rewrites them, and
+       a counter read returns a mix of two counts. Found in a unit
+       simulation of the register port and by the message model without a
+       minimum reset width (counterexample 4).
+     - medium
+     - The first counter round after a core reset resends the held
+       snapshot unchanged, and counter reads after a register reset wait
+       for the second snapshot. No minimum width is asked of
+       ``core_rst_n``.
+     - core_reset (resets of 0.2 to 1 ``core_clk`` cycles, and 40 ns
+       resets swept over a handshake round), messages_register
+   * - R19
+     - Watermark 0, packet {slot 0 load 0x0080, slot 1 store 0x0000}, both
+       in bank 0, when any store of a packet may drain in its own check
+       cycle. The store's drain wins the bank every cycle and is cancelled
+       behind the load, which never dispatches (counterexample 1).
+     - high
+     - A store drains in its own cycle only when the buffer is empty at
+       the start of the cycle, the loads come first then, and a slot-1
+       store behind a slot-0 load is granted only together with it.
+     - hazards (slot-1 store to the bank of the slot-0 load at
+       watermark 0), check_hazard
+   * - R20
+     - A watermark above the buffer size. With the buffer full, a slot-1
+       load behind a waiting slot-0 store wins the bank and is cancelled
+       every cycle, and the buffer never drains (counterexample 2).
+     - high
+     - ``WATERMARK`` stores at most 16, so a full buffer always gives the
+       drains priority.
+     - csr_watermark (writes of 31 and 17, then sixteen partial stores to
+       one bank at watermark 16), check_hazard
+   * - R21
+     - A stream {load bank 0, load bank 1} stalls at the 9th packet when a
+       bank presents only its head, or when a result slot stays busy until
+       its release arrives (counterexample 3).
+     - high
+     - The select of R14, and a bank reads while held + incoming -
+       release <= 2.
+     - workload (128 loads in 64 cycles), ``make sim-depth`` at depths 3
+       to 6, check_stream
+   * - R22
+     - A requester's synchronized acknowledge resets to 0. After a reset of
+       one domain it takes the acknowledge of the old round as its own,
+       and the core keeps the old watermark (counterexample 5).
+     - medium
+     - Every synchronizer resets to 1 and every acknowledge flop to 1, so
+       each side waits for a real low of the other side's flag.
+     - csr_reset (reset after a ``WATERMARK`` write, a new write in the
+       first cycle after it), core_reset (reset sweep), messages_register
+   * - R23
+     - A responder's synchronized request resets to 1. After power-on it
+       captures held data that was never written (counterexample 6).
+     - medium
+     - The acknowledge flops reset to 1, and counter reads wait for the
+       second snapshot, because the first round after power-on carries
+       unwritten held data.
+     - csr_reset (first ``LOAD_COUNT`` read after power-on returns 0),
+       messages_register. Not covered yet for unknown values, which the
+       two-state testbench cannot show.
+   * - R24
+     - A stream of loads to one bank, below the watermark, keeps a
+       buffered store to that bank waiting for as long as the stream
+       lasts, and DMA reads of the doubleword return the old value
+       meanwhile. Found by reasoning.
+     - low
+     - None. The ordering rules allow it, because DMA is not ordered
+       against the core and every core load still sees the store.
+     - not covered yet
+   * - R25
+     - After power-on, a core reset that comes before the held counters
+       are first loaded. The first counter round after each reset resends
+       held counters that were never loaded, the register domain takes
+       the second of these captures as valid, and a counter read returns
+       never-written data (model counterexample 7).
+     - medium
+     - A loaded flag, cleared by the core reset and set when a round loads
+       the counters, travels with the held data. The register domain
+       takes a snapshot as valid only with the flag set.
+     - not covered yet: messages_early_reset predates the fix and still
+       stops on the miss, and no testbench run resets the core that soon
+       after power-on

@@ -53,12 +53,15 @@ meets the minimum pulse width of the synchronizer flops resets the whole
 domain.
 
 A reset of one domain leaves the other running. No port accepts a transfer
-while the logic behind it is in reset. After ``core_rst_n`` is released,
-``issue_stall`` and ``dma_req_ready`` open by themselves, and the first
-packet may be presented as soon as ``issue_stall`` is low. After
-``csr_rst_n`` is released, the register port answers writes and reads of
-``ID`` and ``WATERMARK`` at once, and counter reads complete once a fresh
-snapshot has arrived, within 24 ``csr_clk`` cycles.
+while the logic behind it is in reset, and every port closes as soon as
+its reset input falls. ``issue_stall`` falls and ``dma_req_ready`` rises at
+the fourth ``core_clk`` edge after ``core_rst_n`` rises, and the first
+packet may be presented as soon as ``issue_stall`` is low. ``csr_ack`` can
+be high from the cycle after the third ``csr_clk`` edge after
+``csr_rst_n`` rises. The register port then answers writes and reads of
+``ID`` and ``WATERMARK`` at once, and counter reads complete once the
+second counter snapshot after the reset has arrived, within 24
+``csr_clk`` cycles.
 
 
 4. DMA port and reset
@@ -129,9 +132,9 @@ chip budget.
 ===================
 
 The outline is near-square, within 1.2 to 1, and is fixed at RTL freeze
-from 56% utilization. The plan estimate is 193.1 x 194.4 um of core with
-2.16 um of margin on every side, which the synthesized netlist of the
-design settles. The pins are placed as listed below, and the east edge has
+from 56% utilization, with 2.16 um of margin on every side. The first
+synthesis puts the core near 209 x 210 um (an estimate), and the flow sets
+the outline of record from the synthesized netlist. The pins are placed as listed below, and the east edge has
 none.
 
 ==============================================  =====  ======  ===========================

@@ -124,7 +124,7 @@ the two slots or returns of each field side by side (``req0_valid``,
    ``csr_wdata``, ``csr_ack``, ``csr_rdata``
 7. ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-The module has one parameter, ``BANK_QUEUE_DEPTH`` (default 4, accepted
+The module has one parameter, ``BANK_QUEUE_DEPTH`` (default 3, accepted
 range 3 to 6), which changes nothing at the ports except timing under bank
 conflicts.
 
@@ -239,7 +239,13 @@ Cycles are counted from cycle 0, in which the request is on the port with
 cycle 0. A load with no bank conflict, no hold, no older load returning
 later and a free reorder entry has ``retN_valid`` high in cycle 7. The
 specification's limit is 8. A load forwarded from the store buffer with
-no older load outstanding returns in cycle 3.
+no older load outstanding returns in cycle 3 when its bank grants it in its
+first check cycle. The check stage forms bank grants from the credit
+counters in parallel with the store buffer compare, so a forwarded load
+also needs a grant, which is then cancelled and its credit returned. Where
+the bank has no credit free, or a drain takes the bank slot by the
+watermark rule, the load stays in check one more cycle for each cycle
+without a grant.
 
 2.6 Throughput
 --------------
@@ -322,21 +328,31 @@ the same bank grant as loads. Drains run whenever their bank slot is free.
 When a load and a drain want the same bank in one cycle, the drain
 watermark (register ``WATERMARK``) decides:
 
-=======================================================  ======
-Condition                                                Winner
-=======================================================  ======
-store buffer occupancy below the watermark               load
-store buffer occupancy at or above the watermark         drain
-a load was held in the check stage in the cycle before   drain
-=======================================================  ======
+=========================================================  ======
+Condition at the start of the cycle                        Winner
+=========================================================  ======
+store buffer empty                                         load
+store buffer occupancy below the watermark                 load
+store buffer occupancy at or above the watermark           drain
+a load was held in the check stage in the cycle before     drain
+=========================================================  ======
 
 The occupancy is the number of buffered stores at the start of the cycle.
 When the drains win, they win on every bank in that cycle. A watermark of
-0 gives every such drain priority, and a watermark of 16
-gives the drain priority only when the buffer is full. A write above 16
-stores 16. A store at the head of the buffer, with no older store buffered,
-can drain in its own check cycle when its bank slot is free. The watermark
-changes timing only, never a value returned.
+0 gives every drain priority, and a watermark of 16 gives the drain
+priority only when the buffer is full. A write above 16 stores 16.
+
+When the buffer is empty at the start of a cycle, a store of the packet in
+the check stage can drain in that cycle, without entering the buffer, when
+its bank slot is free. A store in slot 1 behind a load in slot 0 drains
+this way only in a cycle in which that load also goes to its bank, so it
+does not take the bank from an older load of its own packet.
+
+A load that is covered on every enabled lane is forwarded only in a cycle
+in which its bank slot could also be granted to it (2.5). The watermark
+changes timing only, never a value returned. Note that a stream of loads
+to one bank below the watermark can keep a buffered store to that bank
+waiting for as long as the stream lasts.
 
 3.4 Read-modify-write
 ---------------------
@@ -367,9 +383,10 @@ disjoint doublewords where exact values are needed. DMA accesses are
 ordered among themselves (see 4.2).
 
 A DMA access is served only in a bank cycle with no core operation to
-issue. A DMA partial write starts only when the bank input register is
-empty and no grant for that bank is on the broadcast, so it never delays a
-core access. A DMA request can therefore wait for as long as core traffic
+issue, and a core read that waits for a free result slot counts as such
+an operation. A DMA partial write starts only when the bank input register
+is empty and no grant for that bank is on the broadcast, so it never
+delays a core access. A DMA request can therefore wait for as long as core traffic
 keeps its bank busy.
 
 
@@ -400,13 +417,14 @@ doubleword.
 DMA requests are issued to the banks in order of arrival, one at a time,
 so a DMA read after a DMA write to the same doubleword returns the written
 bytes unless a core store intervenes. Every read produces one response, in
-order of arrival, and writes produce none. A response transfers at an edge
-at which ``dma_rsp_valid`` and ``dma_rsp_ready`` are both high. Once
-``dma_rsp_valid`` is high it stays high, with ``dma_rsp_data`` unchanged,
-until the response transfers or the core domain enters reset. The
-response FIFO has two entries, and a read is issued to its bank only with
-an entry reserved, so a low ``dma_rsp_ready`` holds DMA reads back but
-never a core access.
+order of arrival, and writes produce none. A read accepted at the edge
+that ends cycle a gives ``dma_rsp_valid`` in cycle a + 4 at the earliest.
+A response transfers at an edge at which ``dma_rsp_valid`` and
+``dma_rsp_ready`` are both high. Once ``dma_rsp_valid`` is high it stays
+high, with ``dma_rsp_data`` unchanged, until the response transfers or the
+core domain enters reset. The response FIFO has two entries, and a read is
+issued to its bank only with an entry reserved, so a low ``dma_rsp_ready``
+holds DMA reads back but never a core access.
 
 4.3 Reset
 ---------
@@ -451,8 +469,10 @@ Index  Name               Access  Reset            Meaning
 0x02   ``LOAD_COUNT``     RO      0                loads accepted
 0x03   ``STORE_COUNT``    RO      0                stores accepted
 0x04   ``FORWARD_COUNT``  RO      0                loads forwarded from the store buffer
-0x05   ``HOLD_CYCLES``    RO      0                cycles in which a load was held in the check stage
-0x06   ``STALL_CYCLES``   RO      0                cycles with ``issue_stall`` high, out of reset
+0x05   ``HOLD_CYCLES``    RO      0                cycles in which the oldest load in the check stage
+                                                   is covered on some but not all of its lanes
+0x06   ``STALL_CYCLES``   RO      0                cycles with ``issue_stall`` high because the intake
+                                                   is full
 0x07   ``DMA_COUNT``      RO      0                DMA requests accepted, reads and writes
 other  reserved           RO      0                reads 0, writes ignored
 =====  =================  ======  ===============  ===================================================
@@ -461,7 +481,9 @@ other  reserved           RO      0                reads 0, writes ignored
 above 16 stores 16, and bits 31 to 5 read as 0. The counters count
 ``core_clk`` events in the core domain and are cleared by the core-domain
 reset. A load or store counts at the edge at which it is accepted, one per
-valid slot.
+valid slot. ``STALL_CYCLES`` does not count the cycles in which
+``issue_stall`` is high during reset and in the first cycle after it.
+Every count includes its event one ``core_clk`` cycle after it.
 
 5.3 Crossing
 ------------
@@ -473,9 +495,9 @@ copy. The other carries a snapshot of the six counters to the register
 domain. A counter read returns the latest snapshot received, which is
 stale by at most one round. A testbench must accept any counter value
 between the true count at the last snapshot and the true count at the
-read. In a quiet period the read equals the true count 24 ``csr_clk``
-cycles after the last event. A write of ``WATERMARK`` reaches the core copy
-within the same 24 cycles.
+read. After a core reset the window is wider (6.2). In a quiet period the
+read equals the true count 24 ``csr_clk`` cycles after the last event. A
+write of ``WATERMARK`` reaches the core copy within the same 24 cycles.
 
 The bound of 24 ``csr_clk`` cycles holds with ``core_clk`` at 1.156 ns or
 faster and ``csr_clk`` at 10 ns.
@@ -532,17 +554,22 @@ The register domain keeps running. Its ``WATERMARK`` value is kept, and
 counter reads are acknowledged as usual. Within 24 ``csr_clk`` cycles after
 the reset is released the counter values read reach the counts made after
 the reset, and the core copy of ``WATERMARK`` equals the register value.
-Before then a counter read may return a snapshot taken before the reset.
+Before then a counter read may return a snapshot taken at any time up to
+the assertion of the reset, which the first counter round after the reset
+resends unchanged.
 
 6.3 Register-domain reset alone
 -------------------------------
 
 The reset returns ``WATERMARK`` to 8 in the register domain and drops the
 received counter snapshot. ``csr_ack`` stays low while the domain is in
-reset, so a request held across the reset completes after it. After the
-reset, writes and reads of ``ID``, ``WATERMARK`` and unmapped indices are
-acknowledged at once, and a counter read is not acknowledged until a fresh
-snapshot has arrived. The core domain
+reset, so a request held across the reset completes after it. The
+synchronized reset is released at the second ``csr_clk`` edge after
+``csr_rst_n`` rises (the third when the rise is close to an edge), and
+``csr_ack`` can be high from the cycle after the third edge. From then on,
+writes and reads of ``ID``, ``WATERMARK`` and unmapped indices are
+acknowledged at once, and a counter read is not acknowledged until the
+second counter snapshot after the reset has arrived. The core domain
 keeps running with its copy of ``WATERMARK`` until the next round brings
 8 (or a value written since), within 24 ``csr_clk`` cycles after the reset
 is released. Counting continues.

@@ -22,9 +22,10 @@ its own 100 MHz clock, holds the drain watermark and the status counters.
 
 The block is built flat, as one level ``dmem``, on ASAP7 with
 OpenROAD-flow-scripts, at 865 MHz (1.156 ns) for the base revision and
-900 MHz (1.111 ns) for the ECO revision. It holds about 50,000 cells and
-sixteen ``fakeram_256x64`` macros. A flat level keeps both single-cycle
-loops and both crossbars in one timing graph.
+900 MHz (1.111 ns) for the ECO revision. It holds sixteen
+``fakeram_256x64`` macros. The plan set about 50,000 cells, and the first
+synthesis gave 76,139 at the chosen queue depth (section 16.1). A flat
+level keeps both single-cycle loops and both crossbars in one timing graph.
 
 Ports, registers and the outcome of every ordering case are given in
 Rothesay-DMEM Ports and Registers, which is part of this specification.
@@ -35,7 +36,8 @@ Rothesay-DMEM Ports and Registers, which is part of this specification.
 
 The RTL has one module per unit. The units and their flop counts at
 ``BANK_QUEUE_DEPTH`` = 4 are listed below. The flop counts are estimates
-from the architecture and are replaced by the synthesis figures.
+from the architecture. The first synthesis gave 15,727 flops at depth 4
+and 14,399 at depth 3 in all (run synth-depth).
 
 ==================  ===============================  ===============================================================  =====
 Unit                Modules                          Contents                                                         Flops
@@ -48,7 +50,7 @@ Request crossbar    ``dmem_request_xbar``            bank credits, grants, broad
 Banks               ``dmem_bank`` (x16),             input register, queue, arbiter, read-modify-write, SRAM,         10,200
                     ``dmem_bank_queue``              three result slots
 Return crossbar     ``dmem_return_xbar``             two of sixteen result heads into the ROB, release register,      300
-                                                     DMA one-of-sixteen path
+                                                     DMA read data merge
 Reorder             ``dmem_reorder``                 16-entry ROB, four write sources, in-order retirement of two,    1,500
                                                      byte-lane select, sign extension, output registers
 DMA port            ``dmem_dma``                     skid buffer, in-order issue, response FIFO with reserved slots   500
@@ -59,34 +61,42 @@ Wrappers            ``dmem_sram``,                   SRAM macro, ICG, two-flop s
                     ``dmem_reset_sync``
 ==================  ===============================  ===============================================================  =====
 
-``BANK_QUEUE_DEPTH`` is the sizing parameter, 4 by plan and accepted from
-3 to 6. It changes the bank flops most and changes no function.
+``BANK_QUEUE_DEPTH`` is the sizing parameter, accepted from 3 to 6. It
+changes the bank flops most and changes no function. The plan set 4, and
+the RTL default is 3, the depth nearest the planned cell count
+(section 16.1).
 
 
 3. Load pipeline
 ================
 
-The stages of a load without conflicts are listed below. Cycle 0 is the
-cycle in which the request is on the port with ``issue_stall`` low.
+The stages of a load without conflicts are listed below as built. Cycle 0
+is the cycle in which the request is on the port with ``issue_stall`` low,
+and the packet is accepted at the edge that ends it.
 
-=====  ================  ==================  ============================================================
-Cycle  Stage             Place               Work
-=====  ================  ==================  ============================================================
-0      port              north edge          request written into the intake queue, slot compare
-1      check             centre              store buffer compare, forward or hold, credit check, grant,
-                                             ROB allocation
-2      request crossbar  centre to channel   broadcast register, bank input register
-3      bank              channel             queue write or bypass, arbiter drives the SRAM pins
-4      SRAM              channel             read, captured in a result slot, select of two banks
-                                             registered in the centre
-5      return crossbar   channel to centre   selected heads released and written into the ROB
-6      reorder           centre              head read, byte-lane select, sign extension, output register
-7      port              north edge          ``retN_valid`` high
-=====  ================  ==================  ============================================================
+=====  ==========  ==================  ==================================================================
+Cycle  Stage       Place               Work
+=====  ==========  ==================  ==================================================================
+0      port        north edge          packet taken into the check register or the intake queue,
+                                       same-doubleword flag of the two slots
+1      check       centre              store buffer compare, bank grant from the credit flops, cancel of
+                                       the grants of loads that hit the buffer, then broadcast register,
+                                       ROB allocation and forwarded data written at the end of the cycle
+2      broadcast   centre to channel   bank input register takes the granted operation
+3      bank        channel             SRAM pins driven from the input register (queue bypass),
+                                       credit-return flop set
+4      SRAM        channel             read data out, ``result_incoming`` high, centre chooses two banks
+                                       and registers the choice
+5      return      channel to centre   registered choice steers the two heads into the ROB and releases
+                                       them
+6      reorder     centre              ROB head read, byte-lane select, sign extension, output register
+7      port        north edge          ``retN_valid`` high
+=====  ==========  ==================  ==================================================================
 
-A forwarded load writes its ROB entry at the end of cycle 1. Stores are
-written into the store buffer at the end of the check stage and drain from
-its head through the same grant logic as loads.
+A forwarded load writes its ROB entry at the end of cycle 1 and, with no
+older load outstanding, returns in cycle 3. Stores are written into the
+store buffer at the end of the check cycle and drain from its head through
+the same grant logic as loads.
 
 
 4. Banks
@@ -96,13 +106,19 @@ its head through the same grant logic as loads.
 ----------------------
 
 Each bank has ``BANK_QUEUE_DEPTH`` + 1 credits, one for its input register
-and one for each queue entry, counted in the centre. A grant in the check
-stage takes a credit. A grant that the compare cancels (hold or forward)
-returns its credit in the next cycle. The bank returns a credit through a
-flop in the cycle after an operation leaves for the SRAM, and a partial
-store returns it in the cycle after its write. Each bank takes at most one
-operation a cycle from the broadcast, selected by its grant lane, and
-serves its queue in order.
+and one for each queue entry. They are counted in the centre, each counter
+a thermometer code. A grant in the check cycle takes a credit. The bank
+sets its credit-return flop at the end of the cycle in which an operation
+leaves its input register or queue for the SRAM, which is cycle 3 for a
+conflict-free load and the merge cycle for a partial store. The centre
+adds the credit at the end of the next cycle, so a grant can use it two
+cycles after the operation left. A grant that the compare cancels returns
+its credit through a flop in the centre on the same schedule, two cycles
+after the check cycle.
+
+Each bank takes at most one operation a cycle from the broadcast, selected
+by its grant lane, and serves its queue in order. An operation that finds
+the queue empty goes from the input register straight to the SRAM.
 
 4.2 Read-modify-write
 ---------------------
@@ -110,35 +126,71 @@ serves its queue in order.
 The macro has no write mask. A store with all byte enables set is one
 write cycle. Any other store is read in one cycle and merged and written
 in the next, and the arbiter treats the pair as one operation, so no queue
-entry or DMA access comes between them. A stream that sends partial stores
-to one bank every cycle therefore runs at half rate there.
+entry or DMA access comes between them. From an empty queue a partial
+store reads in cycle 3, writes in cycle 4 and returns its credit in
+cycle 5, and the next operation of the bank reaches the SRAM in cycle 5. Each
+queued operation waits one SRAM cycle for every operation ahead of it,
+two for a partial store, so a stream of partial stores to one bank runs at
+half rate.
 
-4.3 Result slots
-----------------
+4.3 Result slots and return select
+----------------------------------
 
-Each bank keeps its read results in order in three slots, a head and two
-behind it. It tells the centre from flops whether the head is valid,
-whether a second result waits behind it, and whether a read result arrives
-at the end of the cycle. The centre uses these to choose, one cycle ahead,
-two of the sixteen banks whose head will be valid, by a rotating priority
-that advances every cycle, so no bank waits more than sixteen cycles. The
-registered choice steers the return lanes and is the release, which pops
-the head at the end of the cycle. The bank issues a core read only while
-the held results plus the arriving one, less the one released in the
-cycle, are fewer than three. Results of different banks reach the ROB out
-of order, and the ROB is written by index.
+Each bank keeps the results of its core reads in a plain in-order FIFO of
+three slots, the head and two behind it. The signals between a bank and
+the return crossbar are listed below. Each comes straight from a flop.
+
+=====================  =====  =========  ============================================================
+Signal                 Width  To         Meaning
+=====================  =====  =========  ============================================================
+``result_valid``       1      centre     the head slot holds a result
+``result_more``        1      centre     a second result waits behind the head
+``result_incoming``    1      centre     a core read result enters the slots at the end of the cycle
+``result_rob``         4      centre     ROB index of the head
+``result_data``        64     centre     data of the head
+``result_release``     1      bank       the centre takes the head in this cycle, and it is popped
+                                         at the end of the cycle
+``credit_return``      1      centre     one credit returned
+=====================  =====  =========  ============================================================
+
+The centre chooses one cycle ahead. A bank is a candidate when its head
+will be valid in the next cycle, that is when ``result_more`` or
+``result_incoming`` is high, or ``result_valid`` is high and the head is
+not released in this cycle. Two candidates are chosen by a rotating
+priority whose pointer advances every cycle, so no bank waits more than
+sixteen cycles. The choice is registered, and in the next cycle it steers
+the two return lanes into the ROB and is the release of the banks it
+names. A bank can therefore return one result every cycle. Results of one
+bank return in order. Results of different banks reach the ROB out of
+order, and the ROB is written by index. DMA reads do not set
+``result_incoming``.
+
+A bank issues a core read only when held + incoming - release <= 2, where
+held is the number of full slots, incoming is ``result_incoming`` and
+release is ``result_release`` of the same cycle (section 16.4).
 
 4.4 DMA service
 ---------------
 
-A bank serves a DMA operation only when its input register and queue are
-empty and no read-modify-write is in progress, and it starts a DMA partial
-write only when, in addition, no grant for it is on the broadcast. DMA read
-data leaves through its own one-of-sixteen path into the DMA response FIFO,
-never through the ROB lanes, and a DMA read is issued only with a response
-slot reserved. The DMA unit issues one operation at a time and holds it on
-its broadcast until the addressed bank has taken it, so a new DMA operation
-can start every second cycle.
+The DMA unit issues its requests in order of arrival. It holds one
+operation on the DMA broadcast (valid, bank, write, row, data and byte
+enables) until the addressed bank reports it taken. A bank takes the
+operation in a cycle in which its input register and queue are empty and
+no read-modify-write is in progress. A DMA partial write also needs that
+no grant for the bank is on the broadcast in that cycle (R4). A core read
+held back by full result slots keeps its bank busy, so a DMA operation
+waits for as long as its bank has a core operation to issue.
+
+The bank reports the take from a flop in the next cycle, in which it also
+writes a partial DMA write or drives the read data. The DMA unit puts the
+next operation on the broadcast one cycle later, so DMA runs at one
+operation every two cycles. Each bank drives zero on its DMA read bus
+when it has no read data. The buses of the eight banks of each channel
+(banks 0 to 7 and banks 8 to 15) are merged by an OR, and the OR of the
+two channel buses is registered in the centre, so read data reaches the
+two-entry response FIFO two cycles after the SRAM output. A read is issued
+only with a FIFO entry reserved. A request accepted at the edge that ends
+cycle a gives ``dma_rsp_valid`` in cycle a + 4 at the earliest.
 
 
 5. Ordering
@@ -148,22 +200,21 @@ Operations leave the intake queue in program order, and slot 0 is older
 than slot 1. The forwarding and hazard rules follow the load pipeline of
 XiangShan, LoadUnit, stages 1 and 2, reduced to one store buffer.
 
-- Every store buffer entry carries its position as a pointer with a wrap
-  flag. A load is checked at dispatch, so every valid entry is older than
-  the load in check.
+- The store buffer has 16 entries in flops, a head and a tail pointer of
+  4 bits and an occupancy count of 5 bits. A load is checked at dispatch,
+  so every buffered store is older than the load in check, and the age
+  compare on wrap-flagged pointers of the reference is not needed.
 - For each enabled byte lane of the load, the youngest older store that
   writes the lane supplies it. A load that is covered on every enabled lane
   is forwarded, a load covered on some lanes is held, and a load covered on
   none goes to its bank.
-- The youngest older store is found without an age compare in the check
-  cycle. When a store enters the buffer, each older entry of the same
-  doubleword has the lanes that the new store writes marked as shadowed, so
-  at most one unshadowed entry matches each lane, and the data select is a
-  plain AND-OR. The marks of the stores that entered in the previous cycle
-  are applied in the compare as well as into the shadow flops.
-- A store whose buffer is empty drains in its own check cycle when its bank
-  grant is free. Of two such stores in one packet, the second waits unless
-  both drain, so the buffered stores stay in order.
+- The youngest store is found by overwritten marks. One cycle after a
+  store enters the buffer, each older entry of the same doubleword has the
+  lanes that the new store writes marked as overwritten, and a slot-1
+  store also marks the slot-0 entry written beside it. The compare applies
+  the marks of the stores that entered in the previous cycle directly, so
+  only one unmarked entry hits each covered lane, and the data select is
+  a plain AND-OR.
 - The intake compares the doubleword addresses of the two slots in cycle 0.
   A packet with a load and a store on one doubleword dispatches slot 0 and
   slot 1 in different cycles. Two loads or two stores on one doubleword may
@@ -178,47 +229,125 @@ XiangShan, LoadUnit, stages 1 and 2, reduced to one store buffer.
 - DMA accesses are not ordered against core accesses and do not look into
   the store buffer.
 
+A store can drain in its own check cycle, without entering the buffer,
+only when the buffer is empty at the start of the cycle (R6). The store of
+slot 0 uses drain lane 0, and a store of slot 1 uses drain lane 0 or,
+behind a slot-0 store, drain lane 1. A slot-1 store behind a slot-0 load
+is granted only in a cycle in which that load is granted another bank, so
+it cannot take the bank slot of a load of its own packet. Of two such stores, the second dispatches
+only when both drain, so the stores that enter the buffer stay contiguous.
+A store whose drain is not granted enters the buffer.
+
 The outcome of each case is listed in Rothesay-DMEM Ports and Registers,
 section 3.
 
 
-6. Drain watermark
-==================
+6. Arbitration and drain watermark
+==================================
 
-Drains run whenever their bank slot is free. The watermark only decides
-between a load and a drain that want the same bank in one cycle. Below
-the watermark the load wins, and at or above it the drain wins. A held load
-gives the drains priority from the cycle after the hold is found (a
-registered hold flag), because the hold can only end by a drain. The
-priority compares the store buffer count at the start of the cycle with
-the watermark, and when the drains win, both drain lanes come before both
-load lanes on every bank in that cycle.
+Four lanes ask for bank slots in the check cycle: load lanes 0 and 1 (the
+loads of slots 0 and 1) and drain lanes 0 and 1 (the two stores at the
+buffer head, or the packet's own stores when the buffer is empty). Grants
+are formed from the credit flops, the lane requests and the drain
+priority, in parallel with the store buffer compare. A lane is granted
+when its bank has a credit and no lane ahead of it in the order has taken
+that bank, so each bank takes at most one operation a cycle. The two
+orders are listed below.
 
-A store that finds the buffer empty can drain in its own check cycle, so
-a watermark of 0 does not halve a conflict-free stream that mixes loads
-and stores. The watermark is held in the register domain
-(reset value 8, range 0 to 16) and used through its core-domain copy.
+================================================================  ================================
+Condition at the start of the cycle                               Order
+================================================================  ================================
+buffer not empty, and a load was held in the previous cycle or    drain 0, drain 1, load 0, load 1
+the occupancy is at or above the core copy of ``WATERMARK``
+otherwise                                                         load 0, load 1, drain 0, drain 1
+================================================================  ================================
+
+The order applies to every bank in the cycle. The pairing rules below
+hold in both orders.
+
+- Slot 1 asks for a grant only when slot 0 has dispatched or can dispatch
+  in the cycle. A slot-1 load is granted only together with a slot-0 load
+  still in check, and its grant is cancelled when that load is held, so
+  slot 1 does not pass slot 0.
+- Drain lane 1 is granted only together with drain lane 0, so the buffer
+  drains in order.
+- An own-cycle drain follows the rules of section 5.
+
+The compare then cancels the grant of every load that hits a buffered
+store, whether it is forwarded or held, and the grant of a slot-1 load
+behind a held slot-0 load. A load is therefore forwarded only in a cycle
+in which it also won a grant for its bank, and the cancelled grant returns
+its credit (section 4.1). A forwarded load returns in cycle 3 when its bank
+grants it in its first check cycle. Otherwise it stays in check one cycle
+at a time, like a load waiting for its bank.
+
+``WATERMARK`` (reset value 8, range 0 to 16) is held in the register
+domain and used through its core copy. Below the watermark a load wins a
+bank slot that a drain also wants, and at or above it the drain wins. A
+held load gives the drains priority from the next cycle through a
+registered hold flag, because only a drain can end the hold. A full buffer
+always gives the drains priority, because the watermark cannot exceed 16.
+A store that finds the buffer empty can drain in its own check cycle, so a
+watermark of 0 does not halve a conflict-free stream that mixes loads and
+stores.
+
+Note that a stream of loads to one bank, at an occupancy below the
+watermark, keeps a buffered store to that bank waiting for as long as the
+stream lasts, and a DMA read of that doubleword returns the old value
+meanwhile. The ordering rules allow this, and the wait has no bound (R24).
 
 
 7. Registers and crossing
 =========================
 
-The register map is given in Rothesay-DMEM Ports and Registers, section 5.
-The watermark lives in the register domain and the six counters in the
-core domain. They cross by two four-phase handshakes with held data, which
-repeat continuously. One carries the watermark to the core domain, and the
-other carries a snapshot of the counters to the register domain. The held data
-registers have no reset. Every synchronizer is a ``dmem_sync`` of two
-flops, and its reset value makes each side wait for a real low of the other
-side's flag after its own reset, so a short reset never pairs a stale
-acknowledge with a new round.
+7.1 Handshakes
+--------------
 
-The round time and the bound follow from the synchronizer depth. The steps
-of one round are listed below. Each waits for two synchronizer flops and
-the next edge of the clock named.
+The register map is given in Rothesay-DMEM Ports and Registers, section 5.
+``WATERMARK`` lives in the register domain and the six counters in the
+core domain. They cross by two four-phase handshakes with held data, which
+repeat continuously. One carries ``WATERMARK`` to the core copy, and the
+other carries a snapshot of the six counters to the register domain. The
+held data registers have no reset. The receiver captures them in the cycle
+in which it sees the request through its synchronizer. In the worst case,
+after a core reset, the counter snapshot changes r - 3 ``core_clk``
+periods before its capture, where r is the number of ``core_clk`` edges in
+a ``csr_clk`` period. At 1.156 ns r is 8.65, which leaves about 6.5 ns.
+Every crossing path is therefore constrained with a maximum delay of one
+``core_clk`` period.
+
+Every synchronizer is a ``dmem_sync`` of two flops. Its first stage has no
+reset, and its second stage holds 1 during reset. The request flop of each
+sender resets to 0, and the acknowledge flop of each receiver resets to 1.
+A sender therefore starts a round only after it has seen a real low of the
+acknowledge, and a receiver captures only after it has seen a real low of
+the request, so no round pairs with a stale acknowledge after a reset of
+either domain.
+
+Three rules cover short resets. The first counter round after a core
+reset resends the held snapshot unchanged, because a core reset of a few
+nanoseconds can drop and raise the request within one ``csr_clk`` period,
+and the register domain could then capture the held data in the cycle in
+which it changes. The register domain acknowledges counter reads only from
+the second snapshot after its own reset, because the first can be such a
+resent round, which after power-on carries held data that was never
+written. A counter read can therefore return a snapshot taken before a
+core reset for up to two rounds after it. A core reset soon after
+power-on can make two rounds in a row resend held counters that were never
+loaded, so a loaded flag travels with the held data. It is cleared by the
+core reset and set when a round loads the counters, and the register
+domain takes a snapshot as valid only when the flag is set (R25).
+
+7.2 Round time and bound
+------------------------
+
+The steps of one round are listed below. Each waits for the two
+synchronizer flops and acts at the next edge of the receiving clock, three
+edges in all, or four when the first flop samples a changing input and
+resolves late.
 
 ============================================  ==============  ======
-Step                                          Clock           Cycles
+Step                                          Clock           Edges
 ============================================  ==============  ======
 receiver sees the request and acknowledges    receiver        3
 sender sees the acknowledge, drops request    sender          3
@@ -226,14 +355,47 @@ receiver sees the low, drops acknowledge      receiver        3
 sender sees the low, raises the next request  sender          3
 ============================================  ==============  ======
 
-One round takes at most 6 ``csr_clk`` and 6 ``core_clk`` cycles, 66.9 ns
-or 6.7 ``csr_clk`` cycles at 1.156 ns. After a reset of either domain alone
-the copies agree again after at most three rounds (the wait for the other
-side's flag to fall, one round that may carry stale data, and one fresh
-round) and the three-cycle reset release, 23.1 ``csr_clk`` cycles. The
-specification states the bound as 24 ``csr_clk`` cycles. The figure is an
-estimate from the handshake steps above until the message model and the
-core_reset and csr_reset runs of the testbench have checked it.
+One round takes 6 ``csr_clk`` and 6 ``core_clk`` cycles, which is
+66.9 ns or 6.7 ``csr_clk`` cycles at 1.156 ns. The longest case is a
+counter read after a register reset alone. The release takes 3 ``csr_clk`` edges. The
+sender may then have to drop a request that was open, and the receiver
+must see it low before it takes the two snapshots. That is 4 receiver
+steps, 4 sender steps and one edge to acknowledge the read, 16
+``csr_clk`` and 12 ``core_clk`` cycles or 17.4 ``csr_clk`` cycles in all,
+and 21.8 with a late sample at every step. The specification states the
+bound as 24 ``csr_clk`` cycles after the later reset release, with
+``core_clk`` at 1.156 ns or faster and ``csr_clk`` at 10 ns. The
+handshakes need ``core_clk`` to give at least four edges for each
+``csr_clk`` edge, against 8.65 here (9 at 1.111 ns). At three a counter
+snapshot can change within one ``core_clk`` period of its capture, and at
+two a stale acknowledge closes a watermark round (section 17.4). The worst cases
+measured in unit simulations of the register port are listed below.
+
+==========================================================  ====================
+Case                                                        ``csr_clk`` cycles
+==========================================================  ====================
+register reset, core ``WATERMARK`` copy back to 8           6
+register reset, first counter read acknowledged             15
+core reset, core copy equal to the register ``WATERMARK``   7
+core reset, counters read at their post-reset values        13
+``WATERMARK`` write, core copy updated                      6
+==========================================================  ====================
+
+The unit simulations of the register port are not part of the
+repository. The core_reset and csr_reset runs of the testbench check the
+bound at the ports (section 18).
+
+7.3 Counters
+------------
+
+The counters are defined in Rothesay-DMEM Ports and Registers, section
+5.2. Their events come from flops in the centre and the DMA unit and are
+added in the core domain, so a count includes its event one ``core_clk``
+cycle after it. ``STALL_CYCLES`` counts the cycles in which
+``issue_stall`` is high because the intake is full, and not the stall
+held during reset and in the cycle after it. ``HOLD_CYCLES`` counts the
+cycles in which the oldest load still in check is covered on some but not
+all of its enabled lanes.
 
 
 8. Resets
@@ -244,15 +406,36 @@ core_reset and csr_reset runs of the testbench have checked it.
 ``scan_mode`` the synchronizer output is replaced by the port. All other
 flops reset synchronously from the synchronized reset, because no ASAP7
 scan flop has an asynchronous reset. Port acceptance is gated with the
-synchronized reset, which asserts at once, so no port accepts a transfer
-while the logic behind it is in reset.
+synchronized reset. ``issue_stall``, ``ret0_valid``, ``ret1_valid``,
+``dma_req_ready``, ``dma_rsp_valid`` and ``csr_ack`` pass one gate with
+the synchronized reset after their flop, so each port closes as soon as
+its reset input falls, within the cycle.
+
+The synchronized reset is released at the second edge of its clock after
+the reset input rises (the third when the rise is close to an edge). The
+ports then open at the edges listed below.
+
+=================  ==========================================================================
+Port               Opens
+=================  ==========================================================================
+``issue_stall``    falls at the 4th ``core_clk`` edge after ``core_rst_n`` rises
+``dma_req_ready``  rises at the 4th ``core_clk`` edge after ``core_rst_n`` rises
+``csr_ack``        can be high from the cycle after the 3rd ``csr_clk`` edge after
+                   ``csr_rst_n`` rises
+=================  ==========================================================================
+
+The intake and the DMA unit each hold their port flop one cycle past the
+release with a reset-done flop, so both core-domain ports open together.
+The first packet is accepted at the 5th ``core_clk`` edge, which ends the
+first cycle with ``issue_stall`` low.
 
 A reset of one domain leaves the other running. A core-domain reset
 empties the intake, the store buffer, the queues, the ROB and the DMA unit
 without writing memory, clears the counters and sets the core copy of the
 watermark to 8. A register-domain reset sets the watermark to 8 and holds
-counter reads until a fresh snapshot arrives. The port-level behaviour of
-each reset alone is given in Rothesay-DMEM Ports and Registers, section 6.
+counter reads until the second snapshot after it. The port-level
+behaviour of each reset alone is given in Rothesay-DMEM Ports and
+Registers, section 6.
 
 
 9. Clocks and modes
@@ -290,24 +473,25 @@ crossing entry, and the reset's functional entry is limited to ``func``.
 
 Chains 0 to 6 take the ``core_clk`` flops in seven strips from west to
 east, and each snakes through its strip in bands, so every shift path is
-short. With about 15,800 flops at depth 4 (estimate from the unit table),
-each ``core_clk`` chain holds about 2,200 flops. The ``csr_clk`` chain is
-much shorter.
+short. With 14,399 flops at depth 3 (run synth-depth), each ``core_clk``
+chain holds about 2,000 flops, an estimate until the chains are stitched.
+The ``csr_clk`` chain holds the register-domain flops, about 250.
 
 
 11. Clock gating
 ================
 
 One ``dmem_clock_gate`` is placed for every bank queue entry, store buffer
-entry and ROB entry, 96 gates at depth 4, and one more loads the check
-register of the intake. Each wraps one
-``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``, so every gated flop
-shifts in ``shift``. The enable is high when the entry is written in the
-cycle. Store data is written into the free tail entries of the store buffer
-in every cycle, and a ROB entry is written whenever a load in check is
-ready for it, so neither enable waits for the compare. The enable of the
-check register gate does wait for dispatch and is the latest endpoint of
-the check stage (section 16.6).
+entry and ROB entry, 80 gates at depth 3. One more loads the check
+register of the intake, because its load enable is the dispatch decision,
+which comes too late in the cycle for a select on each of its 220 flops.
+Each gate wraps one ``ICGx1_ASAP7_75t_L`` whose test enable is
+``scan_en``, so every gated flop shifts in ``shift``. The enable is high
+when the entry is written in the cycle. Store data is written into the
+free tail entries of the store buffer in every cycle, and a ROB entry is
+written whenever a load in check is ready for it, so neither enable waits
+for the compare. The enable of the check register gate does wait for
+dispatch and is the latest endpoint of the check stage (section 16.6).
 
 
 12. Port budgets
@@ -328,10 +512,9 @@ every port in ``shift``     all    40% of 10 ns   4 ns      4 ns
 ==========================  =====  =============  ========  ========
 
 Port drivers are BUFx2 (LVT) and port loads 4 fF. Every output comes from
-a flop, and every input path ends at a flop in its first cycle.
-``dma_req_ready``, ``dma_rsp_valid`` and ``csr_ack`` pass one AND gate
-with the synchronized reset after their flop, so that they close as soon
-as the reset asserts.
+a flop, and every input path ends at a flop in its first cycle. The
+handshake outputs pass one gate with the synchronized reset after their
+flop (section 8).
 
 
 13. Floorplan
@@ -479,8 +662,25 @@ A margin of 45 ps therefore covers every path class.
 16. Sizes and margins
 =====================
 
-16.1 Outline
-------------
+16.1 Size and outline
+---------------------
+
+The first synthesis (run synth-depth, ORFS ``synth_stat`` before scan)
+gave the figures below. The area column includes the sixteen SRAMs at
+702.2 um2 each, and the cell area leaves them out.
+
+=====  ========  ==========  ===============  ==========
+Depth  Cells     Area (um2)  Cells (um2)      Flops
+=====  ========  ==========  ===============  ==========
+4      80,874    21,959      10,723           15,727
+3      76,139    21,291      10,055           14,399
+=====  ========  ==========  ===============  ==========
+
+Both counts lie above the planned 50,000 cells and below the
+specification's limit. Depth 3 is nearest the plan and is the RTL
+default. Most of the excess is the combinational logic of the store
+buffer compare and select and of the ROB with its four writers and two
+readers.
 
 The outline is fixed at RTL freeze so that standard cells, taps and macros
 fill 56% of the core. It is computed from the synthesized netlist of the
@@ -489,12 +689,12 @@ design, with the terms listed below (N is the number of flops).
 ==============  =====================  =======================================================
 Term            Area (um2)             Rule
 ==============  =====================  =======================================================
-A_synth         [from synthesis]       cells of the synthesized netlist
+A_synth         from synthesis         cells of the synthesized netlist
 A_scan          0.0729 x N             SDFHx1 in place of each DFFHQNx1
 A_hold,SRAM     431.6                  five BUFx2 at each of the 74 signal inputs of 16 SRAMs
 A_hold,shift    0.0219 x N             0.3 BUFx2 for each flop, on shift paths
 A_repair        0.10 x (sum above)     repair growth, on the four terms above
-A_tap           [from the outline]     one TAPCELL per 25 um of row and six end caps a row,
+A_tap           from the outline       one TAPCELL per 25 um of row and six end caps a row,
                                        0.0292 um2 each
 A_SRAM          11,235.8               16 x 16.72 um x 42.0 um
 A_core          (sum) / 0.56           every term above
@@ -509,39 +709,44 @@ of 0.432 um, the common multiple of the 54 nm site and the 48 nm M5 pitch.
 The aspect ratio must stay within 1.2, and the die adds 2.16 um on every
 side.
 
-With the plan estimate of 9,800 um2 for every cell term together, A_core
-is 37,564 um2, and the core is 193.10 um wide and 194.40 um high (56.0%).
-The outline of record is computed again from the synthesized netlist of
-the design, and its figures replace this estimate: [A_synth], [N],
-[A_tap], [core width x height], [utilization].
+The plan took 9,800 um2 for all cell terms together, which gave a core of
+193.10 x 194.40 um. With the depth-3 figures of run synth-depth
+(A_synth 10,055 um2, N 14,399) and about 250 um2 of taps, the terms come
+to 13,290 um2 of cells, A_core to about 43,790 um2, and the core to about
+209.1 x 209.5 um. These outline figures are estimates. The outline of
+record is set by the flow from its own synthesized scan netlist and is
+given in its run record.
 
 16.2 Crossbar tracks
 --------------------
 
 Every signal between the centre and a bank channel crosses one inner SRAM
-column (B1 or A2) on M6. The signals of one channel are counted below.
+column (B1 or A2) on M6. The signals of one channel are counted below as
+the RTL is built.
 
-==========================================  ======  ========================
-Signal group                                Count   Direction
-==========================================  ======  ========================
-load lanes, 2 x (row 8 + ROB index 4)       24      centre to channel
-drain lanes, 2 x (row 8 + data 64 + be 8)   160     centre to channel
-grants, 8 banks x 3                         24      centre to channel
-releases, 8 banks                           8       centre to channel
-DMA broadcast (1 + 4 + 1 + 8 + 64 + 8)      86      centre to channel
-results, 8 x (flags 3 + ROB 4 + data 64)    568     channel to centre
-credit returns                              8       channel to centre
-DMA taken and read valid, 8 x 2             16      channel to centre
-DMA read data, 8 x 64                       512     channel to centre
-total                                       1,406
-==========================================  ======  ========================
+============================================  ======  ========================
+Signal group                                  Count   Direction
+============================================  ======  ========================
+load lanes, 2 x (row 8 + ROB index 4)         24      centre to channel
+drain lanes, 2 x (row 8 + data 64 + be 8)     160     centre to channel
+grants, 8 banks x 3                           24      centre to channel
+releases, 8 banks                             8       centre to channel
+DMA broadcast (1 + 4 + 1 + 8 + 64 + 8)        86      centre to channel
+results, 8 x (flags 3 + ROB index 4 + 64)     568     channel to centre
+credit returns                                8       channel to centre
+DMA taken, 8 banks                            8       channel to centre
+DMA read valid and data, merged per channel   65      channel to centre
+total                                         951
+============================================  ======  ========================
 
 An SRAM column is 168 um high, which gives 2,625 M6 tracks at a pitch of
 64 nm. The M6 power straps (0.288 um wide, two in every 5.4 um) take about
-14%, which leaves about 2,250 tracks. The crossing uses 62% of them. The
-RTL merges the DMA read data of all sixteen banks by an OR in the centre.
-If placement puts the OR of each channel's eight buses in that channel,
-only 64 bits cross, and the count falls to 958 (43%).
+14%, which leaves about 2,250 tracks, and the crossing uses 42% of them.
+Before the DMA read data was merged per channel, the eight 64-bit buses
+and their valids crossed separately, 1,406 signals or 62% (R17). The
+merge counts as 65 signals only where placement keeps the OR of each
+channel's eight buses inside that channel. The placed design has not yet
+been checked for it.
 
 16.3 Credit round trip
 ----------------------
@@ -622,15 +827,15 @@ total with 5% derate                                              16      874
 slack at 1.156 ns, 1.111 ns                                               247, 202
 ================================================================  ======  ========
 
-The youngest-older select and the forwarded data are listed below, from the
-check register to the ROB data flops. The shadow marks come from flops, so
-the select adds one gate after the lane hit.
+The youngest-older select and the forwarded data are listed below, from
+the check register to the ROB data flops. The overwritten marks come from
+flops, so the select adds one gate after the lane hit.
 
 ================================================================  ======  ========
 Step                                                              Levels  ps
 ================================================================  ======  ========
 clock to output through the lane hit (as above)                   6       311
-unshadowed hit                                                    1       40
+unmarked hit                                                      1       40
 select fan-out to 8 data bits                                     1       45
 16-to-1 AND-OR per data bit                                       3       140
 ROB entry data, four sources                                      1       55
@@ -672,31 +877,277 @@ stall flop.
 17. Ordering models
 ===================
 
-The ordering rules are model-checked in Murphi at the smallest size at
-which requests collide. The check-stage model follows the check stage, the
-credits, the banks and the reorder buffer cycle by cycle, with all their
-tables and only the stalls and bypasses of this specification, and checks
-data against a reference, program order, credit conservation and
-deadlock. Its size is listed below.
+17.1 Models and runs
+--------------------
 
-==============================  =====
-Parameter                       Size
-==============================  =====
-banks                           3
-rows per bank                   1
-bank queue depth                1
-store buffer entries            2
-ROB entries                     4
-result slots per bank           3
-byte lanes per doubleword       2
-data values per lane            2
-==============================  =====
+The ordering rules are model-checked in Murphi by two models, each at the
+smallest size at which requests collide. The message model follows the
+messages between the intake, the store buffer, the bank queues, the DMA
+unit and the two register-port handshakes, and treats a message that a
+state does not expect as an error. It runs in two parts. The memory part
+takes ``core_rst_n`` at any step. The register part runs both handshakes
+with both resets, edge by edge, with ``core_clk`` at four or more edges
+for each ``csr_clk`` edge. The check-stage model follows the check stage,
+the credits, the banks, the return select and the ROB cycle by cycle, one
+rule for each clock edge and a second rule that chooses the next packet.
+Its check stage, grants and result FIFO are written from the RTL as built.
 
-The message model covers the messages between the intake, the store
-buffer, the bank queues, the DMA unit and the two register-port
-handshakes, with each domain's reset, and treats a message that a state
-does not expect as an error. ``make model`` runs both outside CI. Neither
-has been run yet, and no result is recorded here.
+``make model`` runs both outside CI with rumur, compiling the verifiers
+with ``-O2 -mcx16``. A run fails when rumur is missing, when it takes more
+than 300 s, or when its log does not end with "No error found". A cover
+that is never hit is reported as an error, and a cover that the sizes of
+a run rule out is written to hold trivially. A run with a listed miss
+passes only when it stops on exactly that assertion, so the miss stays
+visible. The runs are listed below, with the states and seconds that
+each reported in the last ``make model``, which took 15 min 18 s with the
+compilation.
+
+=====================  ============  ====================================================  =========  =====
+Run                    Model         Sizes                                                 States     s
+=====================  ============  ====================================================  =========  =====
+messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  44
+                                     ROB 2, 1 result slot, 1 DMA request, full stores
+messages_register      message       both handshakes and both resets, one-bit counts,      1,762,555  40
+                                     two watermark values
+messages_early_reset   message       as messages_register, with a core reset before the    92,052     0
+                                     held counters are first loaded (listed miss)
+check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      870,143    134
+                                     ROB 2, 3 result slots, byte masks, marked store
+check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     342,487    146
+check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        227,778    32
+                                     store
+check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         670,280    91
+                                     stores to two doublewords
+check_stream           check stage   {load bank 0, load bank 1} every cycle, queue         192        0
+                                     depth 3, ROB 16, 3 result slots
+=====================  ============  ====================================================  =========  =====
+
+Every doubleword has two byte lanes of one bit. Stores write 0, except
+one marked store, which writes 1, so a load that returns the data of the
+wrong store differs on some path. The check-stage runs start at a
+watermark of 0 or of the buffer size. The run check_forward exists
+because four ROB writes in one edge need a buffer of three and stores to
+two banks.
+
+The run messages_early_reset was made before the RTL gained the loaded
+flag of section 7.1, and the message model does not have the flag yet.
+It still stops on its listed miss, so the fix is not yet model-checked.
+
+17.2 Properties
+---------------
+
+The properties checked are listed below.
+
+==============  ==========================================================================
+Class           Check
+==============  ==========================================================================
+ownership       credits conserved, each waiting ROB entry held by one operation, a ROB
+                entry written only while it waits and allocated only while free, no result
+                slot overwritten, no operation into a full input register, one grant per
+                bank, no load dispatched without a grant
+messages        credit returned to a full counter, result for an entry not waiting,
+                release with no result, DMA merge without its bank
+data            a load returns the program-order value where it reads its bank or is
+                forwarded, a DMA read returns a value that the doubleword held between
+                request and response, and a counter read never returns held data that
+                was not written
+order           the ROB position of each load matches program order
+deadlock        the pipeline can always drain, and in the register part the copies agree
+                again and a counter read sees the count
+register port   held data not changed within one ``core_clk`` period of its capture, no
+                round closed by the acknowledge of an earlier round
+throughput      check_stream asserts that the check stage never stalls (R5)
+==============  ==========================================================================
+
+Each model was seen to fail on seeded errors, made in copies that are not
+kept. They are listed below.
+
+===========================================================  ===================================  ======
+Seeded error                                                 Caught by                            States
+===========================================================  ===================================  ======
+slot-1 load dispatched with a slot-0 store to the same       check-stage model, first version     7,370
+doubleword
+the same                                                     message model, first version         726
+read issued with every result slot full and none released    check_rob, "result slots bounded"    3,390
+pick without the one-cycle lookahead                         check_stream, stall at 9th packet    411
+resend after a core reset removed                            register part, counter tear          10,426
+core ``watermark_ack`` reset to 0                            register part, never-written         6
+                                                             data taken after power-on
+===========================================================  ===================================  ======
+
+17.3 What the models leave out
+------------------------------
+
+The models leave out the items below. The testbench runs of section 18
+check them instead, except where stated.
+
+- Time in the memory part of the message model, so the pick of a read
+  still on its way from the SRAM, the arbitration order and the credit
+  timing are left to the check-stage model. Its arbitration is reduced to
+  one load per bank a step, with the drain at the head winning at the
+  watermark, and it has one result slot.
+- Core partial stores in the message model, which take it past five
+  minutes. The check-stage model has them.
+- The bound of 24 ``csr_clk`` cycles (core_reset and csr_reset). The
+  register part has the clock ratio but no absolute time, and a transfer
+  completes at a register edge without the ``csr_ack`` pulse.
+- DMA, reset, the intake queue, ``issue_stall``, byte-lane select and sign
+  extension in the check-stage model (dma, conflicts, core_reset,
+  workload, hazards). The next packet reaches the check register at the
+  edge at which the last one leaves.
+- The overwritten marks and the staged drain banks. The model keeps the
+  buffer in age order and takes the youngest older store and the bank of
+  each entry directly.
+- The exact rotation pointer of the return select. With three banks the
+  pick may start at any bank in every cycle, which includes every order of
+  the pointer, and with one or two banks every waiting head is picked.
+- A read that waits for a free slot out of three slots. It is reached only
+  in check_rob, with one slot (conflicts).
+- The latency of 7 cycles (workload).
+
+17.4 Decisions of the model writer
+----------------------------------
+
+The plan left the points below open. The first version of the models
+chose differently from the RTL on points 1, 4, 5, 7 and 8, and the models
+now follow the RTL on each of them. The choices in force are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 48 48
+
+   * - No.
+     - Model
+     - RTL
+   * - 1
+     - A plain in-order result FIFO, with the pick made one cycle ahead
+       from head, second result and incoming read. The first version had
+       each bank present its oldest result not presented in the previous
+       cycle.
+     - As the model (section 4.3).
+   * - 2
+     - A read may issue into the slot whose release arrives in the same
+       cycle.
+     - As the model: held + incoming - release <= 2.
+   * - 3
+     - The watermark never exceeds the buffer size, so a full buffer gives
+       the drains priority.
+     - As the model: writes above 16 store 16.
+   * - 4
+     - Own-cycle drain from an empty buffer only, with a slot-1 store
+       behind a slot-0 load granted only together with that load. The
+       first version allowed it only for a store with no older operation
+       left in its packet.
+     - As the model (section 5).
+   * - 5
+     - The grant orders and pairing rules of section 6, and a forwarded
+       load needs a grant. The first version forwarded without a grant.
+     - As the model (section 6).
+   * - 6
+     - Two results a cycle, picked from a start bank that may change in
+       any way from cycle to cycle.
+     - A rotating pointer that advances every cycle, one of the orders
+       the model allows.
+   * - 7
+     - Every synchronizer holds 1 during reset and every acknowledge flop
+       resets to 1. The first version reset the responder's copy of the
+       request to 0.
+     - As the model (section 7.1).
+   * - 8
+     - No minimum width of ``core_rst_n``. The first counter round after
+       a core reset resends the held snapshot. The first version assumed
+       a width of four ``csr_clk`` periods.
+     - As the model (section 7.1).
+   * - 9
+     - A counter read after ``csr_rst_n`` is acknowledged only from the
+       second capture after the reset. Writes are acknowledged at once.
+       The held data has no reset.
+     - As the model, and a capture is valid only with the loaded flag of
+       section 7.1 set, which the model does not have yet.
+   * - 10
+     - ``core_clk`` gives at least four edges for each ``csr_clk`` edge.
+       At three, a counter snapshot can change within one ``core_clk``
+       period of its capture. Held data counts as settled one ``core_clk``
+       period after it changes.
+     - 8.65 edges at 1.156 ns and 9 at 1.111 ns, and the held-data paths
+       have a maximum delay of one ``core_clk`` period.
+
+17.5 Counterexamples
+--------------------
+
+Each counterexample found while the models were written, the rule that
+removes it and the testbench run that repeats it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Failing case and where it was found
+     - Rule
+     - Test
+   * - 1
+     - Watermark 0, one packet {slot 0 load 0x0080, slot 1 store 0x0000},
+       both in bank 0, empty pipeline. The store's own-cycle drain wins
+       bank 0 every cycle and is cancelled, and the load never dispatches.
+       Check-stage model, variant in which any store of the packet may
+       drain, liveness fails after 182,861 states.
+     - Own-cycle drain rule of section 5 (R19).
+     - hazards, slot-1 store to the bank of the slot-0 load at
+       watermark 0, latency limit checked
+   * - 2
+     - Watermark above the buffer size. With the buffer full, a slot-1
+       load behind a waiting slot-0 store wins the bank and is cancelled
+       every cycle, and the buffer never drains. First check-stage model,
+       197,170 states.
+     - ``WATERMARK`` stores at most 16 (R20).
+     - csr_watermark, writes of 31 and 17 read back as 16, then sixteen
+       partial stores to bank 0 at watermark 16
+   * - 3
+     - A stream {load bank 0, load bank 1} stalls at the 9th packet when a
+       bank presents only its head (one result every two cycles), or when
+       a slot stays busy until its release arrives (three reads in four
+       cycles). check_stream, 315 and 243 states.
+     - Select one cycle ahead and the slot rule of section 4.3 (R21).
+     - workload, two-bank load stream of 128 loads in 64 cycles, and
+       ``make sim-depth`` at depths 3 to 6
+   * - 4
+     - A core reset of one or two ``core_clk`` cycles inside a counter
+       round. The core writes new held counters while the register domain
+       captures from a sample taken before the reset. Register part,
+       variant without the minimum width, 1,283 states.
+     - Resend of the held snapshot and second-snapshot rule (R18).
+     - core_reset, resets of 0.2 to 1 ``core_clk`` cycles and a sweep of
+       40 ns resets over a handshake round with ``LOAD_COUNT`` read back
+       to back
+   * - 5
+     - The requester's acknowledge copy resets to 0. After a reset of one
+       domain the requester takes the acknowledge of the old round as its
+       own, and the core keeps the old watermark. Register part, 7,471
+       and 7,898 states.
+     - Synchronizer reset values of section 7.1 (R22).
+     - csr_reset, register reset in the cycle after a ``WATERMARK``
+       write and a new write in the first cycle after it, and the reset
+       sweep of core_reset
+   * - 6
+     - The responder's request copy resets to 1 with its acknowledge at 0.
+       After power-on it captures held data that was never written.
+       Register part, 10 states.
+     - Acknowledge flops reset to 1, and counter reads wait for the
+       second snapshot (R23).
+     - csr_reset checks that the first ``LOAD_COUNT`` read after
+       power-on returns 0. The two-state simulator cannot show an unknown
+       value, and no four-state simulation checks it yet.
+   * - 7
+     - After power-on, a core reset that comes before the held counters
+       are first loaded, at the start of the second counter round. The
+       round before the reset and the first round after it both resend
+       held counters that were never loaded, the register domain takes the
+       second capture as valid, and a counter read returns never-written
+       data. Message model, run messages_early_reset, 92,052 states.
+     - A loaded flag travels with the held counters, and a snapshot is
+       valid only with the flag set (R25). Not yet in the model.
+     - not covered yet
 
 
 18. Verification
@@ -709,18 +1160,24 @@ the RTL, and has the runs listed below, under 40 seconds together.
 ================  ================================================================
 Run               Purpose
 ================  ================================================================
-workload          sustained conflict-free stream with background DMA, prints
+workload          lone loads in cycle 7, a two-bank load stream, and a sustained
+                  conflict-free stream with background DMA, which prints
                   ``FIGURE stream_accesses_per_cycle`` and
-                  ``FIGURE load_latency_cycles``, at watermark 0 and 16
+                  ``FIGURE load_latency_cycles``
 hazards           same-packet cases, full, partial and no cover, held slot-0
-                  loads, forwarded and returned loads finishing together
-conflicts         bank conflicts, more than two banks completing in one cycle
-dma               DMA contention, DMA partial writes ahead of core loads
-csr_watermark     register protocol, watermark limits, counter readback
+                  loads, forwarded and returned loads finishing together,
+                  slot-1 store behind a slot-0 load at watermark 0
+conflicts         bank conflicts, DMA partial writes in the bank of a core load,
+                  more than two banks completing in one cycle
+dma               DMA contention, responses held back, DMA order, DMA reads of
+                  buffered stores, core and DMA on shared doublewords
+csr_watermark     register protocol, watermark limits and use, counter readback,
+                  full store buffer at watermark 16, R6 stream at 0 and 16
 core_reset        core-domain reset alone in mid-traffic, access in the first
-                  cycle after it
+                  cycle after it, short resets swept over a counter round
 csr_reset         register-domain reset alone in mid-handshake, access in the
-                  first cycle after it
+                  first cycle after it, both resets
+random            every kind of traffic at once, in ten phases
 ================  ================================================================
 
 The workload also runs at every ``BANK_QUEUE_DEPTH`` from 3 to 6

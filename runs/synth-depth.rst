@@ -33,19 +33,19 @@ the store buffer (compare and per-lane select) and the reorder buffer (four
 write sources and two read ports of 16 entries). A generic-gate synthesis
 with hierarchy kept (Yosys, ``abc -g``) gave these shares at depth 4:
 
-====================  ======  ==========================================
-Module                Cells   Note
-====================  ======  ==========================================
-dmem_store_buffer     19,204  compare of two loads against 16 entries
-dmem_reorder          17,830  16 x 64 data, four writers, two readers
-dmem_bank (x16)       13,670  854 each, input register and result slots
-dmem_bank_queue (x16) 11,100  694 each at depth 4
-dmem_return_xbar      6,007   two of sixteen heads and the DMA merge
-dmem_intake           2,065
-dmem_csr              1,472
-dmem_request_xbar     1,234
-dmem_dma              519
-====================  ======  ==========================================
+======================  ======  ==========================================
+Module                  Cells   Note
+======================  ======  ==========================================
+dmem_store_buffer       19,204  compare of two loads against 16 entries
+dmem_reorder            17,830  16 x 64 data, four writers, two readers
+dmem_bank (x16)         13,670  854 each, input register and result slots
+dmem_bank_queue (x16)   11,100  694 each at depth 4
+dmem_return_xbar        6,007   two of sixteen heads and the DMA merge
+dmem_intake             2,065
+dmem_csr                1,472
+dmem_request_xbar       1,234
+dmem_dma                519
+======================  ======  ==========================================
 
 A second depth-4 synthesis with ABC mapping instead of ``-noabc`` gave
 81,050 cells and 21,931 um2, so the count follows the structure, not the
