@@ -2,9 +2,9 @@
 .. cts-trial.rst                      First clock tree attempt
 .. ============================================================================
 
-==============================
+===============================
 Run cts-trial: first clock tree
-==============================
+===============================
 
 A first clock tree was built on the placed database of run place-base, to
 judge the tree before the clock tree stage is set up in the flow. It used
