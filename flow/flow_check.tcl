@@ -37,6 +37,15 @@ if {[catch {read_sdc $::env(DMEM_SDC)} message]} {
     fail "sdc: $message"
 }
 
+# DMEM_CHECK_CASE names a script of the check's own bad inputs, read here
+# as if it were part of the SDC.
+if {[info exists ::env(DMEM_CHECK_CASE)] && $::env(DMEM_CHECK_CASE) ne ""} {
+    puts "case $::env(DMEM_CHECK_CASE)"
+    if {[catch {source $::env(DMEM_CHECK_CASE)} message]} {
+        fail "sdc: $message"
+    }
+}
+
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command {}
     rename sta_$command $command
@@ -56,11 +65,45 @@ if {[string trim $setup_report] ne ""} {
     fail "check_setup:\n$setup_report"
 }
 
+# An endpoint with one constrained path is not reported unconstrained, so
+# every port is also held to having its own delay, as written back by the
+# timer.
+set written [file join $::env(OBJECTS_DIR) flow_check.sdc]
+write_sdc -no_timestamp $written
+set delayed {}
+set channel [open $written]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_(input|output)_delay} $line -> direction]} {
+        foreach {-> name} [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $line] {
+            dict set delayed $direction,$name 1
+        }
+    }
+}
+close $channel
+set clocks {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clocks [get_full_name $source]
+    }
+}
+foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name ni $clocks && ![dict exists $delayed input,$name]} {
+        fail "unconstrained: input $name has no input delay"
+    }
+}
+foreach port [all_outputs] {
+    set name [get_name $port]
+    if {![dict exists $delayed output,$name]} {
+        fail "unconstrained: output $name has no output delay"
+    }
+}
+
 sta::with_output_to_variable unconstrained {
     report_checks -unconstrained -path_delay max -format end -group_path_count 20
 }
 if {[regexp {group unconstrained} $unconstrained]} {
-    fail "unconstrained paths:\n$unconstrained"
+    fail "unconstrained: paths without a required time\n$unconstrained"
 }
 
 # ==============================================================================
@@ -132,13 +175,13 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne $type} {
             incr open_supplies
             if {$open_supplies <= 10} {
-                fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+                fail "supply: pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
             }
         }
     }
 }
 if {$open_supplies > 10} {
-    fail "$open_supplies supply pins in all are not on a supply net"
+    fail "supply: $open_supplies pins in all are not on a supply net"
 }
 
 foreach net {VDD VSS} {

@@ -38,7 +38,7 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/io_pins.tcl flow/pla
 
 define content_stamp
 	@mkdir -p $(@D)
-	@{ for file in $(1); do echo "$$file"; sed 's/^[[:space:]]*#.*//' "$$file"; done; \
+	@{ for file in $(1); do sed 's/^[[:space:]]*#.*//' "$$file"; done; \
 		$(if $(3),$(3) | sed 's/^[[:space:]]*#.*//';) echo '$(FLOW_DONT_USE) $(FLOW_VARIANT)'; \
 		cat $(2) /dev/null; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
@@ -100,14 +100,24 @@ flow-check: place ## constraints, endpoints, macros and supplies after placement
 	@if grep -hE "STA-[0-9]+\] .*'[^']*' not found" $(FLOW_LOGS)/[123]_*.log; then \
 		echo "flow-check: the flow's SDC names objects that do not exist"; exit 1; fi
 
+flow-check-selftest: place ## the flow check must fail on each bad case
+	@for case in tests/cases/flow_check_*.tcl; do \
+		item=$$(sed -n 's/^# Fails: //p' $$case); \
+		log=$(FLOW_LOGS)/$$(basename $$case .tcl).log; \
+		if DMEM_CHECK_CASE=$(abspath .)/$$case $(call ORFS_RUN,flow/flow_check.tcl,$$(basename $$case .tcl)) >/dev/null 2>&1; then \
+			echo "$$case: the check passed a bad input"; exit 1; fi; \
+		grep -q "^FAIL $$item" $$log || { echo "$$case: no 'FAIL $$item' in $$log"; exit 1; }; \
+		echo "$$case: failed on $$item as expected"; \
+	done
+
 check-floorplan: place ## floorplan, pin, layer and scan targets
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan)
 
 check-floorplan-selftest: place ## the floorplan check must fail on each bad case
 	@for case in tests/cases/floorplan_*.tcl; do \
 		item=$$(sed -n 's/^# Fails: //p' $$case); \
-		log=$(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
-		if DMEM_CHECK_CASE=$(abspath .)/$$case $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_$$(basename $$case .tcl)) >/dev/null 2>&1; then \
+		log=$(FLOW_LOGS)/$$(basename $$case .tcl).log; \
+		if DMEM_CHECK_CASE=$(abspath .)/$$case $(call ORFS_RUN,scripts/check_floorplan.tcl,$$(basename $$case .tcl)) >/dev/null 2>&1; then \
 			echo "$$case: the check passed a bad input"; exit 1; fi; \
 		grep -q "^FAIL $$item" $$log || { echo "$$case: no 'FAIL $$item' in $$log"; exit 1; }; \
 		echo "$$case: failed on $$item as expected"; \
@@ -117,6 +127,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place core-size flow-check check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:
