@@ -46,3 +46,13 @@ three bad cases fail on its own target::
 
 The run took well over the 20 minutes aimed at, mainly in placement (22
 minutes on 8 threads at 74,000 cells).
+
+The flow check's own self-test (``make flow-check-selftest``) is left out of
+CI because it reads the placed database four times (20 minutes). Run once on
+the placed database of run place-base, it saw each bad case fail on its own
+item::
+
+    tests/cases/flow_check_open_supply.tcl: failed on supply as expected
+    tests/cases/flow_check_sram_outside_core.tcl: failed on macro as expected
+    tests/cases/flow_check_unconstrained_output.tcl: failed on unconstrained as expected
+    tests/cases/flow_check_unknown_port.tcl: failed on sdc as expected
