@@ -39,8 +39,8 @@ Port              Dir   Width  Clock     Budget      Meaning
 ``req0_be``       in    8      core_clk  input 50%   byte enables, bit i for byte lane i
 ``req0_tag``      in    6      core_clk  input 50%   destination tag, returned with the load
 ``req1_*``        in    113    core_clk  input 50%   slot 1, as slot 0, younger than slot 0
-``issue_stall``   out   1      core_clk  output 55%  no packet is accepted, from a flop
-``ret0_valid``    out   1      core_clk  output 40%  ``ret0`` carries a load result, from a flop
+``issue_stall``   out   1      core_clk  output 55%  no packet is accepted, flop and reset
+``ret0_valid``    out   1      core_clk  output 40%  ``ret0`` carries a load result, flop and reset
 ``ret0_tag``      out   6      core_clk  output 40%  tag of that load, from flops
 ``ret0_data``     out   64     core_clk  output 40%  result of that load, from flops
 ``ret1_*``        out   71     core_clk  output 40%  second return of the cycle, younger than ``ret0``
@@ -60,8 +60,8 @@ Port                Dir   Width  Clock     Budget      Meaning
 ``dma_req_addr``    in    12     core_clk  input 40%   doubleword address, bank bits 3 to 0, row bits 11 to 4
 ``dma_req_wdata``   in    64     core_clk  input 40%   write data, byte lane i on bits 8i+7 to 8i
 ``dma_req_be``      in    8      core_clk  input 40%   byte enables of a write
-``dma_req_ready``   out   1      core_clk  output 40%  a request can be taken, from a flop
-``dma_rsp_valid``   out   1      core_clk  output 40%  read data is offered, from a flop
+``dma_req_ready``   out   1      core_clk  output 40%  a request can be taken, flop and reset
+``dma_rsp_valid``   out   1      core_clk  output 40%  read data is offered, flop and reset
 ``dma_rsp_data``    out   64     core_clk  output 40%  read data, from flops
 ``dma_rsp_ready``   in    1      core_clk  input 40%   the fabric takes the read data
 ==================  ====  =====  ========  ==========  ==============================================
@@ -81,7 +81,7 @@ Port             Dir   Width  Clock     Budget       Meaning
 ``csr_write``    in    1      csr_clk   input 4 ns   1 write, 0 read
 ``csr_addr``     in    6      csr_clk   input 4 ns   register index (not a byte address)
 ``csr_wdata``    in    32     csr_clk   input 4 ns   write data
-``csr_ack``      out   1      csr_clk   output 4 ns  the transfer completes in this cycle, from a flop
+``csr_ack``      out   1      csr_clk   output 4 ns  the transfer completes in this cycle, flop and reset
 ``csr_rdata``    out   32     csr_clk   output 4 ns  read data, valid with ``csr_ack``, from flops
 ``scan_en``      in    1      static    see 1.4      scan shift enable, clock-gate test enable
 ``scan_mode``    in    1      static    see 1.4      scan mode, replaces both reset synchronizer outputs
@@ -91,6 +91,11 @@ Port             Dir   Width  Clock     Budget       Meaning
 
 1.4 Budgets and modes
 ---------------------
+
+The entries marked "flop and reset" come from a flop gated by the
+synchronized reset of their domain, so that the port closes as soon as the
+reset input falls (section 6.1). Their output paths therefore start at the
+flop and at the reset synchronizer.
 
 The fractional budgets come to the figures below at the two periods.
 
