@@ -292,6 +292,5 @@ yet, the table says so.
      - A loaded flag, cleared by the core reset and set when a round loads
        the counters, travels with the held data. The register domain
        takes a snapshot as valid only with the flag set.
-     - not covered yet: messages_early_reset predates the fix and still
-       stops on the miss, and no testbench run resets the core that soon
-       after power-on
+     - message model, run messages_early_reset (2,011,953 states with the
+       flag); no testbench run resets the core that soon after power-on

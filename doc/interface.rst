@@ -555,13 +555,15 @@ fourth edge after the rise. A packet presented in the first
 cycle in which ``issue_stall`` is low is accepted, and so is a DMA request
 presented in the first cycle in which ``dma_req_ready`` is high.
 
-The register domain keeps running. Its ``WATERMARK`` value is kept, and
-counter reads are acknowledged as usual. Within 24 ``csr_clk`` cycles after
-the reset is released the counter values read reach the counts made after
-the reset, and the core copy of ``WATERMARK`` equals the register value.
-Before then a counter read may return a snapshot taken at any time up to
-the assertion of the reset, which the first counter round after the reset
-resends unchanged.
+The register domain keeps running, and its ``WATERMARK`` value is kept.
+Within 24 ``csr_clk`` cycles after the reset is released the counter values
+read reach the counts made after the reset, and the core copy of
+``WATERMARK`` equals the register value. The first counter round after the
+reset resends the held counters unchanged and marked as not loaded. Until
+the register domain has captured that round, a counter read may return a
+snapshot taken at any time up to the assertion of the reset. Once it has,
+counter reads wait for the next round, which carries the counts made after
+the reset.
 
 6.3 Register-domain reset alone
 -------------------------------

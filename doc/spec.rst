@@ -896,27 +896,25 @@ Its check stage, grants and result FIFO are written from the RTL as built.
 with ``-O2 -mcx16``. A run fails when rumur is missing, when it takes more
 than 300 s, or when its log does not end with "No error found". A cover
 that is never hit is reported as an error, and a cover that the sizes of
-a run rule out is written to hold trivially. A run with a listed miss
-passes only when it stops on exactly that assertion, so the miss stays
-visible. The runs are listed below, with the states and seconds that
-each reported in the last ``make model``, which took 15 min 18 s with the
-compilation.
+a run rule out is written to hold trivially. The runs are listed below,
+with the states and seconds that each reported in the last ``make model``,
+which took 14 min 18 s with the compilation.
 
 =====================  ============  ====================================================  =========  =====
 Run                    Model         Sizes                                                 States     s
 =====================  ============  ====================================================  =========  =====
-messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  44
+messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  43
                                      ROB 2, 1 result slot, 1 DMA request, full stores
-messages_register      message       both handshakes and both resets, one-bit counts,      1,762,555  40
+messages_register      message       both handshakes and both resets, one-bit counts,      1,638,099  43
                                      two watermark values
-messages_early_reset   message       as messages_register, with a core reset before the    92,052     0
-                                     held counters are first loaded (listed miss)
-check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      870,143    134
+messages_early_reset   message       as messages_register, with a core reset before the    2,011,953  57
+                                     held counters are first loaded
+check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      870,143    119
                                      ROB 2, 3 result slots, byte masks, marked store
-check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     342,487    146
-check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        227,778    32
+check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     342,487    130
+check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        227,778    28
                                      store
-check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         670,280    91
+check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         670,280    93
                                      stores to two doublewords
 check_stream           check stage   {load bank 0, load bank 1} every cycle, queue         192        0
                                      depth 3, ROB 16, 3 result slots
@@ -929,9 +927,11 @@ watermark of 0 or of the buffer size. The run check_forward exists
 because four ROB writes in one edge need a buffer of three and stores to
 two banks.
 
-The run messages_early_reset was made before the RTL gained the loaded
-flag of section 7.1, and the message model does not have the flag yet.
-It still stops on its listed miss, so the fix is not yet model-checked.
+The run messages_early_reset models the loaded flag of section 7.1. The
+flag crosses without a synchronizer, so a capture within one ``core_clk``
+period of its fall at a core reset may take either value, and the model
+lets it. With the flag removed from a copy of the model, the run stops on
+"counter read returns never-written data" after 92,052 states.
 
 17.2 Properties
 ---------------
@@ -1146,8 +1146,8 @@ removes it and the testbench run that repeats it are listed below.
        second capture as valid, and a counter read returns never-written
        data. Message model, run messages_early_reset, 92,052 states.
      - A loaded flag travels with the held counters, and a snapshot is
-       valid only with the flag set (R25). Not yet in the model.
-     - not covered yet
+       valid only with the flag set (R25).
+     - message model, run messages_early_reset
 
 
 18. Verification

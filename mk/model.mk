@@ -21,7 +21,6 @@ messages_register_SOURCE    := model/dmem_messages.m
 messages_register_SET       := MemoryTraffic=false RegisterTraffic=true
 messages_early_reset_SOURCE := model/dmem_messages.m
 messages_early_reset_SET    := MemoryTraffic=false RegisterTraffic=true EarlyCoreReset=true
-messages_early_reset_MISS   := counter read returns never-written data
 
 check_hazard_SOURCE         := model/dmem_check_stage.m
 check_hazard_SET            :=

@@ -24,8 +24,12 @@
 -- paths.
 --
 -- Without EarlyCoreReset no core reset comes before counter_hold is first
--- loaded after power-on, because one that does lets a counter read return
--- the never-loaded counter_hold (run messages_early_reset, a listed miss).
+-- loaded after power-on. With it (run messages_early_reset) one may, and a
+-- counter read must still never return the unloaded counter_hold.
+-- counter_loaded is sampled with the snapshot and falls at a core reset, so
+-- a capture within one core_clk period of the fall takes either value. The
+-- model has two values only, so a snapshot_valid flop that goes metastable
+-- on that capture is left out.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and parts
@@ -78,6 +82,7 @@ type
   RobState:    enum { RobFree, RobWaiting, RobDone };
   DmaState:    enum { DmaIdle, DmaPending, DmaMerge, DmaResponse };
   CsrOp:       enum { CsrNone, CsrRead, CsrWrite };
+  Capture:     enum { CaptureOther, CaptureLate, CaptureUnloaded };
 
   Request: record
     kind: OpKind;
@@ -166,6 +171,7 @@ type
     watermark:  Watermark;
     reqB:       boolean;
     primed:     boolean;
+    loaded:     boolean;
     ackBFirst:  boolean;
     ackBSync:   boolean;
     count:      Count;
@@ -184,21 +190,24 @@ var
   csr:       CsrSide;
   core:      CoreSide;
 
-  -- held data of the two handshakes, not reset, and whether it changed
-  -- less than one core_clk period ago
-  holdA:     Watermark;
-  holdB:     Count;
-  settlingA: boolean;
-  settlingB: boolean;
+  -- held data of the two handshakes, not reset, and whether it or the
+  -- loaded mark changed less than one core_clk period ago
+  holdA:          Watermark;
+  holdB:          Count;
+  settlingA:      boolean;
+  settlingB:      boolean;
+  settlingLoaded: boolean;
 
   -- Reference model, not hardware: the current round taken, a responder
-  -- reset with no round taken since, and a resent counter round.
+  -- reset with no round taken since, a resent counter round, and the kind
+  -- of counter capture at the last register-domain edge.
   pmem:      array [Bank] of array [Row] of Data;
   takenA:    boolean;
   abortA:    boolean;
   takenB:    boolean;
   abortB:    boolean;
   resentB:   boolean;
+  capture:   Capture;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -409,7 +418,8 @@ end;
 -- counts as having had all of its edges since the last register-domain edge
 function CoreSettled(): boolean;
 begin
-  if settlingA | settlingB | isundefined(core.reqAFirst) | isundefined(core.ackBFirst) then
+  if settlingA | settlingB | settlingLoaded
+     | isundefined(core.reqAFirst) | isundefined(core.ackBFirst) then
     return false;
   end;
   if core.reqAFirst != csr.reqA | core.ackBFirst != csr.ackB then
@@ -460,6 +470,7 @@ begin
   core.watermark := WatermarkReset;
   core.reqB := false;
   core.primed := false;
+  core.loaded := false;
   core.ackBSync := true;
   core.count := 0;
 end;
@@ -503,11 +514,13 @@ begin
   undefine holdB;
   settlingA := false;
   settlingB := false;
+  settlingLoaded := false;
   takenA := false;
   abortA := false;
   takenB := false;
   abortB := false;
   resentB := false;
+  capture := CaptureOther;
   if !RegisterTraffic then
     core.watermark := w;
   end;
@@ -954,9 +967,11 @@ rule "core clock edge"
   RegisterTraffic & !CoreSettled()
 ==>
 var
-  settledA: boolean;
+  settledA:     boolean;
+  loadedBefore: boolean;
 begin
   settledA := !settlingA;
+  loadedBefore := core.loaded;
   settlingA := false;
   settlingB := false;
   if core.reset then
@@ -970,6 +985,7 @@ begin
       if core.primed then
         holdB := core.count;
         settlingB := true;
+        core.loaded := true;
       end;
       takenB := false;
       resentB := !core.primed;
@@ -994,6 +1010,7 @@ begin
     core.reqASync := core.reqAFirst;
     core.ackBSync := core.ackBFirst;
   end;
+  settlingLoaded := core.loaded != loadedBefore;
   core.reqAFirst := csr.reqA;
   core.ackBFirst := csr.ackB;
   if CoreSettled() | core.edges = CoreEdgesPerCsrEdge then
@@ -1003,12 +1020,18 @@ begin
   end;
 end;
 
+-- counter_loaded reaches the register domain without a synchronizer, so a
+-- mark that changed less than one core_clk period ago may be captured as
+-- either value. A late capture takes the value from before the change.
+ruleset late: boolean do
 rule "register clock edge"
-  RegisterTraffic & core.edges = CoreEdgesPerCsrEdge
+  RegisterTraffic & core.edges = CoreEdgesPerCsrEdge & (late -> settlingLoaded)
 ==>
 var
-  value: Watermark;
+  value:  Watermark;
+  loaded: boolean;
 begin
+  capture := CaptureOther;
   if csr.reset then
     ResetCsrFlops();
     if csr.resetEdges < 2 then
@@ -1023,10 +1046,16 @@ begin
       else
         csr.snapshot := holdB;
       end;
+      loaded := (late ? !core.loaded : core.loaded);
+      if late & loaded then
+        capture := CaptureLate;
+      elsif !loaded & csr.armed then
+        capture := CaptureUnloaded;
+      end;
       takenB := true;
       abortB := false;
       csr.ackB := true;
-      csr.valid := csr.armed;
+      csr.valid := csr.armed & loaded;
       csr.armed := true;
     elsif !csr.reqBSync & csr.ackB then
       csr.ackB := false;
@@ -1059,6 +1088,7 @@ begin
   csr.ackAFirst := core.ackA;
   csr.reqBFirst := core.reqB;
   core.edges := (CoreSettled() ? CoreEdgesPerCsrEdge : 0);
+end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1105,10 +1135,12 @@ cover "load held behind a store of its doubleword"
   | check.valid & !check.done0 & check.slot[0].kind = LoadOp
     & exists i: SbIndex do i < sbCount & sb[i].addr = check.slot[0].addr & !sb[i].mask[1] end;
 cover "counter read waits for a fresh round" !RegisterTraffic | csr.op = CsrRead & !csr.valid;
-cover "watermark taken while the register domain is in reset"
+cover "watermark request seen while the register domain is in reset"
   !RegisterTraffic | csr.reset & !core.reset & core.reqASync & !core.ackA;
 cover "resent counter round captured"
   !RegisterTraffic | resentB & !csr.reset & csr.reqBSync & !csr.ackB;
+cover "loaded mark captured as it falls" !RegisterTraffic | capture = CaptureLate;
+cover "unloaded round captured after a snapshot" !RegisterTraffic | capture = CaptureUnloaded;
 cover "watermark taken while the register domain is in reset"
   !RegisterTraffic | csr.reset & core.ackA;
 

@@ -80,8 +80,8 @@ reason = "four-phase handshake flags between core_clk and csr_clk, each through 
 # Held data, captured only once the request flag has passed its synchronizer
 [[crossing]]
 scheme = "qualified"
-from   = ["csr.watermark_hold_reg", "csr.counter_hold"]
-reason = "held data of the handshakes, stable from before the request rises until the acknowledge returns"
+from   = ["csr.watermark_hold_reg", "csr.counter_hold", "csr.counter_loaded"]
+reason = "held data of the handshakes, stable from before the request rises until the acknowledge returns; the loaded mark alone can fall at a core reset during a capture, where either value is safe and the flop has a csr_clk period to settle"
 
 # Reset inputs, asserted asynchronously and released through dmem_reset_sync
 [[crossing]]
