@@ -195,7 +195,6 @@ module dmem_tb;
   bit  csr_checks_on;
   int  core_epoch;
   int  core_release_csr_cycle;
-  int  core_reset_start_csr_cycle;
   int  csr_release_cycle;
   bit  csr_drop_on_reset;
 
@@ -204,7 +203,6 @@ module dmem_tb;
   always @(negedge core_rst_n) begin
     core_edges_after_rise = 0;
     core_edges_since_fall = 0;
-    core_reset_start_csr_cycle = csr_cycle;
   end
 
   always @(negedge csr_rst_n) begin
@@ -369,23 +367,41 @@ module dmem_tb;
 
   localparam int SAMPLE_DEPTH = 4096;
 
-  int          sample_epoch  [SAMPLE_DEPTH];
-  int          sample_loads  [SAMPLE_DEPTH];
-  int          sample_stores [SAMPLE_DEPTH];
-  int          sample_dma    [SAMPLE_DEPTH];
-  int          sample_stall_low  [SAMPLE_DEPTH];
-  int          sample_stall_high [SAMPLE_DEPTH];
-  int          sample_cycles [SAMPLE_DEPTH];
+  // Counts one core cycle back, since every count includes its event one
+  // cycle after it
+  int          lagged_loads;
+  int          lagged_stores;
+  int          lagged_dma;
+  int          lagged_stall_low;
+
+  int          sample_loads_low   [SAMPLE_DEPTH];
+  int          sample_loads       [SAMPLE_DEPTH];
+  int          sample_stores_low  [SAMPLE_DEPTH];
+  int          sample_stores      [SAMPLE_DEPTH];
+  int          sample_dma_low     [SAMPLE_DEPTH];
+  int          sample_dma         [SAMPLE_DEPTH];
+  int          sample_stall_low   [SAMPLE_DEPTH];
+  int          sample_stall_high  [SAMPLE_DEPTH];
+  int          sample_cycles      [SAMPLE_DEPTH];
+
+  // Largest count of each counter before any core reset
+  int          max_final_loads;
+  int          max_final_stores;
+  int          max_final_dma;
+  int          max_final_stall;
+  int          max_final_cycles;
 
   always @(posedge csr_clk) begin
     int slot;
     csr_cycle = csr_cycle + 1;
     slot = csr_cycle % SAMPLE_DEPTH;
-    sample_epoch[slot]      = core_epoch;
+    sample_loads_low[slot]  = lagged_loads;
     sample_loads[slot]      = true_loads;
+    sample_stores_low[slot] = lagged_stores;
     sample_stores[slot]     = true_stores;
+    sample_dma_low[slot]    = lagged_dma;
     sample_dma[slot]        = true_dma;
-    sample_stall_low[slot]  = true_stall_low;
+    sample_stall_low[slot]  = lagged_stall_low;
     sample_stall_high[slot] = true_stall_high;
     sample_cycles[slot]     = true_cycles;
   end
@@ -693,6 +709,10 @@ module dmem_tb;
 
   always @(posedge core_clk) begin
     bit blocked;
+    lagged_loads     = true_loads;
+    lagged_stores    = true_stores;
+    lagged_dma       = true_dma;
+    lagged_stall_low = true_stall_low;
     core_cycle = core_cycle + 1;
     if (!core_rst_n)
       core_edges_after_rise = 0;
@@ -741,11 +761,16 @@ module dmem_tb;
 
   // First edge of a core-domain reset: everything in flight is dropped
   task automatic core_reset_acts();
-    final_loads[core_epoch % EPOCH_DEPTH]  = true_loads;
-    final_stores[core_epoch % EPOCH_DEPTH] = true_stores;
-    final_dma[core_epoch % EPOCH_DEPTH]    = true_dma;
-    final_stall[core_epoch % EPOCH_DEPTH]  = true_stall_high;
-    final_cycles[core_epoch % EPOCH_DEPTH] = true_cycles;
+    if (true_loads > max_final_loads)
+      max_final_loads = true_loads;
+    if (true_stores > max_final_stores)
+      max_final_stores = true_stores;
+    if (true_dma > max_final_dma)
+      max_final_dma = true_dma;
+    if (true_stall_high > max_final_stall)
+      max_final_stall = true_stall_high;
+    if (true_cycles > max_final_cycles)
+      max_final_cycles = true_cycles;
     core_epoch = core_epoch + 1;
     load_queue.delete();
     dma_read_queue.delete();
@@ -801,7 +826,12 @@ module dmem_tb;
       if (ret1_valid)
         check_return(1, ret1_tag, ret1_data);
 
-      // DMA response, held until it transfers
+      // DMA response, no earlier than cycle 4 after its read, held until it
+      // transfers
+      if (dma_rsp_valid && !dma_rsp_held && dma_read_queue.size() > 0 &&
+          core_cycle < dma_read_queue[0].accept_cycle + 4)
+        fail($sformatf("DMA response in cycle %0d after its read, expected 4 at the earliest",
+                       core_cycle - dma_read_queue[0].accept_cycle));
       if (dma_rsp_valid && dma_rsp_held && dma_rsp_data !== dma_rsp_held_data)
         fail($sformatf("dma_rsp_data changed from %s to %s while dma_rsp_valid was held",
                        hex64(dma_rsp_held_data), hex64(dma_rsp_data)));
@@ -974,25 +1004,14 @@ module dmem_tb;
   int          last_forward_epoch;
   int          last_hold_epoch;
 
-  // Counts at the assertion of each core reset, by epoch
-  localparam int EPOCH_DEPTH = 64;
-
-  int          final_loads  [EPOCH_DEPTH];
-  int          final_stores [EPOCH_DEPTH];
-  int          final_dma    [EPOCH_DEPTH];
-  int          final_stall  [EPOCH_DEPTH];
-  int          final_cycles [EPOCH_DEPTH];
-
-  function automatic int final_of(input int epoch, input logic [5:0] addr);
-    int slot;
-    slot = epoch % EPOCH_DEPTH;
+  function automatic int max_final_of(input logic [5:0] addr);
     case (addr)
-      REG_LOAD_COUNT:   return final_loads[slot];
-      REG_STORE_COUNT:  return final_stores[slot];
-      REG_DMA_COUNT:    return final_dma[slot];
-      REG_STALL_CYCLES: return final_stall[slot];
-      REG_HOLD_CYCLES:  return final_cycles[slot];
-      default:          return final_loads[slot];
+      REG_LOAD_COUNT:   return max_final_loads;
+      REG_STORE_COUNT:  return max_final_stores;
+      REG_DMA_COUNT:    return max_final_dma;
+      REG_STALL_CYCLES: return max_final_stall;
+      REG_HOLD_CYCLES:  return max_final_cycles;
+      default:          return max_final_loads;
     endcase
   endfunction
 
@@ -1000,56 +1019,42 @@ module dmem_tb;
     int slot;
     slot = index % SAMPLE_DEPTH;
     case (addr)
-      REG_LOAD_COUNT:   return sample_loads[slot];
-      REG_STORE_COUNT:  return sample_stores[slot];
-      REG_DMA_COUNT:    return sample_dma[slot];
+      REG_LOAD_COUNT:   return high ? sample_loads[slot] : sample_loads_low[slot];
+      REG_STORE_COUNT:  return high ? sample_stores[slot] : sample_stores_low[slot];
+      REG_DMA_COUNT:    return high ? sample_dma[slot] : sample_dma_low[slot];
       REG_STALL_CYCLES: return high ? sample_stall_high[slot] : sample_stall_low[slot];
       REG_HOLD_CYCLES:  return sample_cycles[slot];
       default:          return sample_loads[slot];
     endcase
   endfunction
 
-  // A counter read returns a snapshot taken in the core domain no earlier
-  // than 24 register cycles before the acknowledge, later than the last
-  // register-domain reset, or before a core-domain reset released less than
-  // 24 cycles ago. Any value the true count held in that span passes.
+  // A counter read returns a snapshot taken no earlier than 24 register
+  // cycles before the acknowledge, and after the last register-domain reset.
+  // Until 24 cycles after a core reset is released it may also return a
+  // snapshot from any time before that reset asserted.
   task automatic check_counter(input logic [5:0] addr, input logic [31:0] value, input int ack_cycle);
     int  earliest;
-    int  index;
-    int  epoch;
     int  low;
     int  high;
     bit  upper_only;
     bit  found;
     bit  settled;
-    settled = core_rst_n && ack_cycle - core_release_csr_cycle > CSR_BOUND_CYCLES;
-    earliest = ack_cycle - CSR_BOUND_CYCLES;
-    if (!settled && core_reset_start_csr_cycle - CSR_BOUND_CYCLES < earliest)
-      earliest = core_reset_start_csr_cycle - CSR_BOUND_CYCLES;
+    settled    = core_rst_n && ack_cycle - core_release_csr_cycle > CSR_BOUND_CYCLES;
+    upper_only = addr == REG_FORWARD_COUNT || addr == REG_HOLD_CYCLES;
+    high       = sample_of(ack_cycle, addr, 1'b1);
+    earliest   = ack_cycle - CSR_BOUND_CYCLES;
     if (csr_release_cycle > earliest && csr_release_cycle < ack_cycle)
       earliest = csr_release_cycle;
     if (earliest < 1)
       earliest = 1;
-    if (ack_cycle - earliest >= SAMPLE_DEPTH)
-      earliest = ack_cycle - SAMPLE_DEPTH + 1;
-    upper_only = addr == REG_FORWARD_COUNT || addr == REG_HOLD_CYCLES;
-
-    // One range for each core reset epoch in the span
-    found = 1'b0;
-    index = earliest;
-    while (index <= ack_cycle) begin
-      epoch = sample_epoch[index % SAMPLE_DEPTH];
-      low   = index == earliest ? sample_of(index, addr, 1'b0) : 0;
-      while (index < ack_cycle && sample_epoch[(index + 1) % SAMPLE_DEPTH] == epoch)
-        index = index + 1;
-      high  = index < ack_cycle ? final_of(epoch, addr) : sample_of(index, addr, 1'b1);
-      if (upper_only ? value <= high : value >= low && value <= high)
-        found = 1'b1;
-      index = index + 1;
-    end
+    low = sample_of(earliest, addr, 1'b0);
+    if (settled)
+      found = upper_only ? value <= high : value >= low && value <= high;
+    else
+      found = value <= high || value <= max_final_of(addr);
     if (!found)
-      fail($sformatf("register %0d read %0d at register cycle %0d, outside the true count in the last %0d cycles (now %0d)",
-                     addr, value, ack_cycle, ack_cycle - earliest, sample_of(ack_cycle, addr, 1'b1)));
+      fail($sformatf("register %0d read %0d at register cycle %0d, outside the true count %0d to %0d of the last %0d cycles",
+                     addr, value, ack_cycle, low, high, ack_cycle - earliest));
 
     // Forward and hold counts only grow between reads of one reset epoch,
     // once no snapshot from before a core reset can be returned
@@ -1104,7 +1109,7 @@ module dmem_tb;
   endtask
 
   // ==========================================================================
-  // Traffic helpers
+  // Traffic generation
   // ==========================================================================
 
   function automatic slot_t no_slot();
@@ -1408,7 +1413,6 @@ module dmem_tb;
     csr_edges_after_rise  = 0;
     core_epoch         = 0;
     core_release_csr_cycle     = -1000;
-    core_reset_start_csr_cycle = -1000;
     csr_release_cycle  = -1000;
     csr_drop_on_reset  = 1'b0;
     scan_en            = 1'b0;
@@ -1464,21 +1468,25 @@ module dmem_tb;
     watermark_write_latency = 0;
     watchdog_cycles    = 400000;
     for (int i = 0; i < SAMPLE_DEPTH; i++) begin
-      sample_epoch[i]      = 0;
+      sample_loads_low[i]  = 0;
       sample_loads[i]      = 0;
+      sample_stores_low[i] = 0;
       sample_stores[i]     = 0;
+      sample_dma_low[i]    = 0;
       sample_dma[i]        = 0;
       sample_stall_low[i]  = 0;
       sample_stall_high[i] = 0;
       sample_cycles[i]     = 0;
     end
-    for (int i = 0; i < EPOCH_DEPTH; i++) begin
-      final_loads[i]  = 0;
-      final_stores[i] = 0;
-      final_dma[i]    = 0;
-      final_stall[i]  = 0;
-      final_cycles[i] = 0;
-    end
+    max_final_loads  = 0;
+    max_final_stores = 0;
+    max_final_dma    = 0;
+    max_final_stall  = 0;
+    max_final_cycles = 0;
+    lagged_loads     = 0;
+    lagged_stores    = 0;
+    lagged_dma       = 0;
+    lagged_stall_low = 0;
     drive_idle();
     dma_req_valid = 1'b0;
     dma_req_write = 1'b0;

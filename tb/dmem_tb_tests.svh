@@ -527,36 +527,46 @@
 
   // Each lane forwarded from an older store, after a younger store to the
   // same doubleword that leaves that lane out has entered in slot 0, in
-  // slot 1, or beside the older store in one packet
+  // slot 1, beside the older store in one packet, or ahead of the load in
+  // its own packet. One load is checked in the cycle after the younger store
+  // entered, and one alone, with the intake empty, returning in cycle 3.
   task automatic forward_lane_cases();
     logic [11:0] x;
     logic [7:0]  others;
     read_forward_hold(forward_before, hold_before);
     for (int lane = 0; lane < 8; lane++)
-      for (int variant = 0; variant < 3; variant++) begin
+      for (int variant = 0; variant < 4; variant++) begin
         wait_core_idle();
         wait_core_cycles(48);
-        x = make_dw(4 + (lane + variant) % 8, 40 + 3 * lane + variant);
+        x = make_dw(4 + (lane + variant) % 8, 40 + 4 * lane + variant);
         others = ~(8'h01 << lane);
         jam_store_buffer(0);
         case (variant)
           0: begin
             push(store_slot(x, random64(), 8'hFF), no_slot());
             push(store_slot(x, random64(), others), no_slot());
+            push(load_slot(x, 8'h01 << lane, 1'b1, 0), no_slot());
           end
           1: begin
             push(store_slot(x, random64(), 8'hFF), no_slot());
             push(no_slot(), store_slot(x, random64(), others));
+            push(load_slot(x, 8'h01 << lane, 1'b0, 0), no_slot());
           end
-          default:
+          2: begin
             push(store_slot(x, random64(), 8'hFF), store_slot(x, random64(), others));
+            push(load_slot(x, 8'h01 << lane, 1'b1, 0), no_slot());
+          end
+          default: begin
+            push(store_slot(x, random64(), 8'hFF), no_slot());
+            push(store_slot(x, random64(), others), load_slot(x, 8'h01 << lane, 1'b0, 0));
+          end
         endcase
         push_bubbles(5);
         push(load_slot(x, 8'h01 << lane, random32() % 2 == 0, FLAG_FORWARD_LATENCY), no_slot());
         push(load_slot(x, 8'hFF, 1'b0, 0), no_slot());
       end
     wait_core_idle();
-    expect_forward_hold("lanes forwarded past a younger store", 48, 0, 0);
+    expect_forward_hold("lanes forwarded past a younger store", 96, 0, 0);
   endtask
 
   // Loads forwarded in the cycle in which two bank loads reach the ROB
@@ -705,6 +715,23 @@
     wait_core_idle();
   endtask
 
+  // Three partial stores take three credits of a bank, which come back one
+  // at a time with the bank otherwise idle; a burst then uses every credit
+  task automatic credit_bursts();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_core_idle();
+      wait_core_cycles(24);
+      push(store_slot(make_dw(bank, 140), random64(), 8'h0F), store_slot(make_dw(bank, 141), random64(), 8'hF0));
+      push(store_slot(make_dw(bank, 142), random64(), 8'h33), no_slot());
+      push_bubbles(20);
+      for (int i = 0; i < 6; i++)
+        push(store_slot(make_dw(bank, 143 + i), random64(), 8'h5A),
+             load_slot(make_dw(bank, 140 + (i + 1) % 3), random_load_be(), 1'b1, 0));
+      push(load_slot(make_dw(bank, 143), 8'hFF, 1'b0, 0), load_slot(make_dw(bank, 148), 8'hFF, 1'b0, 0));
+    end
+    wait_core_idle();
+  endtask
+
   // Mixed packets while a full store buffer frees one entry every two cycles
   task automatic full_buffer_mix();
     logic [11:0] dw;
@@ -767,6 +794,7 @@
 
     full_buffer_mix();
     result_pileup();
+    credit_bursts();
 
     // Random traffic on three neighbouring banks at a time, many loads
     // covered by buffered stores
