@@ -23,25 +23,39 @@ run that made it; run records are in `runs/`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Accesses per cycle, conflict-free stream | >= 2.0 | 2.0 | bench `test=workload` | |
-| Conflict-free load latency (cycles) | <= 8 | 7 | bench `test=workload` | |
-| Cells as synthesized | about 50,000, at most 100,000 | 76,139 at depth 3 | synth-depth | |
-| Placed WNS at SS, 1.156 ns | >= -58 ps | | place-base | |
-| Placed WNS at SS, 1.111 ns | reported | | place-base | |
-| Utilization at placement | 56% planned | | place-base | |
-| Aspect ratio | <= 1.2 | | place-base | |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | | CI function step | |
-| Routed timing, GDS, DRC, LVS, IR drop, power | sign-off | not run yet | | |
+| Accesses per cycle, conflict-free stream | at least 2.0 | 2.000 | bench `test=workload` (landing checks) | 2c5e6a8 |
+| Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | 2c5e6a8 |
+| Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | 2c5e6a8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | landing checks | 2c5e6a8 |
+| Lines / branches covered | 90% / 90% | 99.5% / 99.3% | sign-off coverage check | 2c5e6a8 |
+| Cells as synthesized | about 50,000, ceiling 100,000 | 80,874 at depth 4, 76,139 at depth 3 | synth-depth | 1852d31 |
+| Utilization, placed | 56% planned | 51.3% (55.9% with hold and repair allowances) | place-base | d8c7448 |
+| Aspect ratio | at most 1.2 | 1.012 (core 209.088 x 211.680 um) | place-base | d8c7448 |
+| Placed WNS at SS, 1.156 ns | at least -58 ps | 0 (worst path +23.5 ps) | place-base | d8c7448 |
+| Placed WNS at SS, 1.111 ns | reported | 0 (worst path +1.0 ps) | place-base | d8c7448 |
+| SLVT share of cells | at most 35% | 5.7% placed | place-base | d8c7448 |
+| Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | d8c7448 |
+| Clock tree, routed timing, GDS, DRC, LVS, power, IR drop | sign-off | not reached | cts-trial stopped in hold repair | d2c7f94 |
 
 ## State
 
-Closed: RTL of every unit at full size, the testbench with its reference
-model, the two Murphi models, constraints for both modes, and the flow through
-detailed placement with the designed floorplan and power grid.
+Closed: the specification and its review table, RTL of every unit at full
+size, the testbench with its reference model (every run passes), both Murphi
+models (`make model`, every run passes), constraints for both modes, and the
+flow through detailed placement with the designed floorplan, power grid, scan
+swap and stitching. The landing checks pass: lock, design, bench and mutants
+on the RTL, the flow through placement with its own check, `signoff run
+--early` on the placed database, and the own floorplan check with its
+self-test.
 
-Open: clock tree, routing, GDS and the full sign-off run, the 900 MHz ECO,
-and coverage. Every open item stands in `signoff/pending` with its figure.
-The design is not signed off.
+Open: the clock tree (the first attempt left the 81 clock gates on a short
+tree of their own and missed hold at 13,826 endpoints), routing, GDS and the
+whole sign-off run, `make signoff`, the scan shift and four-state
+simulations, RTL freeze, and the 900 MHz ECO. Every open item stands in
+`signoff/pending` with its figure. The design is not signed off.
+
+The landing checks take about 55 minutes from an empty build folder, well
+over the 20 minutes aimed at, mainly in placement (22 minutes on 8 threads).
 
 ## Tools
 
