@@ -14,7 +14,7 @@ Setup figures are at SS and 1.156 ns unless stated, hold at FF.
 Run             Stage         WNS (ps)  TNS      Hold      Overflow    DRC    Area                  Commit
 ==============  ============  ========  =======  ========  ==========  =====  ====================  ========
 synth-depth     synthesis     n/a       n/a      n/a       n/a         n/a    10,055 um2 of cells   1852d31
-place-base      placement     0         0        +10.8     0.84% est.  n/a    51.3% utilization     d8c7448
+place-base      placement     0         0        +4.5      1.05 est.   n/a    51.3% utilization     aa25aae
 cts-trial       clock tree    stopped   stopped  -74.6     n/a         n/a    +1.8% in repair       d2c7f94
 ==============  ============  ========  =======  ========  ==========  =====  ====================  ========
 

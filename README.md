@@ -29,12 +29,12 @@ run that made it; run records are in `runs/`.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | landing checks | 2c5e6a8 |
 | Lines / branches covered | 90% / 90% | 99.5% / 99.3% | sign-off coverage check | 2c5e6a8 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 80,874 at depth 4, 76,139 at depth 3 | synth-depth | 1852d31 |
-| Utilization, placed | 56% planned | 51.3% (55.9% with hold and repair allowances) | place-base | d8c7448 |
-| Aspect ratio | at most 1.2 | 1.012 (core 209.088 x 211.680 um) | place-base | d8c7448 |
-| Placed WNS at SS, 1.156 ns | at least -58 ps | 0 (worst path +23.5 ps) | place-base | d8c7448 |
-| Placed WNS at SS, 1.111 ns | reported | 0 (worst path +1.0 ps) | place-base | d8c7448 |
-| SLVT share of cells | at most 35% | 5.7% placed | place-base | d8c7448 |
-| Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | d8c7448 |
+| Utilization, placed | 56% planned | 51.3% (55.9% with hold and repair allowances) | place-base | aa25aae |
+| Aspect ratio | at most 1.2 | 1.012 (core 209.088 x 211.680 um) | place-base | aa25aae |
+| Placed WNS at SS, 1.156 ns | at least -58 ps | 0 (worst core_clk path +82.0 ps) | place-base | aa25aae |
+| Placed WNS at SS, 1.111 ns | reported | -2.4 ps (a reset path through the scan bypass; worst core_clk path +37.0 ps) | place-base | aa25aae |
+| SLVT share of cells | at most 35% | 5.5% placed | place-base | aa25aae |
+| Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 | Clock tree, routed timing, GDS, DRC, LVS, power, IR drop | sign-off | not reached | cts-trial stopped in hold repair | d2c7f94 |
 
 ## State
