@@ -25,3 +25,4 @@ Records:
   1.111 ns with the check-stage paths, and the layout picture.
 - ``cts-trial.rst``: first clock tree, stopped in hold repair.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
+- ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.
