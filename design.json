@@ -51,7 +51,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/dmem_tb_pkg.sv",
+  "model": "tb/dmem_tb.sv",
   "macros": [
     "fakeram_256x64"
   ],
