@@ -35,7 +35,7 @@ run that made it; run records are in `runs/`.
 | Placed WNS at SS, 1.111 ns | reported | -2.4 ps (a reset path through the scan bypass; worst core_clk path +37.0 ps) | place-base | aa25aae |
 | SLVT share of cells | at most 35% | 5.5% placed | place-base | aa25aae |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
-| Clock tree, routed timing, GDS, DRC, LVS, power, IR drop | sign-off | not reached | cts-trial stopped in hold repair | d2c7f94 |
+| Clock tree, routed timing, GDS, DRC, LVS, power, IR drop | sign-off | not reached; a tree built alone: setup -401 ps, hold -71.7 ps before repair | cts-trial | aa25aae |
 
 ## State
 
@@ -48,8 +48,10 @@ on the RTL, the flow through placement with its own check, `signoff run
 --early` on the placed database, and the own floorplan check with its
 self-test.
 
-Open: the clock tree (the first attempt left the 81 clock gates on a short
-tree of their own and missed hold at 13,826 endpoints), routing, GDS and the
+Open: the clock tree (two attempts put the 81 clock gates on a short tree
+of their own, 215 ps ahead of the flops, and the reset-gated port outputs
+missed their one-period bound once the reset input counts from the mean
+arrival; run cts-trial), routing, GDS and the
 whole sign-off run, `make signoff`, the scan shift and four-state
 simulations, RTL freeze, and the 900 MHz ECO. Every open item stands in
 `signoff/pending` with its figure. The design is not signed off.
