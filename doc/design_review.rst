@@ -294,3 +294,23 @@ yet, the table says so.
        takes a snapshot as valid only with the flag set.
      - message model, run messages_early_reset (2,011,953 states with the
        flag); no testbench run resets the core that soon after power-on
+   * - R26
+     - The reset gates on the handshake outputs (``issue_stall``, both
+       ``ret`` valids, ``dma_req_ready``, ``dma_rsp_valid``, ``csr_ack``)
+       give the asynchronous reset inputs combinational paths to output
+       ports and, through ``dma_rsp_valid``, into the DMA response FIFO.
+       Once the tree is built the reset input counts from the mean
+       register arrival, and these paths miss their one-period bound by
+       up to 491 ps.
+     - high
+     - Open. Either the ports close at the first clock edge of the reset,
+       when the logic behind them enters reset, or the specification
+       derives a longer bound for these paths.
+     - clock tree attempt (run cts-trial); not fixed yet
+   * - R27
+     - The tree builder puts the 81 clock gates on a short tree of their
+       own, about 215 ps ahead of the flops, so paths from gated into
+       ungated flops miss hold and the gate enables miss setup.
+     - high
+     - Open. The gates must be balanced against the register tree.
+     - clock tree attempt (run cts-trial); not fixed yet
