@@ -98,7 +98,15 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export SKIP_REPORT_METRICS    = 1
 
 # ==============================================================================
-# Repair and clock tree
+# Routing layers
+# ==============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# ==============================================================================
+# Clock tree and repair
 # ==============================================================================
 
 # Setup is repaired to 45 ps beyond zero slack, the margin that the 900 MHz
@@ -113,10 +121,13 @@ export PRE_CTS_TCL            = $(DMEM_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DMEM_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# A tree of BUFx12 on M5 wires gives less insertion delay, and so less
+# derated skew, than the BUFx24 that the builder picks by default.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
 # ==============================================================================
-# Routing layers
+# Routing and finish
 # ==============================================================================
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FINAL_REPORT_TCL   = $(DMEM_FLOW)/final_pre.tcl
+

@@ -6,6 +6,11 @@
 # chain 7 the csr_clk flops. Each chain snakes through its strip in bands, so
 # every shift path is short. A synchronizer's first stage is followed straight
 # by its second stage, so no chain ends on a first stage.
+#
+# The script runs twice. After global placement it stitches by location.
+# After the clock tree it stitches again with the same strips, and inside a
+# strip it keeps the flops of one clock leaf together, so most shift paths
+# join two flops of one leaf and need no hold buffer.
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
@@ -81,12 +86,13 @@ proc source_inst {net} {
 }
 
 # Flop that a net alone feeds, through at most four single-fanout gates such
-# as the synchronous reset of a synchronizer's second stage
+# as the synchronous reset of a synchronizer's second stage. Scan inputs do
+# not count, so stitched chains are read the same way.
 proc sole_successor_flop {net} {
     for {set depth 0} {$depth <= 4 && $net ne "NULL"} {incr depth} {
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
                 lappend loads $iterm
             }
         }
@@ -184,6 +190,28 @@ proc snake {units band} {
     return $ordered
 }
 
+# Leaves in the order in which the snake first meets them
+proc leaf_groups {ordered} {
+    set groups [dict create]
+    foreach unit $ordered {
+        set leaf [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+        dict lappend groups $leaf $unit
+    }
+    set regrouped {}
+    dict for {leaf units} $groups {
+        lappend regrouped {*}$units
+    }
+    return $regrouped
+}
+
+proc chain_order {units band} {
+    set ordered [snake $units $band]
+    if {[info exists ::dmem_clock_tree_built]} {
+        set ordered [leaf_groups $ordered]
+    }
+    return $ordered
+}
+
 set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 set core_units [units_of $flops $domain core_clk $second_of $paired]
@@ -192,9 +220,9 @@ set count [llength $core_units]
 for {set chain 0} {$chain < 7} {incr chain} {
     set first [expr {$chain * $count / 7}]
     set last  [expr {($chain + 1) * $count / 7 - 1}]
-    lappend chains [snake [lrange $core_units $first $last] $band]
+    lappend chains [chain_order [lrange $core_units $first $last] $band]
 }
-lappend chains [snake [units_of $flops $domain csr_clk $second_of $paired] $band]
+lappend chains [chain_order [units_of $flops $domain csr_clk $second_of $paired] $band]
 
 # ------------------------------------------------------------------------------
 # Stitching

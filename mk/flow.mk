@@ -27,14 +27,18 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 # A stamp is rewritten only when the digest of its inputs changes, so a stage
 # reruns on changed content and never on a fresh date alone. Comment lines of
-# the Tcl and make inputs are left out of the digest, and synthesis reads only
-# the settings above the floorplan section of config.mk.
-SYNTH_INPUTS     = $(or $(DMEM_VERILOG),$(sort $(wildcard rtl/*.v)))
-SYNTH_SETTINGS   = sed -n '1,/^\# Floorplan$$/p' flow/config.mk
-SDC_INPUTS       = constraints/dmem.sdc
-FLOORPLAN_INPUTS = flow/config.mk flow/core_area.mk flow/scan_swap.tcl flow/macro_place.tcl \
-	flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/io_pins.tcl flow/place_supply.tcl
+# the Tcl and make inputs are left out of the digest. Each stage reads its own
+# sections of config.mk and the stamp of the stage before it.
+SYNTH_INPUTS      = $(or $(DMEM_VERILOG),$(sort $(wildcard rtl/*.v)))
+SYNTH_SETTINGS    = sed -n '1,/^\# Floorplan$$/p' flow/config.mk
+PLACE_SETTINGS    = sed -n '/^\# Floorplan$$/,/^\# Clock tree and repair$$/p' flow/config.mk
+CTS_SETTINGS      = sed -n '/^\# Clock tree and repair$$/,/^\# Routing and finish$$/p' flow/config.mk
+ROUTE_SETTINGS    = sed -n '/^\# Routing and finish$$/,$$p' flow/config.mk
+SDC_INPUTS        = constraints/dmem.sdc
+FLOORPLAN_INPUTS  = flow/core_area.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS      = flow/scan_stitch.tcl flow/io_pins.tcl flow/place_supply.tcl
+CTS_INPUTS        = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS      = flow/final_pre.tcl
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -51,10 +55,16 @@ $(FLOW_STAMPS)/sdc.sha1: $(FLOW_STAMPS)/synth.sha1 FORCE
 	$(call content_stamp,$(SDC_INPUTS),$(FLOW_STAMPS)/synth.sha1)
 
 $(FLOW_STAMPS)/floorplan.sha1: $(FLOW_STAMPS)/sdc.sha1 FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_STAMPS)/sdc.sha1)
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_STAMPS)/sdc.sha1,$(PLACE_SETTINGS))
 
 $(FLOW_STAMPS)/place.sha1: $(FLOW_STAMPS)/floorplan.sha1 FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_STAMPS)/floorplan.sha1)
+
+$(FLOW_STAMPS)/cts.sha1: $(FLOW_STAMPS)/place.sha1 FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_STAMPS)/place.sha1,$(CTS_SETTINGS))
+
+$(FLOW_STAMPS)/route.sha1: $(FLOW_STAMPS)/cts.sha1 FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts.sha1,$(ROUTE_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -80,9 +90,31 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 $(FLOW_WORK)/place_report.txt: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 	DMEM_REPORT=$@ $(call ORFS_RUN,flow/place_report.tcl,place_report)
 
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
+	$(ORFS) do-cts
+
+# Global routing is judged before detailed routing starts, so it is a stage
+# of its own.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) gds
+
 synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place_report.txt ## global and detailed placement, with a timing report
+cts: $(FLOW_RESULTS)/4_cts.odb ## clock tree, SRAM clocks and repair
+grt: $(FLOW_RESULTS)/5_1_grt.odb ## global routing with repair
+route: $(FLOW_RESULTS)/5_route.odb ## detailed routing and fill cells
+final: $(FLOW_RESULTS)/6_final.odb ## metal fill, final database and reports
+gds: $(FLOW_RESULTS)/6_final.gds ## GDS merged with the kit's cells
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -127,6 +159,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route final gds core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:
