@@ -44,23 +44,33 @@ its run record.
 3. Resets
 =========
 
-``core_rst_n`` and ``csr_rst_n`` are active low, asserted asynchronously
-and released synchronously inside the block, each through two flops of its
-own clock. They may be asserted and released in any order, and either
-alone. The clock of a domain must run while its reset is released, because
-every flop other than the synchronizer resets synchronously. Any pulse that
-meets the minimum pulse width of the synchronizer flops resets the whole
-domain.
+``core_rst_n`` and ``csr_rst_n`` are active low. Inside the block each
+passes through four flops of its own clock: two that the input clears
+asynchronously and that release it, then two plain flops, so that every
+other flop sees the reset assert and release at a clock edge. They may be
+asserted and released in any order, and either alone. The clock of a
+domain must run while its reset is asserted and released, because every
+flop other than the first two resets synchronously. Any pulse that meets
+the minimum pulse width of the first two flops resets the whole domain,
+because they hold the reset for at least two edges after it ends.
 
-A reset of one domain leaves the other running. No port accepts a transfer
-while the logic behind it is in reset, and every port closes as soon as
-its reset input falls. ``issue_stall`` falls and ``dma_req_ready`` rises at
-the fourth ``core_clk`` edge after ``core_rst_n`` rises, and the first
-packet may be presented as soon as ``issue_stall`` is low. ``csr_ack`` can
-be high from the cycle after the third ``csr_clk`` edge after
-``csr_rst_n`` rises. The register port then answers writes and reads of
-``ID`` and ``WATERMARK`` at once, and counter reads complete once the
-second counter snapshot after the reset has arrived, within 24
+A reset of one domain leaves the other running. The ports of a domain
+close at the second edge of its clock after the reset input falls (the
+third when the fall is close to an edge), and the logic behind them enters
+reset one edge later, so a transfer that the port shows is always taken.
+A store accepted in those two cycles may or may not be written.
+``issue_stall`` falls and ``dma_req_ready`` rises at the fourth
+``core_clk`` edge after ``core_rst_n`` rises, and the first packet may be
+presented as soon as ``issue_stall`` is low. ``csr_ack`` can be high from
+the cycle after the fifth ``csr_clk`` edge after ``csr_rst_n`` rises. The
+register port then answers writes and reads of ``ID`` and ``WATERMARK`` at
+once, and counter reads complete once the second counter snapshot after
+the reset has arrived, within 24 ``csr_clk`` cycles.
+
+While the core domain is held in reset, the register port keeps answering.
+Counter reads return 0, their reset value, without waiting for a snapshot,
+so a master that reads status before it releases the core is never
+blocked. A read waiting when ``core_rst_n`` falls completes within six
 ``csr_clk`` cycles.
 
 
@@ -72,7 +82,8 @@ yet answered are dropped without a response. The fabric must therefore
 reset its side of the DMA port whenever ``core_rst_n`` is asserted, and
 must not wait for responses to requests made before it. Otherwise it will
 pair the next response with a read that was dropped. ``dma_req_ready`` and
-``dma_rsp_valid`` are low throughout the reset.
+``dma_rsp_valid`` are low from the second ``core_clk`` edge of the reset
+until it ends.
 
 DMA accesses take idle bank cycles at the lowest priority and are not
 ordered against the core. Software must order DMA and core accesses to the

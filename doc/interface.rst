@@ -39,8 +39,8 @@ Port              Dir   Width  Clock     Budget      Meaning
 ``req0_be``       in    8      core_clk  input 50%   byte enables, bit i for byte lane i
 ``req0_tag``      in    6      core_clk  input 50%   destination tag, returned with the load
 ``req1_*``        in    113    core_clk  input 50%   slot 1, as slot 0, younger than slot 0
-``issue_stall``   out   1      core_clk  output 55%  no packet is accepted, flop and reset
-``ret0_valid``    out   1      core_clk  output 40%  ``ret0`` carries a load result, flop and reset
+``issue_stall``   out   1      core_clk  output 55%  no packet is accepted, port flop
+``ret0_valid``    out   1      core_clk  output 40%  ``ret0`` carries a load result, port flop
 ``ret0_tag``      out   6      core_clk  output 40%  tag of that load, from flops
 ``ret0_data``     out   64     core_clk  output 40%  result of that load, from flops
 ``ret1_*``        out   71     core_clk  output 40%  second return of the cycle, younger than ``ret0``
@@ -60,8 +60,8 @@ Port                Dir   Width  Clock     Budget      Meaning
 ``dma_req_addr``    in    12     core_clk  input 40%   doubleword address, bank bits 3 to 0, row bits 11 to 4
 ``dma_req_wdata``   in    64     core_clk  input 40%   write data, byte lane i on bits 8i+7 to 8i
 ``dma_req_be``      in    8      core_clk  input 40%   byte enables of a write
-``dma_req_ready``   out   1      core_clk  output 40%  a request can be taken, flop and reset
-``dma_rsp_valid``   out   1      core_clk  output 40%  read data is offered, flop and reset
+``dma_req_ready``   out   1      core_clk  output 40%  a request can be taken, port flop
+``dma_rsp_valid``   out   1      core_clk  output 40%  read data is offered, port flop
 ``dma_rsp_data``    out   64     core_clk  output 40%  read data, from flops
 ``dma_rsp_ready``   in    1      core_clk  input 40%   the fabric takes the read data
 ==================  ====  =====  ========  ==========  ==============================================
@@ -81,7 +81,7 @@ Port             Dir   Width  Clock     Budget       Meaning
 ``csr_write``    in    1      csr_clk   input 4 ns   1 write, 0 read
 ``csr_addr``     in    6      csr_clk   input 4 ns   register index (not a byte address)
 ``csr_wdata``    in    32     csr_clk   input 4 ns   write data
-``csr_ack``      out   1      csr_clk   output 4 ns  the transfer completes in this cycle, flop and reset
+``csr_ack``      out   1      csr_clk   output 4 ns  the transfer completes in this cycle, port flop
 ``csr_rdata``    out   32     csr_clk   output 4 ns  read data, valid with ``csr_ack``, from flops
 ``scan_en``      in    1      static    see 1.4      scan shift enable, clock-gate test enable
 ``scan_mode``    in    1      static    see 1.4      scan mode, replaces both reset synchronizer outputs
@@ -92,10 +92,9 @@ Port             Dir   Width  Clock     Budget       Meaning
 1.4 Budgets and modes
 ---------------------
 
-The entries marked "flop and reset" come from a flop gated by the
-synchronized reset of their domain, so that the port closes as soon as the
-reset input falls (section 6.1). Their output paths therefore start at the
-flop and at the reset synchronizer.
+Every output comes straight from a flop. The entries marked "port flop"
+are reset one edge ahead of the logic behind them, so that the port is
+closed before the logic enters reset (section 6.1).
 
 The fractional budgets come to the figures below at the two periods.
 
@@ -141,10 +140,10 @@ conflicts.
 ------------------------
 
 A packet is accepted at a rising edge of ``core_clk`` at which
-``issue_stall`` is low and the core domain is out of reset. At that edge
-each slot whose ``reqN_valid`` is high is taken. Request fields are
-ignored at every other edge, so a packet presented while ``issue_stall`` is
-high must be presented again. Slot 0 is older than slot 1, and a packet is
+``issue_stall`` is low, also at the edges around a core reset
+(section 6.1). At that edge each slot whose ``reqN_valid`` is high is
+taken. Request fields are ignored at every other edge, so a packet
+presented while ``issue_stall`` is high must be presented again. Slot 0 is older than slot 1, and a packet is
 older than every packet accepted after it.
 
 The intake holds 4 packets, the one in the check stage and three queued
@@ -153,8 +152,7 @@ of the cycle and the packet accepted in the
 cycle, without regard to the packet that leaves the queue in the same
 cycle:
 
-    ``issue_stall`` (next) = in reset or in the cycle after its release,
-    or occupancy + accepted >= 4
+    ``issue_stall`` (next) = port in reset, or occupancy + accepted >= 4
 
 Here accepted is 1 when a packet with at least one valid slot is taken at
 the edge. A stream that dispatches one packet a cycle keeps the occupancy
@@ -248,9 +246,9 @@ no older load outstanding returns in cycle 3 when its bank grants it in its
 first check cycle. The check stage forms bank grants from the credit
 counters in parallel with the store buffer compare, so a forwarded load
 also needs a grant, which is then cancelled and its credit returned. Where
-the bank has no credit free, or a drain takes the bank slot by the
-watermark rule, the load stays in check one more cycle for each cycle
-without a grant.
+the bank has no credit free, or a drain takes the bank slot by the rules
+of 3.3, the load stays in check one more cycle for each cycle without a
+grant.
 
 2.6 Throughput
 --------------
@@ -333,19 +331,27 @@ the same bank grant as loads. Drains run whenever their bank slot is free.
 When a load and a drain want the same bank in one cycle, the drain
 watermark (register ``WATERMARK``) decides:
 
-=========================================================  ======
-Condition at the start of the cycle                        Winner
-=========================================================  ======
-store buffer empty                                         load
-store buffer occupancy below the watermark                 load
-store buffer occupancy at or above the watermark           drain
-a load was held in the check stage in the cycle before     drain
-=========================================================  ======
+=============================================================  ======
+Condition at the start of the cycle                            Winner
+=============================================================  ======
+store buffer empty                                             load
+store buffer occupancy below the watermark                     load
+store buffer occupancy at or above the watermark               drain
+a load was held in the check stage in the cycle before         drain
+the store at the buffer head was not drained in each of the    drain
+8 cycles before
+=============================================================  ======
 
 The occupancy is the number of buffered stores at the start of the cycle.
-When the drains win, they win on every bank in that cycle. A watermark of
-0 gives every drain priority, and a watermark of 16 gives the drain
-priority only when the buffer is full. A write above 16 stores 16.
+When the drains win, they win on every bank in that cycle, and the winner
+is load only when no row for drain applies. A watermark of 0 gives every
+drain priority, and a watermark of 16 gives the drain priority only when
+the buffer is full. A write above 16 stores 16.
+
+The age limit of 8 cycles counts the cycles in which the store at the
+head of the buffer is not drained, from the first cycle in which it is at
+the head. Once it applies, the drains keep priority until that store
+drains, and the count starts again for the next store at the head.
 
 When the buffer is empty at the start of a cycle, a store of the packet in
 the check stage can drain in that cycle, without entering the buffer, when
@@ -355,9 +361,15 @@ does not take the bank from an older load of its own packet.
 
 A load that is covered on every enabled lane is forwarded only in a cycle
 in which its bank slot could also be granted to it (2.5). The watermark
-changes timing only, never a value returned. Note that a stream of loads
-to one bank below the watermark can keep a buffered store to that bank
-waiting for as long as the stream lasts.
+and the age limit change timing only, never a value returned.
+
+A store accepted at edge E is written into its SRAM by edge E + 830, for
+any traffic, any watermark and any ``BANK_QUEUE_DEPTH`` from 3 to 6. A DMA
+read accepted at or after that edge therefore returns the stored bytes,
+unless a later core store or DMA write to the doubleword has replaced
+them. The read itself can still wait for an idle bank cycle (3.5). A core
+that hands a block to the DMA engine needs no flush, only this delay after
+its last store.
 
 3.4 Read-modify-write
 ---------------------
@@ -378,7 +390,8 @@ Case                                       Outcome
 =========================================  ==========================================================
 DMA read, core store to the doubleword     the value before or after the store
 DMA write, core store to the doubleword    the doubleword as after both, in either order
-DMA read, store still in the store buffer  the value in the bank, never the buffered store
+DMA read, store still in the store buffer  the value in the bank, never the buffered store (3.3 bounds the
+                                           time a store stays there)
 Core load, DMA write to the doubleword     the value before or after the write
 =========================================  ==========================================================
 
@@ -402,8 +415,8 @@ keeps its bank busy.
 ------------
 
 A request transfers at a rising edge of ``core_clk`` at which
-``dma_req_valid`` and ``dma_req_ready`` are both high and the core domain is
-out of reset. The request fields are sampled at that edge only.
+``dma_req_valid`` and ``dma_req_ready`` are both high. The request fields
+are sampled at that edge only.
 ``dma_req_ready`` comes from a flop and is high while the second entry of
 a two-entry skid buffer is free. The DMA unit starts at most one bank
 operation every second cycle, so a sustained stream of requests sees
@@ -426,18 +439,20 @@ order of arrival, and writes produce none. A read accepted at the edge
 that ends cycle a gives ``dma_rsp_valid`` in cycle a + 4 at the earliest.
 A response transfers at an edge at which ``dma_rsp_valid`` and
 ``dma_rsp_ready`` are both high. Once ``dma_rsp_valid`` is high it stays
-high, with ``dma_rsp_data`` unchanged, until the response transfers or the
-core domain enters reset. The response FIFO has two entries, and a read is
+high, with ``dma_rsp_data`` unchanged, until the response transfers or a
+core reset closes the port (section 6.1). The response FIFO has two entries, and a read is
 issued to its bank only with an entry reserved, so a low ``dma_rsp_ready``
 holds DMA reads back but never a core access.
 
 4.3 Reset
 ---------
 
-``core_rst_n`` resets the DMA port. While the core domain is in reset,
-``dma_req_ready`` and ``dma_rsp_valid`` are low. Requests in the skid
-buffer and outstanding reads are dropped without a response, and a write
-not yet performed may or may not have been written. The fabric must reset
+``core_rst_n`` resets the DMA port. From the second edge after it falls
+until the fourth edge after it rises, ``dma_req_ready`` and
+``dma_rsp_valid`` are low (section 6.1). Requests in the skid buffer,
+including one that transferred at the last edge before the port closed,
+and outstanding reads are dropped without a response, and a write not yet
+performed may or may not have been written. The fabric must reset
 its side of the port together with the core domain, or it will pair the
 next response with a read that was dropped.
 
@@ -453,9 +468,9 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 That cycle completes the transfer, and for a read ``csr_rdata`` is valid in
 it. ``csr_ack`` comes from a flop and is high for exactly one cycle per
 transfer, at the earliest in the cycle after ``csr_req`` rises. A new
-request may start in the following cycle. ``csr_ack`` is
-low while the register domain is in reset. ``csr_rdata`` has no meaning in
-a cycle without ``csr_ack``.
+request may start in the following cycle. ``csr_ack`` is low while the
+register domain is in reset, with the edges of section 6.1. ``csr_rdata``
+has no meaning in a cycle without ``csr_ack``.
 
 A write to a read-only or unmapped register is acknowledged and ignored.
 A read of an unmapped index returns 0.
@@ -487,7 +502,7 @@ above 16 stores 16, and bits 31 to 5 read as 0. The counters count
 ``core_clk`` events in the core domain and are cleared by the core-domain
 reset. A load or store counts at the edge at which it is accepted, one per
 valid slot. ``STALL_CYCLES`` does not count the cycles in which
-``issue_stall`` is high during reset and in the first cycle after it.
+``issue_stall`` is high because of a reset.
 Every count includes its event one ``core_clk`` cycle after it.
 
 5.3 Crossing
@@ -500,7 +515,8 @@ copy. The other carries a snapshot of the six counters to the register
 domain. A counter read returns the latest snapshot received, which is
 stale by at most one round. A testbench must accept any counter value
 between the true count at the last snapshot and the true count at the
-read. After a core reset the window is wider (6.2). In a quiet period the
+read. Around a core reset the window is wider, and while the core domain
+is in reset counter reads return 0 (6.2). In a quiet period the
 read equals the true count 24 ``csr_clk`` cycles after the last event. A
 write of ``WATERMARK`` reaches the core copy within the same 24 cycles.
 
@@ -514,28 +530,34 @@ faster and ``csr_clk`` at 10 ns.
 6.1 Reset behaviour
 -------------------
 
-``core_rst_n`` and ``csr_rst_n`` are active low. Each is asserted
-asynchronously and released inside the block through two synchronizer flops
-of its own clock. The synchronized reset asserts as soon as the reset input
-falls, and acceptance on every port of the domain is gated with it, so no
-transfer is taken at an edge at which the reset input is low.
+``core_rst_n`` and ``csr_rst_n`` are active low and may change at any
+time. Inside the block each passes through a synchronizer of four flops of
+its own clock, so its domain enters and leaves reset at clock edges. A port
+closes one edge before the logic behind it enters reset and opens one edge
+before the logic leaves it, so every transfer at a port is taken by the
+logic, also at the last edge before a reset. A reset of one domain leaves
+the ports of the other domain unchanged.
 
-The ports show the values below while each domain is in reset. The column
-"from" gives the first edge at which the value holds.
+The edges at which the ports close and open are listed below, counted from
+the change of the reset input. The figure in parentheses applies when the
+change falls inside the setup window of the first edge. A pulse on a reset
+input that falls and rises between two edges still resets its domain.
 
-======================================  ==========  ==========  ============================
-Port                                    Core reset  CSR reset   From
-======================================  ==========  ==========  ============================
-``issue_stall``                         high        unchanged   at once, gated by the reset
-``ret0_valid``, ``ret1_valid``          low         unchanged   at once, gated by the reset
-``dma_req_ready``, ``dma_rsp_valid``    low         unchanged   at once, gated by the reset
-``csr_ack``                             unchanged   low         at once, gated by the reset
-======================================  ==========  ==========  ============================
+======================================  ======  ======================  ==========================
+Port                                    Reset   Closed after the fall   Open after the rise
+======================================  ======  ======================  ==========================
+``issue_stall``                         core    high from edge 2 (3)    low from edge 4 (5)
+``ret0_valid``, ``ret1_valid``          core    low from edge 2 (3)     as loads return
+``dma_req_ready``                       core    low from edge 2 (3)     high from edge 4 (5)
+``dma_rsp_valid``                       core    low from edge 2 (3)     as reads return
+``csr_ack``                             csr     low from edge 2 (3)     can be high from edge 5 (6)
+======================================  ======  ======================  ==========================
 
-The synchronized reset asserts as soon as the reset input falls, so every
-port closes within the same cycle, and nothing is accepted at the next edge.
-Data and tag outputs have no meaning while their valid or acknowledge is
-low.
+Until a port closes, its transfers follow the usual rules. A packet or a
+DMA request accepted at one of those edges is dropped by the reset like
+the rest of the work in flight, and a register transfer completed then
+has taken effect. Data and tag outputs have no meaning while their valid
+or acknowledge is low.
 
 6.2 Core-domain reset alone
 ---------------------------
@@ -548,38 +570,52 @@ a read-modify-write. Loads and DMA reads in flight are dropped without a
 return. The counters are cleared, and the core copy of ``WATERMARK`` is 8
 until the next round brings the register-domain value.
 
-The synchronized reset is released at the second ``core_clk`` edge after
-``core_rst_n`` rises (the third when the rise is close to an edge).
-``dma_req_ready`` rises and ``issue_stall`` falls two edges later, at the
-fourth edge after the rise. A packet presented in the first
-cycle in which ``issue_stall`` is low is accepted, and so is a DMA request
-presented in the first cycle in which ``dma_req_ready`` is high.
+The core logic leaves reset at the 5th ``core_clk`` edge after
+``core_rst_n`` rises (the 6th when the rise is close to an edge).
+``issue_stall`` falls and ``dma_req_ready`` rises one edge earlier. A
+packet presented in the first cycle in which ``issue_stall`` is low is
+accepted, and so is a DMA request presented in the first cycle in which
+``dma_req_ready`` is high.
 
 The register domain keeps running, and its ``WATERMARK`` value is kept.
-Within 24 ``csr_clk`` cycles after the reset is released the counter values
-read reach the counts made after the reset, and the core copy of
-``WATERMARK`` equals the register value. The first counter round after the
-reset resends the held counters unchanged and marked as not loaded. Until
-the register domain has captured that round, a counter read may return a
-snapshot taken at any time up to the assertion of the reset. Once it has,
-counter reads wait for the next round, which carries the counts made after
-the reset.
+It sees the core reset, and a counter read that waits for a snapshot when
+``core_rst_n`` falls is acknowledged within 6 ``csr_clk`` cycles of the
+fall. From then on until the register domain sees the release, at most 4
+``csr_clk`` cycles after ``core_rst_n`` rises, every read is acknowledged
+in the cycle after the request. The counters read 0, and ``ID`` and
+``WATERMARK`` read as always. Writes are acknowledged as usual. Before the
+register domain sees the reset, a counter read may return a snapshot taken
+at any time up to the assertion of the reset. Once a counter read has
+returned 0, no read returns a count made before the reset, and after the
+release counter reads wait for a snapshot of the counts made after it.
+Within 24 ``csr_clk`` cycles after the reset is released the counter
+values read reach the counts made after the reset, and the core copy of
+``WATERMARK`` equals the register value.
+
+The register domain may miss a reset while ``core_rst_n`` is low for less
+than two ``csr_clk`` periods. Such a reset does not make counters read 0.
+The first counter round after it resends the held counters unchanged and
+marked as not loaded. Until the register domain has captured that round, a
+counter read may return a snapshot taken at any time up to the assertion
+of the reset. Once it has, counter reads wait for the next round, which
+carries the counts made after the reset.
 
 6.3 Register-domain reset alone
 -------------------------------
 
 The reset returns ``WATERMARK`` to 8 in the register domain and drops the
-received counter snapshot. ``csr_ack`` stays low while the domain is in
-reset, so a request held across the reset completes after it. The
-synchronized reset is released at the second ``csr_clk`` edge after
-``csr_rst_n`` rises (the third when the rise is close to an edge), and
-``csr_ack`` can be high from the cycle after the third edge. From then on,
+received counter snapshot. A request that has not completed when
+``csr_ack`` closes is held across the reset and completes after it. The
+register logic leaves reset at the 5th ``csr_clk`` edge after
+``csr_rst_n`` rises (the 6th when the rise is close to an edge), and
+``csr_ack`` can be high from the cycle after that edge. From then on,
 writes and reads of ``ID``, ``WATERMARK`` and unmapped indices are
 acknowledged at once, and a counter read is not acknowledged until the
-second counter snapshot after the reset has arrived. The core domain
-keeps running with its copy of ``WATERMARK`` until the next round brings
-8 (or a value written since), within 24 ``csr_clk`` cycles after the reset
-is released. Counting continues.
+second counter snapshot after the reset has arrived, unless the core
+domain is in reset (6.2). The core domain keeps running with its copy of
+``WATERMARK`` until the next round brings 8 (or a value written since),
+within 24 ``csr_clk`` cycles after the reset is released. Counting
+continues.
 
 6.4 Both resets
 ---------------

@@ -257,8 +257,9 @@ orders are listed below.
 ================================================================  ================================
 Condition at the start of the cycle                               Order
 ================================================================  ================================
-buffer not empty, and a load was held in the previous cycle or    drain 0, drain 1, load 0, load 1
-the occupancy is at or above the core copy of ``WATERMARK``
+buffer not empty, and a load was held in the previous cycle, or   drain 0, drain 1, load 0, load 1
+the occupancy is at or above the core copy of ``WATERMARK``, or
+the store at the head has reached the age limit (section 6.1)
 otherwise                                                         load 0, load 1, drain 0, drain 1
 ================================================================  ================================
 
@@ -291,10 +292,94 @@ A store that finds the buffer empty can drain in its own check cycle, so a
 watermark of 0 does not halve a conflict-free stream that mixes loads and
 stores.
 
-Note that a stream of loads to one bank, at an occupancy below the
-watermark, keeps a buffered store to that bank waiting for as long as the
-stream lasts, and a DMA read of that doubleword returns the old value
-meanwhile. The ordering rules allow this, and the wait has no bound (R24).
+6.1 Head age limit
+------------------
+
+The store at the head of the buffer counts the cycles in which it is not
+drained. Once it has waited ``AGE_LIMIT`` cycles in a row, the drains take
+priority from the next cycle on, whatever the watermark, until that store
+drains, and the count starts again at 0 for the next store. The count is
+compared with the limit and the result registered in the store buffer,
+so the drain priority is still formed from flops only (section 16.6).
+Without the limit, a stream of loads to one bank below the watermark won
+every slot of that bank, even with loads that the compare later forwarded,
+and kept the store at the head waiting for as long as the stream lasted
+(R24).
+
+``AGE_LIMIT`` is 8, twice the four-cycle credit round trip. A store that
+waits only for the credits of a busy bank is granted as soon as one
+returns, within four cycles unless reads wait for result slots, so the
+limit takes effect mainly when loads keep taking the store's bank. Such a
+stream then gives up at most one slot of that bank in nine cycles. Each
+cycle of the limit adds 24 cycles to the bound N below, which is why the
+limit is not set higher.
+
+6.2 Drain bound
+---------------
+
+A store accepted at edge E is written into its SRAM by edge E + N, with
+N = 830 cycles, for any traffic, any watermark and any
+``BANK_QUEUE_DEPTH`` from 3 to 6. A DMA read that reaches the bank after
+that edge returns the stored bytes, unless a later write to the doubleword
+has replaced them. DMA reads do not look into the store buffer, and a DMA
+access is served only in a bank cycle without a core operation, so N bounds
+the time until the data is in the SRAM, not the time until the DMA read
+returns.
+
+The derivation rests on the four facts below. D is ``BANK_QUEUE_DEPTH``, A
+is ``AGE_LIMIT``, and cycle 1 is the cycle after edge E.
+
+- DMA never delays a core operation. It takes only a bank cycle with no
+  core operation to issue, and a partial DMA write starts only with the
+  input register empty and no grant on the broadcast (R4).
+- A bank spends one cycle on each operation and two on a partial store,
+  except that a read waits while its three result slots are full. A read
+  waits in a cycle only if the return select passed its bank over for two
+  other banks in the cycle before. The rotating pointer reaches every bank
+  within 16 cycles, so one read waits at most 16 cycles.
+- Each cycle in which the select passes a bank over returns two loads of
+  other banks. No load younger than a load in flight can retire before it,
+  so while one load is in flight at most 30 other loads return (at most 15
+  in the ROB with it and at most 15 allocated before it retires), and the
+  select passes banks over in at most 15 cycles.
+- A credit can be granted again two cycles after its operation leaves for
+  the SRAM.
+
+The store can have 23 older stores ahead of it that are not yet drained:
+16 in the buffer, 6 in the three packets ahead of it in the intake, and 1
+in slot 0 of its own packet. Every store stays at the head for at most
+A + 19 cycles, including the cycle of its grant. After A cycles the drains
+have priority, so no other lane can take the store's bank. The oldest
+operation of that bank leaves within 16 cycles, and its credit is granted
+to the store 2 cycles later. Every cycle in which the buffer is not empty therefore belongs to
+the head time of one of at most 24 stores.
+
+While the buffer is empty, only a load can stop the check stage, for lack
+of a ROB entry or of a credit, and at most seven operations are ahead of
+the store. The oldest load in flight has only stores ahead of it in its
+bank and finds its result slots empty, so a ROB entry frees within
+2D + 4 cycles. A missing credit is granted within 3 cycles, because the
+oldest operation of the bank leaves within 2 and the loads have priority
+over an empty buffer. At most 23 loads return before the store dispatches,
+so the select passes banks over in at most 11 of these cycles. After the
+grant, the store reaches the bank input register 2 cycles later, waits for
+at most D operations of two cycles each and for at most 15 cycles of
+passed-over selects, and writes one cycle after its read when it is a
+partial store. The terms are listed below.
+
+==================================================================  ================  =====
+Term                                                                Cycles            D = 6
+==================================================================  ================  =====
+head time of 23 older stores and of the store itself                24 (A + 19)       648
+empty-buffer cycles for 7 operations ahead: dispatch, ROB entry,    7 (2D + 8)        140
+credit
+passed-over selects before dispatch, and the store's own dispatch   12                12
+bank after the grant                                                2D + 18           30
+total                                                               16D + 24A + 542   830
+==================================================================  ================  =====
+
+The total is largest at D = 6 (782 at D = 3). It adds every wait in full
+and is not a typical figure.
 
 
 7. Registers and crossing
@@ -331,12 +416,24 @@ and the register domain could then capture the held data in the cycle in
 which it changes. The register domain acknowledges counter reads only from
 the second snapshot after its own reset, because the first can be such a
 resent round, which after power-on carries held data that was never
-written. A counter read can therefore return a snapshot taken before a
-core reset for up to two rounds after it. A core reset soon after
-power-on can make two rounds in a row resend held counters that were never
-loaded, so a loaded flag travels with the held data. It is cleared by the
-core reset and set when a round loads the counters, and the register
-domain takes a snapshot as valid only when the flag is set (R25).
+written. A core reset soon after power-on can make two rounds in a row
+resend held counters that were never loaded, so a loaded flag travels
+with the held data. It is cleared by the core reset and set when a round
+loads the counters, and the register domain takes a snapshot as valid
+only when the flag is set (R25).
+
+The register domain also sees the reset state of the core domain. The
+last stage of the core reset synchronizer, taken ahead of its scan
+bypass, crosses through a ``dmem_sync`` whose second stage holds 1 (core
+running) during a register reset. While this flag shows the core domain
+in reset, every read is acknowledged without waiting for a round. The
+counters read 0, their reset value, and ``ID`` and ``WATERMARK`` read as
+always. Writes are handled as always. The flag also clears the valid mark
+of the snapshot, so after the core reset ends a counter read waits for a
+round that the core loaded after the reset, and no count from before the
+reset is returned once a 0 has been. A counter read can return a snapshot
+taken before a core reset only until the flag is set, or, after a core
+reset too short for the flag to see, for up to two rounds after it.
 
 7.2 Round time and bound
 ------------------------
@@ -357,33 +454,59 @@ sender sees the low, raises the next request  sender          3
 
 One round takes 6 ``csr_clk`` and 6 ``core_clk`` cycles, which is
 66.9 ns or 6.7 ``csr_clk`` cycles at 1.156 ns. The longest case is a
-counter read after a register reset alone. The release takes 3 ``csr_clk`` edges. The
-sender may then have to drop a request that was open, and the receiver
-must see it low before it takes the two snapshots. That is 4 receiver
-steps, 4 sender steps and one edge to acknowledge the read, 16
-``csr_clk`` and 12 ``core_clk`` cycles or 17.4 ``csr_clk`` cycles in all,
-and 21.8 with a late sample at every step. The specification states the
-bound as 24 ``csr_clk`` cycles after the later reset release, with
-``core_clk`` at 1.156 ns or faster and ``csr_clk`` at 10 ns. The
-handshakes need ``core_clk`` to give at least four edges for each
-``csr_clk`` edge, against 8.65 here (9 at 1.111 ns). At three a counter
-snapshot can change within one ``core_clk`` period of its capture, and at
-two a stale acknowledge closes a watermark round (section 17.4). The worst cases
-measured in unit simulations of the register port are listed below.
+counter read after a register reset alone. The register logic leaves
+reset at the 5th ``csr_clk`` edge after the rise at the latest
+(section 8). The sender may then have to drop a request that was open,
+and the receiver must see it low before it takes the two snapshots. That
+is 4 receiver steps, 4 sender steps and one edge to acknowledge the read,
+18 ``csr_clk`` and 12 ``core_clk`` cycles or 19.4 ``csr_clk`` cycles in
+all, and 23.8 with a late sample at every step. After a core reset alone
+the read waits for the register domain to drop the acknowledge of the
+interrupted round, which overlaps the release of the core logic, and
+then for the resent round and the loaded round. That is 13 ``csr_clk``
+and 16 ``core_clk`` cycles or 14.9 ``csr_clk`` cycles, and 19.3 with a
+late sample at every step. The specification states the bound as 24
+``csr_clk`` cycles after the later reset release, with ``core_clk`` at
+1.156 ns or faster and ``csr_clk`` at 10 ns. The margin is 0.15 cycle in
+the worst case. The handshakes need ``core_clk`` to give at least four
+edges for each ``csr_clk`` edge, against 8.65 here (9 at 1.111 ns). At
+three a counter snapshot can change within one ``core_clk`` period of its
+capture, and at two a stale acknowledge closes a watermark round
+(section 17.4).
 
-==========================================================  ====================
-Case                                                        ``csr_clk`` cycles
-==========================================================  ====================
-register reset, core ``WATERMARK`` copy back to 8           6
-register reset, first counter read acknowledged             15
-core reset, core copy equal to the register ``WATERMARK``   7
-core reset, counters read at their post-reset values        13
-``WATERMARK`` write, core copy updated                      6
-==========================================================  ====================
+A read waiting for a counter snapshot when ``core_rst_n`` falls is
+acknowledged within K = 6 ``csr_clk`` cycles of the fall. The last stage
+of the core reset synchronizer falls within three ``core_clk`` periods
+(3.5 ns), the flag of section 7.1 then takes two ``csr_clk`` edges, three
+with a late sample, and the acknowledge flop one more edge. ``csr_ack``
+is therefore high at the latest in the cycle after the 5th ``csr_clk``
+edge after the fall, or the 4th without a late sample. While the core
+reset is held, every read is acknowledged in the cycle after the request,
+as usual.
+
+The worst cases measured in unit simulations of the register port, over
+2,000 trials with reset times and widths drawn at random, are listed
+below. Core resets were long (several ``csr_clk`` cycles) or short (0.3
+to 40 ``core_clk`` periods). A count in edges starts at the change of the
+reset input.
+
+=================================================================  ====================
+Case                                                               ``csr_clk`` cycles
+=================================================================  ====================
+register reset, core ``WATERMARK`` copy back to 8                  7
+register reset, ``ID`` read held across it acknowledged (edges)    5
+register reset, first counter read acknowledged (edges)            17
+core reset, waiting counter read acknowledged (edges after fall)   4
+core reset held, any read acknowledged (edges after request)       1
+core reset, core copy equal to the register ``WATERMARK``          7
+core reset, counters read at their post-reset values               15
+``WATERMARK`` write, core copy updated                             6
+=================================================================  ====================
 
 The unit simulations of the register port are not part of the
-repository. The core_reset and csr_reset runs of the testbench check the
-bound at the ports (section 18).
+repository. The simulator has no setup window, so no sample in them is
+late. The core_reset and csr_reset runs of the testbench check the bound
+at the ports (section 18).
 
 7.3 Counters
 ------------
@@ -393,7 +516,7 @@ The counters are defined in Rothesay-DMEM Ports and Registers, section
 added in the core domain, so a count includes its event one ``core_clk``
 cycle after it. ``STALL_CYCLES`` counts the cycles in which
 ``issue_stall`` is high because the intake is full, and not the stall
-held during reset and in the cycle after it. ``HOLD_CYCLES`` counts the
+held by a reset. ``HOLD_CYCLES`` counts the
 cycles in which the oldest load still in check is covered on some but not
 all of its enabled lanes.
 
@@ -402,40 +525,70 @@ all of its enabled lanes.
 =========
 
 ``core_rst_n`` and ``csr_rst_n`` each pass through one ``dmem_reset_sync``
-(asserted asynchronously, released after two flops of its clock). In
-``scan_mode`` the synchronizer output is replaced by the port. All other
-flops reset synchronously from the synchronized reset, because no ASAP7
-scan flop has an asynchronous reset. Port acceptance is gated with the
-synchronized reset. ``issue_stall``, ``ret0_valid``, ``ret1_valid``,
-``dma_req_ready``, ``dma_rsp_valid`` and ``csr_ack`` pass one gate with
-the synchronized reset after their flop, so each port closes as soon as
-its reset input falls, within the cycle.
+of four flops of its clock. The first two are cleared asynchronously by
+the reset input and release it synchronously. The third and fourth are
+plain flops, which make the assertion synchronous as well. The third
+drives ``port_reset_n`` and the fourth ``reset_n``, and in ``scan_mode``
+both are replaced by the port. No asynchronous signal reaches the input
+of any flop other than the third, so static timing covers every reset
+path beyond it. Every flop other than the first two resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+``make reset-cone`` checks on the RTL, with Yosys and ``scan_mode`` low,
+that the reset inputs and the first two flops reach no flop, macro or
+output port beyond the third flop, and ``make reset-cone-selftest`` shows
+the check failing on two bad cases.
 
-The synchronized reset is released at the second edge of its clock after
-the reset input rises (the third when the rise is close to an edge). The
-ports then open at the edges listed below.
+The port flops reset from ``port_reset_n`` and drive their ports with no
+gate after them. They are ``issue_stall``, ``ret0_valid``,
+``ret1_valid``, ``dma_req_ready`` and ``dma_rsp_valid`` in the core
+domain and ``csr_ack`` in the register domain. Every other flop resets
+from ``reset_n``. A port therefore closes one edge before the logic
+behind it enters reset and opens one edge before the logic leaves it, so
+a transfer always happens at an edge at which the logic takes it. A
+transfer taken at the last edge before the logic enters reset is then
+dropped with the rest of the work in flight. Acceptance is not gated with
+any reset.
 
-=================  ==========================================================================
-Port               Opens
-=================  ==========================================================================
-``issue_stall``    falls at the 4th ``core_clk`` edge after ``core_rst_n`` rises
-``dma_req_ready``  rises at the 4th ``core_clk`` edge after ``core_rst_n`` rises
-``csr_ack``        can be high from the cycle after the 3rd ``csr_clk`` edge after
-                   ``csr_rst_n`` rises
-=================  ==========================================================================
+The edges are listed below, counted from the change of the reset input.
+The figure in parentheses applies when the change falls in the setup
+window of the first edge, so that the first or third flop samples it one
+edge late. A reset input that falls and rises between two edges still
+resets its domain for two edges.
 
-The intake and the DMA unit each hold their port flop one cycle past the
-release with a reset-done flop, so both core-domain ports open together.
-The first packet is accepted at the 5th ``core_clk`` edge, which ends the
-first cycle with ``issue_stall`` low.
+=================  ==============================  ====================================
+Port               Closed after fall               Open after rise
+=================  ==============================  ====================================
+``issue_stall``    high from edge 2 (3)            low from edge 4 (5)
+``ret0_valid``,    low from edge 2 (3)             as loads return
+``ret1_valid``
+``dma_req_ready``  low from edge 2 (3)             high from edge 4 (5)
+``dma_rsp_valid``  low from edge 2 (3)             as reads return
+``csr_ack``        low from edge 2 (3)             can be high from edge 5 (6)
+=================  ==============================  ====================================
+
+The last transfer before a reset is at edge 2 (3), and the logic is in
+reset from edge 3 (4) after the fall to edge 4 (5) after the rise. The
+first packet and the first DMA request are accepted at edge 5 (6), which
+ends the first cycle with ``issue_stall`` low or ``dma_req_ready`` high.
+The register logic acts on a request from edge 5 (6) on, so ``csr_ack``
+is first high in the cycle that follows it. The acknowledge flop is
+updated only while ``reset_n`` is high, which the fourth flop drives
+synchronously, so it never rises at an edge at which the register logic
+is still in reset.
+
+The third flop is the only one that samples the cleared second flop, so
+it alone can go metastable when a reset asserts. The port flops and the
+fourth flop sample it one cycle later, and the rest of the logic sees it
+only through the fourth flop.
 
 A reset of one domain leaves the other running. A core-domain reset
 empties the intake, the store buffer, the queues, the ROB and the DMA unit
 without writing memory, clears the counters and sets the core copy of the
-watermark to 8. A register-domain reset sets the watermark to 8 and holds
-counter reads until the second snapshot after it. The port-level
-behaviour of each reset alone is given in Rothesay-DMEM Ports and
-Registers, section 6.
+watermark to 8. While the register domain sees the core domain in reset,
+it acknowledges every read at once (section 7.1). A register-domain reset
+sets the watermark to 8 and holds counter reads until the second snapshot
+after it. The port-level behaviour of each reset alone is given in
+Rothesay-DMEM Ports and Registers, section 6.
 
 
 9. Clocks and modes
@@ -462,8 +615,8 @@ path.
 10. Scan
 ========
 
-Every flop except the reset synchronizer stages is on a scan chain. There
-are eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
+Every flop is on a scan chain except the first two flops of each reset
+synchronizer, which have an asynchronous reset. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
 hold ``core_clk`` flops and chain 7 holds ``csr_clk`` flops. Flops are
 swapped to SDFH scan flops and stitched by location with scripts on the
 database, because ``scan_replace`` fails on ASAP7. The first stage of every
@@ -511,10 +664,9 @@ Ports                       Side   Budget         1.156 ns  1.111 ns
 every port in ``shift``     all    40% of 10 ns   4 ns      4 ns
 ==========================  =====  =============  ========  ========
 
-Port drivers are BUFx2 (LVT) and port loads 4 fF. Every output comes from
-a flop, and every input path ends at a flop in its first cycle. The
-handshake outputs pass one gate with the synchronized reset after their
-flop (section 8).
+Port drivers are BUFx2 (LVT) and port loads 4 fF. Every output comes
+straight from a flop, and every input path ends at a flop in its first
+cycle.
 
 
 13. Floorplan
@@ -847,8 +999,8 @@ slack at 1.156 ns, 1.111 ns                                               479, 4
 The credit update is listed below, from the credit flops to the credit
 flops. Each credit counter is a thermometer code, so the flag of a free
 credit is one flop and the update is one select. The drain priority comes
-from the store buffer count, the watermark and the hold flag, all flops,
-in parallel with the grants.
+from the store buffer count, the watermark, the hold flag and the head age
+flag, all flops, in parallel with the grants.
 
 ================================================================  ======  ========
 Step                                                              Levels  ps
@@ -897,27 +1049,35 @@ with ``-O2 -mcx16``. A run fails when rumur is missing, when it takes more
 than 300 s, or when its log does not end with "No error found". A cover
 that is never hit is reported as an error, and a cover that the sizes of
 a run rule out is written to hold trivially. The runs are listed below,
-with the states and seconds that each reported in the last ``make model``,
-which took 14 min 18 s with the compilation.
+with the states and seconds that each reported in the last
+``make -j4 model``, which ran four verifiers at a time and took 5 min 4 s
+with the compilation. The three runs of the register part were run again
+after the core reset flag of section 7.1 was added to the model, three
+verifiers at a time, and their rows give that run.
 
 =====================  ============  ====================================================  =========  =====
 Run                    Model         Sizes                                                 States     s
 =====================  ============  ====================================================  =========  =====
-messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  43
+messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  42
                                      ROB 2, 1 result slot, 1 DMA request, full stores
-messages_register      message       both handshakes and both resets, one-bit counts,      1,638,099  43
+messages_register      message       both handshakes and both resets, one-bit counts,      5,662,240  151
                                      two watermark values
-messages_early_reset   message       as messages_register, with a core reset before the    2,011,953  57
+messages_early_reset   message       as messages_register, with a core reset before the    7,042,604  192
                                      held counters are first loaded
-check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      870,143    119
+messages_parked_core   message       as messages_register, no core reset released and no   3,787,492  106
+                                     register reset asserted while a transfer waits
+check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      1,275,124  177
                                      ROB 2, 3 result slots, byte masks, marked store
-check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     342,487    130
-check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        227,778    28
+check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     403,047    160
+check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        259,091    31
                                      store
-check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         670,280    93
+check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         710,936    83
                                      stores to two doublewords
 check_stream           check stage   {load bank 0, load bank 1} every cycle, queue         192        0
                                      depth 3, ROB 16, 3 result slots
+check_age              check stage   1 bank of 2 rows, store buffer 2, queue depth 3,      172,702    17
+                                     ROB 4, 3 result slots, loads and partial stores,
+                                     head age limit 8
 =====================  ============  ====================================================  =========  =====
 
 Every doubleword has two byte lanes of one bit. Stores write 0, except
@@ -925,13 +1085,33 @@ one marked store, which writes 1, so a load that returns the data of the
 wrong store differs on some path. The check-stage runs start at a
 watermark of 0 or of the buffer size. The run check_forward exists
 because four ROB writes in one edge need a buffer of three and stores to
-two banks.
+two banks. The store buffer drains in every cycle, with or without a
+packet in the check register, as in the RTL. The head age limit
+(section 6.1) is 8 in check_age, as in the RTL, and 2 in the other
+check-stage runs, where it only changes which priority holds in a cycle
+and a limit of 8 takes check_hazard past five minutes.
+
+The run check_age follows the case of R24 in one bank, a store with loads
+to its bank in every packet, and observes the time that each store spends
+at the buffer head. It asserts that a store stays at the head for at most
+``AGE_LIMIT`` + 1 cycles, including the cycle of its grant. With four
+credits the bank always has one free once the drains have priority, so
+the store is granted in the first cycle after the limit. The other terms
+of the bound of section 6.2 (a read that waits 16 cycles for a result
+slot, the intake, the ROB and 23 stores ahead) need more banks and a
+larger buffer than a run can hold.
 
 The run messages_early_reset models the loaded flag of section 7.1. The
 flag crosses without a synchronizer, so a capture within one ``core_clk``
 period of its fall at a core reset may take either value, and the model
 lets it. With the flag removed from a copy of the model, the run stops on
 "counter read returns never-written data" after 92,052 states.
+
+The register part also models the core reset flag of section 7.1, with
+its two-flop synchronizer. The run messages_parked_core lets the master
+neither release the core reset nor reset the register domain while its
+own transfer waits, as a master that must release the core reset itself
+would, and checks that every register transfer still completes.
 
 17.2 Properties
 ---------------
@@ -949,14 +1129,18 @@ messages        credit returned to a full counter, result for an entry not waiti
                 release with no result, DMA merge without its bank
 data            a load returns the program-order value where it reads its bank or is
                 forwarded, a DMA read returns a value that the doubleword held between
-                request and response, and a counter read never returns held data that
-                was not written
+                request and response, a counter read never returns held data that
+                was not written, and no counter read returns a count from before a
+                core reset once a read of 0 was returned for that reset
 order           the ROB position of each load matches program order
 deadlock        the pipeline can always drain, and in the register part the copies agree
-                again and a counter read sees the count
+                again, a counter read sees the count and every register transfer
+                completes
 register port   held data not changed within one ``core_clk`` period of its capture, no
                 round closed by the acknowledge of an earlier round
 throughput      check_stream asserts that the check stage never stalls (R5)
+drain age       check_age asserts that a store stays at the buffer head for at most
+                ``AGE_LIMIT`` + 1 cycles (R24)
 ==============  ==========================================================================
 
 Each model was seen to fail on seeded errors, made in copies that are not
@@ -973,6 +1157,12 @@ pick without the one-cycle lookahead                         check_stream, stall
 resend after a core reset removed                            register part, counter tear          10,426
 core ``watermark_ack`` reset to 0                            register part, never-written         6
                                                              data taken after power-on
+head age left out of the drain priority                      check_age, "head store waits         173,021
+                                                             within its bound"
+core reset flag removed, counter reads wait for a snapshot   messages_parked_core, "register      1,766,895
+                                                             transfer completes"
+snapshot not marked stale while the flag is set              messages_register, count from        125,381
+                                                             before the reset after a 0
 ===========================================================  ===================================  ======
 
 17.3 What the models leave out
@@ -988,9 +1178,13 @@ check them instead, except where stated.
   watermark, and it has one result slot.
 - Core partial stores in the message model, which take it past five
   minutes. The check-stage model has them.
-- The bound of 24 ``csr_clk`` cycles (core_reset and csr_reset). The
-  register part has the clock ratio but no absolute time, and a transfer
-  completes at a register edge without the ``csr_ack`` pulse.
+- The bound of 24 ``csr_clk`` cycles and the bound K of section 7.2
+  (core_reset and csr_reset). The register part has the clock ratio but
+  no absolute time, and a transfer completes at a register edge without
+  the ``csr_ack`` pulse. The reads of ``ID`` and ``WATERMARK`` are left
+  out, and every read is a counter read.
+- A count from before a core reset after a read of 0 is checked only
+  until the next core reset, which starts the check again.
 - DMA, reset, the intake queue, ``issue_stall``, byte-lane select and sign
   extension in the check-stage model (dma, conflicts, core_reset,
   workload, hazards). The next packet reaches the check register at the
@@ -1004,6 +1198,9 @@ check them instead, except where stated.
 - A read that waits for a free slot out of three slots. It is reached only
   in check_rob, with one slot (conflicts).
 - The latency of 7 cycles (workload).
+- The drain bound of section 6.2 as a whole. check_age covers the time at
+  the buffer head only, and the other check-stage runs use a head age
+  limit of 2.
 
 17.4 Decisions of the model writer
 ----------------------------------

@@ -12,8 +12,9 @@ MODEL_TIMEOUT  := 300
 # Runs: model file and the constants each run sets
 # ----------------------------------------------------------------------------
 
-MODEL_RUNS := messages_memory messages_register messages_early_reset \
-              check_hazard check_returns check_rob check_forward check_stream
+MODEL_RUNS := messages_memory messages_register messages_early_reset messages_parked_core \
+              check_hazard check_returns check_rob check_forward check_stream \
+              check_age
 
 messages_memory_SOURCE      := model/dmem_messages.m
 messages_memory_SET         :=
@@ -21,6 +22,8 @@ messages_register_SOURCE    := model/dmem_messages.m
 messages_register_SET       := MemoryTraffic=false RegisterTraffic=true
 messages_early_reset_SOURCE := model/dmem_messages.m
 messages_early_reset_SET    := MemoryTraffic=false RegisterTraffic=true EarlyCoreReset=true
+messages_parked_core_SOURCE := model/dmem_messages.m
+messages_parked_core_SET    := MemoryTraffic=false RegisterTraffic=true ParkedCore=true
 
 check_hazard_SOURCE         := model/dmem_check_stage.m
 check_hazard_SET            :=
@@ -33,6 +36,9 @@ check_forward_SET           := NumBanks=2 RowsPerBank=1 RobSize=4 SbSize=3 Store
 check_stream_SOURCE         := model/dmem_check_stage.m
 check_stream_SET            := NumBanks=2 RowsPerBank=1 QueueDepth=3 RobSize=16 Stores=0 \
                                Partial=0 Marks=0 StreamOnly=true
+check_age_SOURCE            := model/dmem_check_stage.m
+check_age_SET               := QueueDepth=3 RobSize=4 Partial=1 Marks=0 \
+                               AgeLimit=8 WaitCheck=true WaitSlack=0
 
 # ----------------------------------------------------------------------------
 # Generate, compile and check
@@ -40,7 +46,7 @@ check_stream_SET            := NumBanks=2 RowsPerBank=1 QueueDepth=3 RobSize=16 
 
 MODEL_MISSES := $(strip $(foreach run,$(MODEL_RUNS),$(if $($(run)_MISS),$(run))))
 
-model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS))) ## Murphi models, outside CI (about 15 minutes)
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS))) ## Murphi models, outside CI (about 20 minutes)
 	@echo "model: $(words $(MODEL_RUNS)) runs passed, listed misses: $(or $(MODEL_MISSES),none)"
 	@cat $^
 

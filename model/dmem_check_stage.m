@@ -7,8 +7,9 @@
 -- ----------------------------------------------------------------------------
 
 -- The runs use at most three banks of one or two rows, a store buffer of
--- two or three, a ROB of four (sixteen in the stream run) and two byte lanes
--- of one bit. The intake queue, issue_stall, DMA, reset, lane select and
+-- two or three, a ROB of four (sixteen in the stream run), two byte lanes
+-- of one bit and a head age limit of two cycles (eight, as in the RTL, in
+-- check_age). The intake queue, issue_stall, DMA, reset, lane select and
 -- sign extension are not modelled, and the next packet reaches the check
 -- register at the edge at which the last one leaves. Store buffer entries
 -- are kept in age order, so the per-lane shadow marks and the staged drain
@@ -37,6 +38,9 @@ const
   Partial:      3;
   Marks:        1;
   StreamOnly:   false;
+  AgeLimit:     2;
+  WaitCheck:    false;
+  WaitSlack:    2;
 
   NumAddresses: NumBanks * RowsPerBank;
   StoreChoices: Stores + (Partial > 2 ? 2 : Partial);
@@ -69,6 +73,8 @@ type
   Sequence:    0..RobSize+1;
   Watermark:   0..SbSize;
   Rotation:    0..Rotations-1;
+  HeadAge:     0..AgeLimit;
+  HeadWait:    0..AgeLimit+WaitSlack+1;
 
   OpKind:      enum { NoOp, LoadOp, StoreOp };
   Outcome:     enum { ToBank, Forward, Hold };
@@ -141,6 +147,8 @@ type
     robCount:     RobCount;
     mem:          array [Bank] of array [Row] of Data;
     watermark:    Watermark;
+    headAge:      HeadAge;
+    headWait:     HeadWait;
     pmem:         array [Bank] of array [Row] of Data;
     accept:       boolean;
   end;
@@ -445,21 +453,19 @@ begin
     c.cancel[g] := false;
   end;
 
-  if !s.check.valid then
-    c.frees := true;
-    return;
-  end;
-
-  -- slots still pending
-  for p: PacketSlot do
-    alias r: s.check.slot[p] do
-      c.pending[p] := r.kind != NoOp & !(p = 0 & s.check.done0);
-      c.load[p] := c.pending[p] & r.kind = LoadOp;
-      c.store[p] := c.pending[p] & r.kind = StoreOp;
+  -- slots still pending; the buffer drains with or without a packet
+  split := false;
+  if s.check.valid then
+    for p: PacketSlot do
+      alias r: s.check.slot[p] do
+        c.pending[p] := r.kind != NoOp & !(p = 0 & s.check.done0);
+        c.load[p] := c.pending[p] & r.kind = LoadOp;
+        c.store[p] := c.pending[p] & r.kind = StoreOp;
+      end;
     end;
-  end;
-  alias p0: s.check.slot[0]; p1: s.check.slot[1] do
-    split := LoadStorePair(p0, p1) & SameDoubleword(p0, p1);
+    alias p0: s.check.slot[0]; p1: s.check.slot[1] do
+      split := LoadStorePair(p0, p1) & SameDoubleword(p0, p1);
+    end;
   end;
 
   -- store data and load compare
@@ -490,7 +496,10 @@ begin
 
   readyLoad0 := c.load[0] & robFree1;
   readyStore0 := c.store[0] & bufFree1;
-  turn1 := !c.pending[0] | (!split & (s.check.slot[0].kind != StoreOp | readyStore0));
+  turn1 := true;
+  if c.pending[0] then
+    turn1 := !split & (s.check.slot[0].kind != StoreOp | readyStore0);
+  end;
   readyLoad1 := c.load[1] & turn1 & (c.load[0] ? robFree2 : robFree1);
   readyStore1 := c.store[1] & turn1 & (c.store[0] ? bufFree2 : bufFree1);
 
@@ -528,7 +537,7 @@ begin
   end;
   after1 := c.load[0];
   after2 := c.empty & !c.store[0] & c.load[0];
-  c.drainFirst := !c.empty & (s.held | s.sbCount >= s.watermark);
+  c.drainFirst := !c.empty & (s.held | s.sbCount >= s.watermark | s.headAge = AgeLimit);
 
   -- grants from the credit flops, one op per bank
   for g: GrantLane do
@@ -870,6 +879,17 @@ begin
   n.robCount := s.robCount + allocated - retired;
   n.held := c.held;
 
+  -- head age, and the observed wait of the head when WaitCheck is set
+  if !c.empty & !c.grant[2] then
+    n.headAge := (s.headAge = AgeLimit ? AgeLimit : s.headAge + 1);
+    if WaitCheck then
+      n.headWait := s.headWait + 1;
+    end;
+  else
+    n.headAge := 0;
+    n.headWait := 0;
+  end;
+
   -- the model keeps the ROB head at entry 0 and renames every index in
   -- flight when loads retire
   if retired > 0 then
@@ -984,6 +1004,8 @@ ruleset w: 0..1 do
     s.robCount := 0;
     -- watermark 0 or its maximum, the buffer size
     s.watermark := (w = 0 ? 0 : SbSize);
+    s.headAge := 0;
+    s.headWait := 0;
     s.accept := true;
   end;
 end;
@@ -1083,6 +1105,11 @@ invariant "ROB entries in use match the count"
   forall i: RobIndex do
     (s.rob[i].state = RobFree) = (i >= s.robCount)
   end;
+
+-- With WaitCheck set, the store at the buffer head is granted within
+-- AgeLimit + WaitSlack + 1 cycles of reaching the head.
+invariant "head store waits within its bound"
+  s.headWait <= AgeLimit + WaitSlack;
 
 invariant "result slots bounded"
   forall b: Bank do

@@ -30,6 +30,12 @@
 -- a capture within one core_clk period of the fall takes either value. The
 -- model has two values only, so a snapshot_valid flop that goes metastable
 -- on that capture is left out.
+--
+-- The register domain sees the core reset through a two-flop synchronizer
+-- and then answers reads at once, counters as 0. With ParkedCore (run
+-- messages_parked_core) the master neither releases the core reset nor
+-- resets the register domain while its transfer waits, so a read that
+-- waits for the core domain deadlocks.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and parts
@@ -47,6 +53,7 @@ const
   RegisterTraffic:     false;
   CoreEdgesPerCsrEdge: 4;
   EarlyCoreReset:      false;
+  ParkedCore:          false;
 
   NumAddresses:        NumBanks * RowsPerBank;
   Credits:             QueueDepth + 1;
@@ -158,6 +165,8 @@ type
     armed:      boolean;
     valid:      boolean;
     snapshot:   Count;
+    coreFirst:  boolean;
+    coreActive: boolean;
   end;
 
   -- core domain, watermark responder and counter requester
@@ -199,8 +208,9 @@ var
   settlingLoaded: boolean;
 
   -- Reference model, not hardware: the current round taken, a responder
-  -- reset with no round taken since, a resent counter round, and the kind
-  -- of counter capture at the last register-domain edge.
+  -- reset with no round taken since, a resent counter round, the kind
+  -- of counter capture at the last register-domain edge, a snapshot loaded
+  -- since the last core reset, and a counter read of 0 returned since then.
   pmem:      array [Bank] of array [Row] of Data;
   takenA:    boolean;
   abortA:    boolean;
@@ -208,6 +218,8 @@ var
   abortB:    boolean;
   resentB:   boolean;
   capture:   Capture;
+  freshSnap: boolean;
+  zeroRead:  boolean;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -485,6 +497,7 @@ begin
   csr.reqBSync := true;
   csr.armed := false;
   csr.valid := false;
+  csr.coreActive := true;
 end;
 
 ruleset w: Watermark do
@@ -510,6 +523,7 @@ begin
   undefine csr.ackAFirst;
   undefine csr.reqBFirst;
   undefine csr.snapshot;
+  undefine csr.coreFirst;
   undefine holdA;
   undefine holdB;
   settlingA := false;
@@ -521,6 +535,8 @@ begin
   abortB := false;
   resentB := false;
   capture := CaptureOther;
+  freshSnap := false;
+  zeroRead := false;
   if !RegisterTraffic then
     core.watermark := w;
   end;
@@ -548,18 +564,21 @@ begin
   core.resetEdges := 0;
   core.edges := edges;
   abortA := true;
+  freshSnap := false;
+  zeroRead := false;
 end;
 end;
 
 rule "core reset released"
   core.reset & (!RegisterTraffic | core.resetEdges = 2)
+  & (ParkedCore -> csr.op = CsrNone)
 ==>
 begin
   core.reset := false;
 end;
 
 rule "register reset asserted"
-  RegisterTraffic & !csr.reset
+  RegisterTraffic & !csr.reset & (ParkedCore -> csr.op = CsrNone)
 ==>
 begin
   csr.reset := true;
@@ -1054,11 +1073,17 @@ begin
       end;
       takenB := true;
       abortB := false;
+      freshSnap := core.loaded & !(core.reset & core.resetEdges = 0);
       csr.ackB := true;
       csr.valid := csr.armed & loaded;
       csr.armed := true;
     elsif !csr.reqBSync & csr.ackB then
       csr.ackB := false;
+    end;
+
+    -- a core reset seen here makes the snapshot stale
+    if !csr.coreActive then
+      csr.valid := false;
     end;
 
     -- watermark, sending side
@@ -1073,9 +1098,13 @@ begin
       csr.reqA := false;
     end;
 
-    -- transfers
-    if csr.op = CsrRead & csr.valid then
+    -- transfers, a counter read of 0 while the core domain is in reset
+    if csr.op = CsrRead & !csr.coreActive then
+      zeroRead := true;
+      csr.op := CsrNone;
+    elsif csr.op = CsrRead & csr.valid then
       assert !isundefined(csr.snapshot) "counter read returns never-written data";
+      assert !zeroRead | freshSnap "counter read returns a count from before the reset after a 0";
       csr.op := CsrNone;
     elsif csr.op = CsrWrite then
       csr.watermark := WatermarkMax;
@@ -1084,9 +1113,11 @@ begin
 
     csr.ackASync := csr.ackAFirst;
     csr.reqBSync := csr.reqBFirst;
+    csr.coreActive := csr.coreFirst;
   end;
   csr.ackAFirst := core.ackA;
   csr.reqBFirst := core.reqB;
+  csr.coreFirst := !core.reset;
   core.edges := (CoreSettled() ? CoreEdgesPerCsrEdge : 0);
 end;
 end;
@@ -1143,6 +1174,8 @@ cover "loaded mark captured as it falls" !RegisterTraffic | capture = CaptureLat
 cover "unloaded round captured after a snapshot" !RegisterTraffic | capture = CaptureUnloaded;
 cover "watermark taken while the register domain is in reset"
   !RegisterTraffic | csr.reset & core.ackA;
+cover "counter read while the register domain sees the core reset"
+  !RegisterTraffic | csr.op = CsrRead & !csr.coreActive & !csr.reset;
 
 invariant "DMA merge owns its bank"
   dma.state = DmaMerge -> bank[BankOf(dma.addr)].merge & bank[BankOf(dma.addr)].mergeDma;
@@ -1158,3 +1191,5 @@ liveness "watermark copies agree"
 liveness "counter read sees the count"
   !RegisterTraffic
   | !core.reset & !csr.reset & csr.valid & !isundefined(csr.snapshot) & csr.snapshot = core.count;
+
+liveness "register transfer completes" !RegisterTraffic | csr.op = CsrNone;

@@ -60,21 +60,28 @@ module dmem #(
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
+    wire core_port_reset_n;
     wire core_reset_n;
+    wire core_domain_reset_n;
+    wire csr_port_reset_n;
     wire csr_reset_n;
 
     dmem_reset_sync core_reset_sync (
-        .clk           (core_clk),
-        .async_reset_n (core_rst_n),
-        .scan_mode     (scan_mode),
-        .reset_n       (core_reset_n)
+        .clk            (core_clk),
+        .async_reset_n  (core_rst_n),
+        .scan_mode      (scan_mode),
+        .port_reset_n   (core_port_reset_n),
+        .reset_n        (core_reset_n),
+        .domain_reset_n (core_domain_reset_n)
     );
 
     dmem_reset_sync csr_reset_sync (
-        .clk           (csr_clk),
-        .async_reset_n (csr_rst_n),
-        .scan_mode     (scan_mode),
-        .reset_n       (csr_reset_n)
+        .clk            (csr_clk),
+        .async_reset_n  (csr_rst_n),
+        .scan_mode      (scan_mode),
+        .port_reset_n   (csr_port_reset_n),
+        .reset_n        (csr_reset_n),
+        .domain_reset_n ()
     );
 
     // Chains are stitched on the database after synthesis
@@ -105,6 +112,7 @@ module dmem #(
 
     dmem_intake intake (
         .clk           (core_clk),
+        .port_reset_n  (core_port_reset_n),
         .reset_n       (core_reset_n),
         .scan_en       (scan_en),
         .req0_valid    (req0_valid),
@@ -301,6 +309,7 @@ module dmem #(
 
     dmem_dma dma (
         .clk              (core_clk),
+        .port_reset_n     (core_port_reset_n),
         .reset_n          (core_reset_n),
         .dma_req_valid    (dma_req_valid),
         .dma_req_write    (dma_req_write),
@@ -412,6 +421,7 @@ module dmem #(
     // ------------------------------------------------------------------------
     dmem_reorder reorder (
         .clk           (core_clk),
+        .port_reset_n  (core_port_reset_n),
         .reset_n       (core_reset_n),
         .scan_en       (scan_en),
         .check_tag0    (check_tag0),
@@ -446,23 +456,25 @@ module dmem #(
     // Register port
     // ------------------------------------------------------------------------
     dmem_csr csr (
-        .core_clk      (core_clk),
-        .core_reset_n  (core_reset_n),
-        .csr_clk       (csr_clk),
-        .csr_reset_n   (csr_reset_n),
-        .csr_req       (csr_req),
-        .csr_write     (csr_write),
-        .csr_addr      (csr_addr),
-        .csr_wdata     (csr_wdata),
-        .csr_ack       (csr_ack),
-        .csr_rdata     (csr_rdata),
-        .watermark     (watermark),
-        .load_count    (load_event),
-        .store_count   (store_event),
-        .forward_count (forward_event),
-        .hold_cycle    (hold_event),
-        .stall_cycle   (stall_event),
-        .dma_accepted  (dma_accepted)
+        .core_clk            (core_clk),
+        .core_reset_n        (core_reset_n),
+        .core_domain_reset_n (core_domain_reset_n),
+        .csr_clk             (csr_clk),
+        .csr_port_reset_n    (csr_port_reset_n),
+        .csr_reset_n         (csr_reset_n),
+        .csr_req             (csr_req),
+        .csr_write           (csr_write),
+        .csr_addr            (csr_addr),
+        .csr_wdata           (csr_wdata),
+        .csr_ack             (csr_ack),
+        .csr_rdata           (csr_rdata),
+        .watermark           (watermark),
+        .load_count          (load_event),
+        .store_count         (store_event),
+        .forward_count       (forward_event),
+        .hold_cycle          (hold_event),
+        .stall_cycle         (stall_event),
+        .dma_accepted        (dma_accepted)
     );
 
 endmodule

@@ -6,7 +6,9 @@
 module dmem_csr (
     input  wire        core_clk,
     input  wire        core_reset_n,
+    input  wire        core_domain_reset_n,
     input  wire        csr_clk,
+    input  wire        csr_port_reset_n,
     input  wire        csr_reset_n,
 
     input  wire        csr_req,
@@ -153,6 +155,24 @@ module dmem_csr (
     // ========================================================================
 
     // ------------------------------------------------------------------------
+    // Core domain reset state
+    // ------------------------------------------------------------------------
+    // Taken from the core synchronizer's last stage, ahead of its scan bypass,
+    // so the crossing starts at a core_clk flop. The flag resets to 1 (core
+    // running), so a counter read just after a register reset waits for a
+    // snapshot instead of reading 0.
+    wire core_active;
+
+    dmem_sync #(
+        .RESET_VALUE (1'b1)
+    ) core_reset_synchronizer (
+        .clk      (csr_clk),
+        .reset_n  (csr_reset_n),
+        .data_in  (core_domain_reset_n),
+        .data_out (core_active)
+    );
+
+    // ------------------------------------------------------------------------
     // Counter snapshot, receiving side
     // ------------------------------------------------------------------------
     reg          counter_ack_reg;
@@ -178,13 +198,22 @@ module dmem_csr (
         if (!csr_reset_n) begin
             counter_ack_reg <= 1'b1;
             snapshot_armed  <= 1'b0;
-            snapshot_valid  <= 1'b0;
         end else if (snapshot_capture) begin
             counter_ack_reg <= 1'b1;
             snapshot_armed  <= 1'b1;
-            snapshot_valid  <= snapshot_armed & counter_loaded;
         end else if (!counter_req_sync & counter_ack_reg) begin
             counter_ack_reg <= 1'b0;
+        end
+    end
+
+    // A core reset makes the snapshot stale. Reads after it wait for a
+    // round loaded by the core after the reset, so no count from before the
+    // reset follows a read of 0.
+    always @(posedge csr_clk) begin
+        if (!csr_reset_n | !core_active) begin
+            snapshot_valid <= 1'b0;
+        end else if (snapshot_capture) begin
+            snapshot_valid <= snapshot_armed & counter_loaded;
         end
     end
 
@@ -240,10 +269,14 @@ module dmem_csr (
     reg         ack_reg;
     reg  [31:0] rdata_reg;
 
-    wire counter_index = (csr_addr >= 6'h02) & (csr_addr <= 6'h07);
-    wire read_waits    = counter_index & !csr_write & !snapshot_valid;
-    wire respond       = csr_req & !ack_reg & !read_waits;
-    wire watermark_write   = respond & csr_write & (csr_addr == 6'h01);
+    // While the core domain is in reset, counters read 0 at once. The
+    // synchronized reset is a flop output, so it can hold off the
+    // acknowledge at the edge at which the port flop leaves reset.
+    wire counter_index   = (csr_addr >= 6'h02) & (csr_addr <= 6'h07);
+    wire read_waits      = counter_index & !csr_write & !snapshot_valid & core_active;
+    wire respond         = csr_req & !ack_reg & !read_waits & csr_reset_n;
+    wire watermark_write = respond & csr_write & (csr_addr == 6'h01);
+    wire counter_zero    = counter_index & !core_active;
 
     reg  [31:0] read_value;
     always @(*) begin
@@ -261,14 +294,20 @@ module dmem_csr (
     end
 
     always @(posedge csr_clk) begin
+        if (!csr_port_reset_n) begin
+            ack_reg <= 1'b0;
+        end else begin
+            ack_reg <= respond;
+        end
+    end
+
+    always @(posedge csr_clk) begin
         if (!csr_reset_n) begin
-            ack_reg         <= 1'b0;
             rdata_reg       <= 32'd0;
             watermark_value <= WATERMARK_RESET;
         end else begin
-            ack_reg <= respond;
             if (respond & !csr_write) begin
-                rdata_reg <= read_value;
+                rdata_reg <= counter_zero ? 32'd0 : read_value;
             end
             if (watermark_write) begin
                 watermark_value <= (csr_wdata > {27'd0, WATERMARK_MAX}) ? WATERMARK_MAX : csr_wdata[4:0];
@@ -276,8 +315,7 @@ module dmem_csr (
         end
     end
 
-    // The synchronized reset drops the acknowledge as soon as it asserts
-    assign csr_ack   = ack_reg & csr_reset_n;
+    assign csr_ack   = ack_reg;
     assign csr_rdata = rdata_reg;
 
 endmodule

@@ -5,6 +5,7 @@
 
 module dmem_dma (
     input  wire        clk,
+    input  wire        port_reset_n,
     input  wire        reset_n,
 
     input  wire        dma_req_valid,
@@ -36,11 +37,9 @@ module dmem_dma (
     // ------------------------------------------------------------------------
     reg  ready_reg;
     reg  response0_valid;
-    reg  reset_done;
 
-    // The synchronized reset closes both handshakes as soon as it asserts
-    assign dma_req_ready = ready_reg & reset_n;
-    assign dma_rsp_valid = response0_valid & reset_n;
+    assign dma_req_ready = ready_reg;
+    assign dma_rsp_valid = response0_valid;
 
     wire accept       = dma_req_valid & dma_req_ready;
     wire taken        = |bank_taken;
@@ -72,13 +71,18 @@ module dmem_dma (
         if (!reset_n) begin
             request0_valid <= 1'b0;
             request1_valid <= 1'b0;
-            ready_reg      <= 1'b0;
-            reset_done     <= 1'b0;
         end else begin
             request0_valid <= request0_next;
             request1_valid <= request1_next;
-            ready_reg      <= reset_done & !request1_next;
-            reset_done     <= 1'b1;
+        end
+    end
+
+    // Request port flop
+    always @(posedge clk) begin
+        if (!port_reset_n) begin
+            ready_reg <= 1'b0;
+        end else begin
+            ready_reg <= !request1_next;
         end
     end
 
@@ -135,12 +139,19 @@ module dmem_dma (
     wire        fill_entry0   = read_valid & !kept_valid;
     wire        fill_entry1   = read_valid & kept_valid;
 
+    // Response port flop
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!port_reset_n) begin
             response0_valid <= 1'b0;
-            response1_valid <= 1'b0;
         end else begin
             response0_valid <= kept_valid | read_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            response1_valid <= 1'b0;
+        end else begin
             response1_valid <= (!response_pop & response1_valid) | (kept_valid & read_valid);
         end
     end

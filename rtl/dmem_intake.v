@@ -5,6 +5,7 @@
 
 module dmem_intake (
     input  wire        clk,
+    input  wire        port_reset_n,
     input  wire        reset_n,
     input  wire        scan_en,
 
@@ -65,8 +66,7 @@ module dmem_intake (
     // ------------------------------------------------------------------------
     reg  stall_reg;
 
-    // reset_n asserts asynchronously, so an edge in reset accepts nothing
-    wire accept      = !stall_reg & reset_n;
+    wire accept      = !stall_reg;
     wire take0       = req0_valid & accept;
     wire take1       = req1_valid & accept;
     wire port_packet = take0 | take1;
@@ -187,21 +187,17 @@ module dmem_intake (
     wire [2:0] occupancy   = {2'd0, check_busy} + {1'b0, queue_count} + {2'd0, port_packet};
     wire       intake_full = (occupancy >= 3'd4);
 
-    // Held one cycle past reset release, so the stall falls at the second edge
-    reg  reset_done;
-
+    // The port reset leads the logic reset by one edge at both ends, so no
+    // packet is taken at an edge at which the queue is in reset.
     always @(posedge clk) begin
-        if (!reset_n) begin
-            reset_done <= 1'b0;
-            stall_reg  <= 1'b1;
+        if (!port_reset_n) begin
+            stall_reg <= 1'b1;
         end else begin
-            reset_done <= 1'b1;
-            stall_reg  <= !reset_done | intake_full;
+            stall_reg <= intake_full;
         end
     end
 
-    // Raised at once when the synchronized reset asserts
-    assign issue_stall = stall_reg | !reset_n;
+    assign issue_stall = stall_reg;
 
     // ------------------------------------------------------------------------
     // Counter events
@@ -223,7 +219,7 @@ module dmem_intake (
         end else begin
             load_count  <= {1'b0, load0} + {1'b0, load1};
             store_count <= {1'b0, store0} + {1'b0, store1};
-            stall_count <= reset_done & intake_full;
+            stall_count <= intake_full;
         end
     end
 

@@ -5,6 +5,7 @@
 
 module dmem_reorder (
     input  wire        clk,
+    input  wire        port_reset_n,
     input  wire        reset_n,
     input  wire        scan_en,
 
@@ -246,7 +247,7 @@ module dmem_reorder (
     reg  [63:0] out1_data;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!port_reset_n) begin
             out0_valid <= 1'b0;
             out1_valid <= 1'b0;
         end else begin
@@ -266,12 +267,10 @@ module dmem_reorder (
         end
     end
 
-    // The synchronized reset asserts asynchronously, so the valids drop as
-    // soon as the core domain enters reset, not at the next edge.
-    assign ret0_valid = out0_valid & reset_n;
+    assign ret0_valid = out0_valid;
     assign ret0_tag   = out0_tag;
     assign ret0_data  = out0_data;
-    assign ret1_valid = out1_valid & reset_n;
+    assign ret1_valid = out1_valid;
     assign ret1_tag   = out1_tag;
     assign ret1_data  = out1_data;
 

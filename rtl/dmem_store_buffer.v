@@ -60,6 +60,10 @@ module dmem_store_buffer (
     output wire        hold_event
 );
 
+    // Cycles a store may stay at the head before the drains take priority
+    localparam       AGE_LIMIT = 8;
+    localparam [3:0] AGE_LAST  = AGE_LIMIT - 1;
+
     genvar e;
     integer i;
 
@@ -75,6 +79,8 @@ module dmem_store_buffer (
     reg            drain_valid0;
     reg            drain_valid1;
     reg            hold_state;
+    reg  [3:0]     head_wait;
+    reg            head_old;
 
     wire [11:0]    entry_addr [0:15];
     wire [63:0]    entry_data [0:15];
@@ -126,7 +132,7 @@ module dmem_store_buffer (
 
     wire occupancy_high = (count >= watermark);
 
-    assign drain_first = !empty & (hold_state | occupancy_high);
+    assign drain_first = !empty & (hold_state | occupancy_high | head_old);
 
     // ------------------------------------------------------------------------
     // Compare against every entry
@@ -317,6 +323,24 @@ module dmem_store_buffer (
             head  <= head + {2'd0, draining};
             tail  <= tail + {2'd0, entering};
             count <= count_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head age
+    // ------------------------------------------------------------------------
+    // The age is compared here and registered, so that the drain priority
+    // stays a function of flops in the grant cycle.
+    wire head_waits = !empty & !grant2;
+    wire head_due   = (head_wait == AGE_LAST);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            head_wait <= 4'd0;
+            head_old  <= 1'b0;
+        end else begin
+            head_wait <= head_waits ? head_wait + {3'd0, !head_due} : 4'd0;
+            head_old  <= head_waits & (head_old | head_due);
         end
     end
 

@@ -77,6 +77,13 @@ scheme = "synchroniser"
 from   = ["csr.counter_ack_reg", "csr.counter_req", "csr.watermark_ack", "csr.watermark_req_reg"]
 reason = "four-phase handshake flags between core_clk and csr_clk, each through a two-flop dmem_sync"
 
+# Core-domain reset state, read by the register port while the core is held
+# in reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_reset_sync.fourth_stage"]
+reason = "last stage of the core reset synchronizer, a core_clk flop, into a two-flop dmem_sync of csr_clk that lets register reads complete while the core domain is in reset"
+
 # Held data, captured only once the request flag has passed its synchronizer
 [[crossing]]
 scheme = "qualified"
@@ -88,4 +95,40 @@ reason = "held data of the handshakes, stable from before the request rises unti
 scheme = "reset"
 from   = ["core_rst_n", "csr_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs; each reaches only the two flops of its reset synchronizer"
+reason = "asynchronous reset inputs; each reaches only the two release flops of its reset synchronizer"
+
+# In shift the synchronizers are bypassed, and each reset input reaches the
+# synchronous reset of every flop of its domain through the bypass mux.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "csr_rst_n"]
+modes  = ["shift"]
+reason = "scan shift takes both resets straight from the ports; the tester holds them high and static for the whole shift"
+
+# ==============================================================================
+# Outline and clock tree targets
+# ==============================================================================
+
+# The outline is near-square, at most 1.2 to 1, for the core and the die.
+[[goal]]
+figure = "core_aspect_ratio"
+value  = "max(core_width_um, core_height_um) / min(core_width_um, core_height_um)"
+max    = 1.2
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max    = 1.2
+
+# Utilization sizes the outline at RTL freeze (56% with the repair
+# allowances); the finished layout's figure is recorded against it.
+[[goal]]
+figure = "utilisation_pct"
+
+# Insertion delay and skew have no limit of their own; the port-register
+# window is judged by the clocks check.
+[[goal]]
+figure = "clock_latency_ns"
+
+[[goal]]
+figure = "clock_skew_ns"
