@@ -1050,32 +1050,30 @@ than 300 s, or when its log does not end with "No error found". A cover
 that is never hit is reported as an error, and a cover that the sizes of
 a run rule out is written to hold trivially. The runs are listed below,
 with the states and seconds that each reported in the last
-``make -j4 model``, which ran four verifiers at a time and took 5 min 4 s
-with the compilation. The three runs of the register part were run again
-after the core reset flag of section 7.1 was added to the model, three
-verifiers at a time, and their rows give that run.
+``make -j4 model``, which ran four verifiers at a time and took 6 min 44 s
+with the compilation.
 
 =====================  ============  ====================================================  =========  =====
 Run                    Model         Sizes                                                 States     s
 =====================  ============  ====================================================  =========  =====
-messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  42
+messages_memory        message       1 bank of 2 rows, store buffer 2, queue depth 1,      1,059,133  43
                                      ROB 2, 1 result slot, 1 DMA request, full stores
-messages_register      message       both handshakes and both resets, one-bit counts,      5,662,240  151
+messages_register      message       both handshakes and both resets, one-bit counts,      5,662,240  150
                                      two watermark values
-messages_early_reset   message       as messages_register, with a core reset before the    7,042,604  192
+messages_early_reset   message       as messages_register, with a core reset before the    7,042,604  189
                                      held counters are first loaded
-messages_parked_core   message       as messages_register, no core reset released and no   3,787,492  106
+messages_parked_core   message       as messages_register, no core reset released and no   3,787,492  105
                                      register reset asserted while a transfer waits
-check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      1,275,124  177
+check_hazard           check stage   1 bank of 2 rows, store buffer 2, queue depth 1,      1,275,124  172
                                      ROB 2, 3 result slots, byte masks, marked store
-check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     403,047    160
+check_returns          check stage   3 banks of 1 row, ROB 3, loads and partial stores     403,047    162
 check_rob              check stage   2 banks of 1 row, ROB 4, 1 result slot, marked        259,091    31
                                      store
-check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         710,936    83
+check_forward          check stage   2 banks of 1 row, ROB 4, store buffer 3, full         710,936    86
                                      stores to two doublewords
 check_stream           check stage   {load bank 0, load bank 1} every cycle, queue         192        0
                                      depth 3, ROB 16, 3 result slots
-check_age              check stage   1 bank of 2 rows, store buffer 2, queue depth 3,      172,702    17
+check_age              check stage   1 bank of 2 rows, store buffer 2, queue depth 3,      172,702    20
                                      ROB 4, 3 result slots, loads and partial stores,
                                      head age limit 8
 =====================  ============  ====================================================  =========  =====
@@ -1157,7 +1155,7 @@ pick without the one-cycle lookahead                         check_stream, stall
 resend after a core reset removed                            register part, counter tear          10,426
 core ``watermark_ack`` reset to 0                            register part, never-written         6
                                                              data taken after power-on
-head age left out of the drain priority                      check_age, "head store waits         173,021
+head age left out of the drain priority                      check_age, "head store waits         172,021
                                                              within its bound"
 core reset flag removed, counter reads wait for a snapshot   messages_parked_core, "register      1,766,895
                                                              transfer completes"
