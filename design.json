@@ -47,7 +47,9 @@
       "+test=csr_watermark",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=random"
+      "+test=random",
+      "+test=bank_pairs",
+      "+test=drain_age"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,9 +5,9 @@
 SIM_DIR       := $(BUILD)/sim
 SIM_RTL       := $(sort $(wildcard rtl/*.v))
 SIM_MODELS    := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
-SIM_BENCH     := tb/dmem_tb_pkg.sv tb/dmem_tb.sv
+SIM_BENCH     := tb/dmem_tb_pkg.sv tb/dmem_tb.sv tb/dmem_tb_probes.sv
 SIM_INCLUDES  := tb/dmem_tb_tests.svh
-SIM_TESTS     := workload hazards conflicts dma csr_watermark core_reset csr_reset random
+SIM_TESTS     := workload hazards conflicts dma csr_watermark core_reset csr_reset random bank_pairs drain_age
 SIM_PERIOD_NS := 1.156
 SIM_JOBS      := 4
 SIM_DEPTHS    := 3 4 5 6

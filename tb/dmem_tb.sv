@@ -195,26 +195,141 @@ module dmem_tb;
   bit  csr_checks_on;
   int  core_epoch;
   int  core_release_csr_cycle;
+  int  core_fall_csr_cycle;
   int  csr_release_cycle;
   bit  csr_drop_on_reset;
+  bit  core_fall_close;
+  bit  core_rise_close;
+  bit  csr_fall_close;
+  bit  csr_rise_close;
+  bit  core_drop_pending;
+  bit  csr_drop_pending;
+  bit  core_open_check_pending;
 
-  // Edges counted from the rise of each reset; the synchronized reset is
-  // still asserted at the first two of them.
+  // Rising edges of csr_clk come at 8.701 ns and every 10 ns after it
+  localparam longint CSR_FIRST_EDGE_PS = 8701;
+  localparam longint CSR_PERIOD_PS     = 10000;
+
+  // The time goes through a real variable, since Verilator takes $realtime
+  // in a product as whole nanoseconds
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint core_period_ps();
+    return 2 * longint'($rtoi(core_half_ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic bit at_core_edge();
+    return now_ps() > 0 && now_ps() % core_period_ps() == 0;
+  endfunction
+
+  function automatic bit at_csr_edge();
+    return now_ps() >= CSR_FIRST_EDGE_PS && (now_ps() - CSR_FIRST_EDGE_PS) % CSR_PERIOD_PS == 0;
+  endfunction
+
+  // A reset input that changes within the window before an edge may be seen
+  // one edge later
+  function automatic bit close_to_core_edge();
+    longint to_edge;
+    to_edge = core_period_ps() - now_ps() % core_period_ps();
+    return to_edge * 100 < core_period_ps() * RESET_WINDOW_PERCENT;
+  endfunction
+
+  function automatic bit close_to_csr_edge();
+    longint to_edge;
+    to_edge = CSR_PERIOD_PS - ((now_ps() - CSR_FIRST_EDGE_PS) % CSR_PERIOD_PS + CSR_PERIOD_PS) % CSR_PERIOD_PS;
+    return to_edge * 100 < CSR_PERIOD_PS * RESET_WINDOW_PERCENT;
+  endfunction
+
+  // Edges are counted from the fall and from the rise of each reset input
   always @(negedge core_rst_n) begin
     core_edges_after_rise = 0;
     core_edges_since_fall = 0;
+    core_fall_close       = close_to_core_edge();
+    core_fall_csr_cycle   = csr_cycle;
+    core_drop_pending     = 1'b1;
   end
 
   always @(negedge csr_rst_n) begin
     csr_edges_after_rise = 0;
     csr_edges_since_fall = 0;
+    csr_fall_close       = close_to_csr_edge();
+    csr_drop_pending     = 1'b1;
   end
 
-  always @(posedge core_rst_n)
-    core_release_csr_cycle = csr_cycle;
+  always @(posedge core_rst_n) begin
+    core_release_csr_cycle  = csr_cycle;
+    core_rise_close         = close_to_core_edge();
+    core_open_check_pending = 1'b1;
+  end
 
-  always @(posedge csr_rst_n)
+  always @(posedge csr_rst_n) begin
     csr_release_cycle = csr_cycle;
+    csr_rise_close    = close_to_csr_edge();
+  end
+
+  // Edge at which the core logic enters reset, one after the ports close
+  function automatic int core_drop_edge();
+    return CORE_PORT_CLOSE_EDGE + core_fall_close + 1;
+  endfunction
+
+  function automatic int core_open_edge();
+    return CORE_PORT_OPEN_EDGE + core_rise_close;
+  endfunction
+
+  function automatic int csr_drop_edge();
+    return CSR_ACK_CLOSE_EDGE + csr_fall_close + 1;
+  endfunction
+
+  // Ports closed from the close edge after the fall until the open edge
+  // after the rise
+  function automatic bit core_ports_closed();
+    return core_edges_since_fall >= core_drop_edge() - 1 &&
+           (!core_rst_n || core_edges_after_rise < CORE_PORT_OPEN_EDGE);
+  endfunction
+
+  function automatic bit csr_ack_closed();
+    return csr_edges_since_fall >= csr_drop_edge() - 1 &&
+           (!csr_rst_n || csr_edges_after_rise < CSR_ACK_OPEN_EDGE);
+  endfunction
+
+  // ==========================================================================
+  // Handshake outputs
+  // ==========================================================================
+
+  // The handshake outputs come straight from flops and change only at a
+  // rising edge of their clock. A change between edges is reported a
+  // picosecond later, so that a reset that moved between edges (own
+  // simulation probes) is named first.
+  always @(issue_stall or ret0_valid or ret1_valid or dma_req_ready or dma_rsp_valid)
+    if (core_checks_on && !at_core_edge()) begin
+      #(0.001);
+      fail($sformatf("core-domain handshake output changed between core_clk edges (issue_stall %b, ret0_valid %b, ret1_valid %b, dma_req_ready %b, dma_rsp_valid %b)",
+                     issue_stall, ret0_valid, ret1_valid, dma_req_ready, dma_rsp_valid));
+    end
+
+  always @(csr_ack)
+    if (csr_checks_on && !at_csr_edge()) begin
+      #(0.001);
+      fail($sformatf("csr_ack went %b between csr_clk edges", csr_ack));
+    end
+
+  // ==========================================================================
+  // Own simulation probes
+  // ==========================================================================
+
+  // The own simulation binds probes into this bench that look inside the
+  // design. They set probes_present, count DMA takes beside a result
+  // backlog, and take stores off bounded_stores once their SRAM holds them.
+  // The sign-off bench keeps to the ports and runs without them.
+  bit             probes_present  = 1'b0;
+  int             backlog_takes   = 0;
+  int             bounded_worst   = 0;
+  int             bounded_checked = 0;
+  bounded_store_t bounded_stores [$];
 
   // ==========================================================================
   // Reference memory
@@ -485,6 +600,8 @@ module dmem_tb;
       if (uncertain[dw] || !core_usable(dw))
         fail($sformatf("testbench sent a store to doubleword %03h that is not settled", dw));
       true_stores = true_stores + 1;
+      if ((slot.flags & FLAG_WRITE_BOUND) != 0)
+        bounded_stores.push_back('{dw: dw, wdata: slot.wdata, be: slot.be, accept_cycle: accept_cycle});
       if (slot.be != 8'h00) begin
         core_written[dw] = 1'b1;
         apply_write(dw, slot.wdata, slot.be);
@@ -624,6 +741,7 @@ module dmem_tb;
   logic [63:0] dma_rsp_held_data;
   int          last_dma_response_cycle;
   int          dma_stale_exact;
+  int          dma_first_accept;
 
   function automatic void dma_drive_junk();
     logic [11:0] dw;
@@ -651,7 +769,8 @@ module dmem_tb;
       entry.write_seq    = dma_write_seq;
       entry.accept_cycle = accept_cycle;
       entry.exact_until  = request.exact_until;
-      if (request.exact_until >= 0)
+      entry.fresh        = request.fresh;
+      if (request.exact_until >= 0 || request.fresh)
         entry.snap = request.expected;
       dma_read_queue.push_back(entry);
     end
@@ -668,8 +787,15 @@ module dmem_tb;
     if (entry.write_seq > dma_confirmed_seq)
       dma_confirmed_seq = entry.write_seq;
 
+    // A store past its write bound is always seen
+    if (entry.fresh) begin
+      if (!version_matches(entry.dw, entry.snap, data))
+        fail($sformatf("DMA read of doubleword %03h (accepted in cycle %0d, after the write bound of its store) returned %s, expected %s",
+                       entry.dw, entry.accept_cycle, hex64(data), hex64(entry.snap.value)));
+    end
+
     // A store still buffered when the read reached its bank is never seen
-    if (entry.exact_until >= 0 && core_cycle <= entry.exact_until) begin
+    else if (entry.exact_until >= 0 && core_cycle <= entry.exact_until) begin
       if (!version_matches(entry.dw, entry.snap, data))
         fail($sformatf("DMA read of doubleword %03h (accepted in cycle %0d) returned %s, expected %s from the bank while the store was still buffered",
                        entry.dw, entry.accept_cycle, hex64(data), hex64(entry.snap.value)));
@@ -708,7 +834,6 @@ module dmem_tb;
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    bit blocked;
     lagged_loads     = true_loads;
     lagged_stores    = true_stores;
     lagged_dma       = true_dma;
@@ -722,23 +847,21 @@ module dmem_tb;
       core_edges_since_fall = core_edges_since_fall + 1;
     if (!core_rst_n && core_edges_since_fall >= 2)
       core_checks_on = 1'b1;
-
-    blocked = core_edges_after_rise <= 2;
-    if (blocked && !core_in_reset)
-      core_reset_acts();
-    core_in_reset = blocked;
-    if (!blocked)
+    if (core_in_reset && core_rst_n && core_edges_after_rise >= core_open_edge())
+      core_in_reset = 1'b0;
+    if (!core_in_reset)
       true_cycles = true_cycles + 1;
 
     // Stall count, one edge either side of the reset release allowed
     if (core_stall_seen && core_edges_after_rise >= 2)
       true_stall_high = true_stall_high + 1;
-    if (core_stall_seen && core_edges_after_rise >= 5)
+    if (core_stall_seen && core_edges_after_rise >= core_open_edge() + 1)
       true_stall_low = true_stall_low + 1;
 
+    // Transfers follow the ports
     if (core_accept_pending) begin
       core_accept_pending = 1'b0;
-      if (!blocked && core_queue.size() > 0) begin
+      if (core_queue.size() > 0) begin
         void'(core_queue.pop_front());
         accept_packet(core_presented, core_cycle - 1);
       end
@@ -746,20 +869,29 @@ module dmem_tb;
 
     if (dma_accept_pending) begin
       dma_accept_pending = 1'b0;
-      if (!blocked && dma_queue.size() > 0) begin
+      if (dma_queue.size() > 0) begin
         void'(dma_queue.pop_front());
+        if (dma_first_accept < 0)
+          dma_first_accept = core_cycle - 1;
         accept_dma(dma_presented, core_cycle - 1);
       end
     end
 
     if (dma_rsp_pending) begin
       dma_rsp_pending = 1'b0;
-      if (!blocked)
-        check_dma_response(dma_rsp_pending_data);
+      check_dma_response(dma_rsp_pending_data);
+    end
+
+    // The logic enters reset one edge after the ports close
+    if (core_drop_pending && core_edges_since_fall >= core_drop_edge()) begin
+      core_drop_pending = 1'b0;
+      core_in_reset     = 1'b1;
+      core_reset_acts();
     end
   end
 
-  // First edge of a core-domain reset: everything in flight is dropped
+  // Edge at which the core logic enters reset: everything in flight is
+  // dropped, and packets not yet presented are not sent
   task automatic core_reset_acts();
     if (true_loads > max_final_loads)
       max_final_loads = true_loads;
@@ -772,7 +904,10 @@ module dmem_tb;
     if (true_cycles > max_final_cycles)
       max_final_cycles = true_cycles;
     core_epoch = core_epoch + 1;
+    core_queue.delete();
+    dma_queue.delete();
     load_queue.delete();
+    bounded_stores.delete();
     dma_read_queue.delete();
     dma_rsp_held = 1'b0;
     dma_confirmed_seq = dma_write_seq;
@@ -794,25 +929,20 @@ module dmem_tb;
   always @(negedge core_clk) begin
     if (core_checks_on && !finished) begin
 
-      // Port values in reset, gated at once; the ports open at the fourth
-      // edge after the rise, or the fifth when the rise is close to an edge
-      if (core_edges_after_rise == 5) begin
-        if (issue_stall !== 1'b0)
-          fail("issue_stall still high five edges after core_rst_n rose");
-        if (dma_req_ready !== 1'b1)
-          fail("dma_req_ready still low five edges after core_rst_n rose");
-      end
-      if (core_edges_after_rise <= 3) begin
-        if (issue_stall !== 1'b1)
-          fail($sformatf("issue_stall is %b %0d edges after core_rst_n rose or while it is low",
-                         issue_stall, core_edges_after_rise));
-        if (dma_req_ready !== 1'b0)
-          fail($sformatf("dma_req_ready is %b %0d edges after core_rst_n rose or while it is low",
-                         dma_req_ready, core_edges_after_rise));
-        if (ret0_valid !== 1'b0 || ret1_valid !== 1'b0)
-          fail("ret0_valid or ret1_valid high in core reset");
-        if (dma_rsp_valid !== 1'b0)
-          fail("dma_rsp_valid high in core reset");
+      // Ports closed from the second edge after core_rst_n falls (third when
+      // the fall is close to the first edge) until the fourth edge after it
+      // rises, and open at that edge (fifth when the rise is close)
+      if (core_ports_closed() &&
+          (issue_stall !== 1'b1 || dma_req_ready !== 1'b0 || ret0_valid !== 1'b0 ||
+           ret1_valid !== 1'b0 || dma_rsp_valid !== 1'b0))
+        fail($sformatf("core ports open %0d edges after core_rst_n fell and %0d after it rose: issue_stall %b, ret0_valid %b, ret1_valid %b, dma_req_ready %b, dma_rsp_valid %b",
+                       core_edges_since_fall, core_edges_after_rise, issue_stall, ret0_valid, ret1_valid,
+                       dma_req_ready, dma_rsp_valid));
+      if (core_open_check_pending && core_rst_n && core_edges_after_rise >= core_open_edge()) begin
+        core_open_check_pending = 1'b0;
+        if (issue_stall !== 1'b0 || dma_req_ready !== 1'b1)
+          fail($sformatf("core ports still closed %0d edges after core_rst_n rose: issue_stall %b, dma_req_ready %b",
+                         core_edges_after_rise, issue_stall, dma_req_ready));
       end
 
       // Returns
@@ -835,7 +965,8 @@ module dmem_tb;
       if (dma_rsp_valid && dma_rsp_held && dma_rsp_data !== dma_rsp_held_data)
         fail($sformatf("dma_rsp_data changed from %s to %s while dma_rsp_valid was held",
                        hex64(dma_rsp_held_data), hex64(dma_rsp_data)));
-      if (!dma_rsp_valid && dma_rsp_held && core_rst_n && core_edges_after_rise > 2)
+      if (!dma_rsp_valid && dma_rsp_held &&
+          !(core_edges_since_fall >= CORE_PORT_CLOSE_EDGE && (!core_rst_n || core_edges_after_rise < core_open_edge())))
         fail("dma_rsp_valid fell before the response transferred");
     end
 
@@ -903,6 +1034,11 @@ module dmem_tb;
   int          csr_start_cycle;
   int          csr_ack_cycle;
   int          csr_wait_cycles;
+  int          csr_ack_edges_after_rise;
+  int          csr_ack_epoch;
+  bit          csr_ack_core_held;
+  bit          csr_ack_before_drop;
+  int          csr_ack_watermark;
 
   always @(posedge csr_clk) begin
     if (!csr_rst_n)
@@ -913,8 +1049,18 @@ module dmem_tb;
       csr_edges_since_fall = csr_edges_since_fall + 1;
     if (!csr_rst_n && csr_edges_since_fall >= 2)
       csr_checks_on = 1'b1;
-    csr_in_reset = csr_edges_after_rise <= 2;
+    csr_in_reset = csr_edges_after_rise < CSR_ACK_OPEN_EDGE;
+
+    // The register logic enters reset one edge after csr_ack closes
+    if (csr_drop_pending && csr_edges_since_fall >= csr_drop_edge()) begin
+      csr_drop_pending   = 1'b0;
+      expected_watermark = WATERMARK_RESET;
+    end
   end
+
+  function automatic string transfer_kind();
+    return csr_next.write ? "write" : "read";
+  endfunction
 
   always @(negedge csr_clk) begin
     bit hold_now;
@@ -922,8 +1068,13 @@ module dmem_tb;
     if (csr_checks_on && !finished) begin
       if (csr_ack === 1'bx)
         fail("csr_ack unknown");
-      if (csr_edges_after_rise <= 2 && csr_ack !== 1'b0)
-        fail($sformatf("csr_ack high %0d edges after csr_rst_n rose or while it is low", csr_edges_after_rise));
+
+      // csr_ack low from the second edge after csr_rst_n falls (third when
+      // close) until the open edge after it rises
+      if (csr_ack_closed() && csr_ack !== 1'b0)
+        fail($sformatf("csr_ack high %0d csr_clk edges after csr_rst_n fell and %0d after it rose",
+                       csr_edges_since_fall, csr_edges_after_rise));
+
       if (csr_ack === 1'b1) begin
         if (csr_ack_previous)
           fail("csr_ack high in two cycles in a row");
@@ -931,10 +1082,34 @@ module dmem_tb;
           fail("csr_ack high with no request");
         csr_result    = csr_rdata;
         csr_ack_cycle = csr_cycle;
+        csr_ack_edges_after_rise = csr_rst_n ? csr_edges_after_rise : -1;
+        csr_ack_epoch     = core_epoch;
+        csr_ack_core_held = !core_rst_n && csr_cycle > core_fall_csr_cycle + CORE_RESET_ACK_CYCLES;
+        csr_ack_watermark = expected_watermark;
+        csr_ack_before_drop = csr_drop_pending;
+        if (csr_next.write && csr_next.addr == REG_WATERMARK)
+          expected_watermark = csr_next.wdata > WATERMARK_MAX ? WATERMARK_MAX : int'(csr_next.wdata);
         csr_active    = 1'b0;
         csr_complete  = 1'b1;
         hold_now      = 1'b1;
       end
+
+      // While the core domain is held in reset, a transfer is acknowledged
+      // within K cycles of the fall and in the cycle after its request.
+      // Out of reset it is acknowledged at once, or within the bound after
+      // the later reset release.
+      if (csr_active && !core_rst_n && csr_rst_n && !csr_in_reset &&
+          csr_cycle > core_fall_csr_cycle + CORE_RESET_ACK_CYCLES &&
+          csr_cycle > csr_start_cycle + CORE_HELD_ACK_CYCLES)
+        fail($sformatf("register %s of index %0d requested in register cycle %0d not acknowledged in cycle %0d, core_rst_n low since cycle %0d",
+                       transfer_kind(), csr_next.addr, csr_start_cycle, csr_cycle, core_fall_csr_cycle));
+      if (csr_active && core_rst_n && csr_rst_n && !csr_in_reset &&
+          csr_cycle > csr_start_cycle + CSR_ACK_CYCLES &&
+          csr_cycle > csr_release_cycle + CSR_BOUND_CYCLES &&
+          csr_cycle > core_release_csr_cycle + CSR_BOUND_CYCLES)
+        fail($sformatf("register %s of index %0d requested in register cycle %0d not acknowledged in cycle %0d, resets released in cycles %0d and %0d",
+                       transfer_kind(), csr_next.addr, csr_start_cycle, csr_cycle, core_release_csr_cycle,
+                       csr_release_cycle));
     end
     csr_ack_previous = csr_ack === 1'b1;
 
@@ -1003,6 +1178,7 @@ module dmem_tb;
   int          last_hold;
   int          last_forward_epoch;
   int          last_hold_epoch;
+  int          zero_epoch [64];
 
   function automatic int max_final_of(input logic [5:0] addr);
     case (addr)
@@ -1029,7 +1205,8 @@ module dmem_tb;
   endfunction
 
   // A counter read returns a snapshot taken no earlier than 24 register
-  // cycles before the acknowledge, and after the last register-domain reset.
+  // cycles before the acknowledge, and after the last register-domain reset
+  // that the register logic entered before the acknowledge.
   // Until 24 cycles after a core reset is released it may also return a
   // snapshot from any time before that reset asserted.
   task automatic check_counter(input logic [5:0] addr, input logic [31:0] value, input int ack_cycle);
@@ -1043,7 +1220,7 @@ module dmem_tb;
     upper_only = addr == REG_FORWARD_COUNT || addr == REG_HOLD_CYCLES;
     high       = sample_of(ack_cycle, addr, 1'b1);
     earliest   = ack_cycle - CSR_BOUND_CYCLES;
-    if (csr_release_cycle > earliest && csr_release_cycle < ack_cycle)
+    if (csr_release_cycle > earliest && csr_release_cycle < ack_cycle && !csr_ack_before_drop)
       earliest = csr_release_cycle;
     if (earliest < 1)
       earliest = 1;
@@ -1055,6 +1232,18 @@ module dmem_tb;
     if (!found)
       fail($sformatf("register %0d read %0d at register cycle %0d, outside the true count %0d to %0d of the last %0d cycles",
                      addr, value, ack_cycle, low, high, ack_cycle - earliest));
+
+    // While the core domain is held in reset the counters read their reset
+    // value, and once a counter has read 0 no count from before the reset
+    // comes back
+    if (csr_ack_core_held && value != 0)
+      fail($sformatf("register %0d read %0d at register cycle %0d, with core_rst_n low since cycle %0d",
+                     addr, value, ack_cycle, core_fall_csr_cycle));
+    if (value == 0)
+      zero_epoch[addr] = csr_ack_epoch;
+    else if (zero_epoch[addr] == csr_ack_epoch && value > high)
+      fail($sformatf("register %0d read %0d at register cycle %0d after it read 0, above the count %0d since the core reset",
+                     addr, value, ack_cycle, high));
 
     // Forward and hold counts only grow between reads of one reset epoch,
     // once no snapshot from before a core reset can be returned
@@ -1083,8 +1272,8 @@ module dmem_tb;
         if (value !== ID_VALUE)
           fail($sformatf("ID read %08h, expected %08h", value, ID_VALUE));
       REG_WATERMARK:
-        if (value !== expected_watermark)
-          fail($sformatf("WATERMARK read %08h, expected %0d", value, expected_watermark));
+        if (value !== csr_ack_watermark)
+          fail($sformatf("WATERMARK read %08h, expected %0d", value, csr_ack_watermark));
       REG_LOAD_COUNT, REG_STORE_COUNT, REG_DMA_COUNT, REG_STALL_CYCLES,
       REG_FORWARD_COUNT, REG_HOLD_CYCLES:
         check_counter(addr, value, csr_ack_cycle);
@@ -1100,7 +1289,6 @@ module dmem_tb;
     csr_transfer(1'b1, REG_WATERMARK, value, rdata, latency);
     if (csr_aborted)
       return;
-    expected_watermark = value > WATERMARK_MAX ? WATERMARK_MAX : value;
     watermark_write_latency = latency;
   endtask
 
@@ -1277,6 +1465,7 @@ module dmem_tb;
     request.wdata       = wdata;
     request.be          = be;
     request.exact_until = -1;
+    request.fresh       = 1'b0;
     request.expected    = '0;
     return request;
   endfunction
@@ -1413,7 +1602,20 @@ module dmem_tb;
     csr_edges_after_rise  = 0;
     core_epoch         = 0;
     core_release_csr_cycle     = -1000;
+    core_fall_csr_cycle        = 0;
     csr_release_cycle  = -1000;
+    core_fall_close    = 1'b0;
+    core_rise_close    = 1'b0;
+    csr_fall_close     = 1'b0;
+    csr_rise_close     = 1'b0;
+    core_drop_pending  = 1'b1;
+    csr_drop_pending   = 1'b1;
+    core_open_check_pending = 1'b0;
+    csr_ack_edges_after_rise = -1;
+    csr_ack_epoch      = 0;
+    csr_ack_core_held  = 1'b0;
+    csr_ack_before_drop = 1'b0;
+    csr_ack_watermark  = WATERMARK_RESET;
     csr_drop_on_reset  = 1'b0;
     scan_en            = 1'b0;
     scan_mode          = 1'b0;
@@ -1427,6 +1629,7 @@ module dmem_tb;
     dma_gap_percent    = 0;
     dma_ready_percent  = 100;
     dma_stale_exact    = 0;
+    dma_first_accept   = 0;
     csr_busy           = 1'b0;
     csr_pending        = 1'b0;
     csr_active         = 1'b0;
@@ -1464,6 +1667,8 @@ module dmem_tb;
     last_hold          = 0;
     last_forward_epoch = -1;
     last_hold_epoch    = -1;
+    foreach (zero_epoch[i])
+      zero_epoch[i] = -1;
     expected_watermark = WATERMARK_RESET;
     watermark_write_latency = 0;
     watchdog_cycles    = 400000;

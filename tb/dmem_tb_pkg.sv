@@ -21,6 +21,26 @@ package dmem_tb_pkg;
   localparam int          WATERMARK_RESET       = 8;
   localparam int          WATERMARK_MAX         = 16;
 
+  // Reset edges, counted in edges of the domain's clock after its reset
+  // input falls or rises. A fall or rise less than RESET_WINDOW_PERCENT of a
+  // period before an edge is close to it and may take one edge more.
+  localparam int          CORE_PORT_CLOSE_EDGE  = 2;
+  localparam int          CORE_PORT_OPEN_EDGE   = 4;
+  localparam int          CSR_ACK_CLOSE_EDGE    = 2;
+  localparam int          CSR_ACK_OPEN_EDGE     = 5;
+  localparam int          RESET_WINDOW_PERCENT  = 10;
+
+  // A read waiting when core_rst_n falls is acknowledged within
+  // CORE_RESET_ACK_CYCLES, and while the core domain is held in reset every
+  // transfer in the cycle after its request. Elsewhere a transfer counts as
+  // acknowledged at once within CSR_ACK_CYCLES.
+  localparam int          CORE_RESET_ACK_CYCLES = 6;
+  localparam int          CORE_HELD_ACK_CYCLES  = 1;
+  localparam int          CSR_ACK_CYCLES        = 2;
+
+  // Cycles from the edge that accepts a store to the edge that writes it
+  localparam int          STORE_WRITE_BOUND     = 830;
+
   // Rows written by DMA; core traffic stays below them
   localparam int          DMA_ROW_FIRST         = 224;
   localparam int          CORE_ROW_LAST         = 223;
@@ -44,6 +64,7 @@ package dmem_tb_pkg;
   localparam int          FLAG_FIRST            = 32;
   localparam int          FLAG_MARK             = 64;
   localparam int          FLAG_LATENCY_LIMIT    = 128;
+  localparam int          FLAG_WRITE_BOUND      = 256;
 
   // --------------------------------------------------------------------------
   // Port transactions
@@ -77,6 +98,7 @@ package dmem_tb_pkg;
     logic [63:0] wdata;
     logic [7:0]  be;
     int          exact_until;
+    bit          fresh;
     version_t    expected;
   } dma_t;
 
@@ -97,7 +119,16 @@ package dmem_tb_pkg;
     int          write_seq;
     int          accept_cycle;
     int          exact_until;
+    bit          fresh;
   } dma_read_t;
+
+  // Store whose SRAM write is checked against the bound
+  typedef struct packed {
+    logic [11:0] dw;
+    logic [63:0] wdata;
+    logic [7:0]  be;
+    int          accept_cycle;
+  } bounded_store_t;
 
   typedef struct packed {
     logic        write;

@@ -42,26 +42,65 @@
     wait_csr_cycles(CSR_BOUND_CYCLES + 4);
   endtask
 
-  // Core-domain reset at a random point of a cycle; cycles = 0 gives a pulse
-  // shorter than one cycle, with no rising edge while it is low.
-  task automatic core_reset_pulse(input int cycles);
+  // Core-domain reset falling fall_percent of a period after an edge and
+  // rising rise_percent after the edge that comes cycles edges later;
+  // cycles = 0 gives a pulse with no rising edge while it is low. Returns
+  // once the logic has entered reset and core_rst_n has risen.
+  task automatic core_reset_at(input int cycles, input int fall_percent, input int rise_percent);
     @(posedge core_clk);
-    if (cycles == 0)
-      #(core_offset(random_range(8, 14)));
-    else
-      #(core_offset(chance(50) ? random_range(10, 40) : random_range(60, 90)));
+    #(core_offset(fall_percent));
     core_rst_n = 1'b0;
     traffic_stop = 1'b1;
-    core_queue.delete();
-    dma_queue.delete();
     if (cycles == 0) begin
-      #(core_offset(20));
-      core_rst_n = 1'b1;
-      core_release_cycle = core_cycle;
+      #(core_offset(rise_percent) - core_offset(fall_percent));
     end else begin
-      repeat (cycles - 1) @(posedge core_clk);
-      release_core_reset();
+      repeat (cycles) @(posedge core_clk);
+      #(core_offset(rise_percent));
     end
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    while (core_drop_pending)
+      @(negedge core_clk);
+  endtask
+
+  function automatic string close_note(input bit close);
+    return close ? " close to an edge" : "";
+  endfunction
+
+  task automatic core_reset_pulse(input int cycles);
+    if (cycles == 0)
+      core_reset_at(0, random_range(8, 14), random_range(28, 34));
+    else
+      core_reset_at(cycles, chance(50) ? random_range(10, 40) : random_range(60, 90), random_range(20, 40));
+  endtask
+
+  // Core-domain reset held for a number of register cycles
+  task automatic core_reset_hold(input int csr_cycles);
+    @(posedge core_clk);
+    #(core_offset(random_range(10, 90)));
+    core_rst_n = 1'b0;
+    traffic_stop = 1'b1;
+    wait_csr_cycles(csr_cycles);
+    @(posedge core_clk);
+    #(core_offset(random_range(20, 40)));
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  // Register-domain reset falling fall_ps after a csr_clk edge and rising
+  // rise_ps after the edge that comes cycles edges later; even picoseconds
+  // keep every edge of the two clocks apart
+  task automatic csr_reset_at(input int cycles, input int fall_ps, input int rise_ps);
+    @(posedge csr_clk);
+    #(0.001 * fall_ps);
+    csr_rst_n = 1'b0;
+    if (cycles == 0) begin
+      #(0.001 * (rise_ps - fall_ps));
+    end else begin
+      repeat (cycles) @(posedge csr_clk);
+      #(0.001 * rise_ps);
+    end
+    csr_rst_n = 1'b1;
   endtask
 
   task automatic csr_reset_pulse(input int cycles);
@@ -233,30 +272,41 @@
   // Watermark probe
   // ==========================================================================
 
-  // A load every cycle to bank 9, the first packets also carrying a store to
-  // that bank. While the buffer occupancy stays below the watermark the loads
-  // keep the bank and no load is later than in the run without stores; once
-  // it reaches the watermark a drain takes the bank and delays a load.
+  // Packets {load, store} and {store, store}, all to bank 9, alternate. A
+  // load wins the bank below the watermark and its store enters the buffer,
+  // and in the next cycle the head drains while two stores enter, so the
+  // occupancy in the check cycle of the load of packet i is i. At or above
+  // the watermark the drain takes the bank and delays that load, compared
+  // with the run in which bubbles take the place of the stores. The head
+  // never waits more than a cycle, so the age limit plays no part.
   int          probe_base [$];
   int          probe_row;
 
-  task automatic probe_run(input int stores, input int loads, output int latencies [$]);
+  function automatic slot_t probe_store();
+    probe_row = (probe_row + 1) % 60;
+    return store_slot(make_dw(9, 160 + probe_row), random64(), 8'hFF);
+  endfunction
+
+  task automatic probe_run(input int cycles, input bit with_stores, output int latencies [$]);
     wait_core_idle();
     wait_core_cycles(48);
     probe_latency.delete();
-    for (int i = 0; i < loads; i++)
-      push(load_slot(make_dw(9, 40 + i), 8'hFF, 1'b0, FLAG_PROBE),
-           i < stores ? store_slot(make_dw(9, 160 + (probe_row + i) % 60), random64(), 8'hFF) : no_slot());
-    probe_row = probe_row + stores;
+    for (int i = 0; i < cycles; i++)
+      if (i % 2 == 0)
+        push(load_slot(make_dw(9, 40 + i / 2), 8'hFF, 1'b0, FLAG_PROBE), with_stores ? probe_store() : no_slot());
+      else if (with_stores)
+        push(probe_store(), probe_store());
+      else
+        push_bubbles(1);
     wait_core_idle();
     latencies = probe_latency;
   endtask
 
-  task automatic probe_delayed(input int stores, output bit delayed);
+  task automatic probe_delayed(input int occupancy, output bit delayed);
     int latencies [$];
-    probe_run(stores, stores + 16, latencies);
+    probe_run(occupancy + 1, 1'b1, latencies);
     delayed = 1'b0;
-    for (int i = 0; i < latencies.size(); i++)
+    foreach (latencies[i])
       if (latencies[i] > probe_base[i])
         delayed = 1'b1;
   endtask
@@ -265,7 +315,7 @@
     bit delayed_6;
     bit delayed_12;
     if (probe_base.size() == 0)
-      probe_run(0, 28, probe_base);
+      probe_run(13, 1'b0, probe_base);
     probe_delayed(6, delayed_6);
     probe_delayed(12, delayed_12);
     $display("watermark probe %s: drains win over loads with 6 buffered %0d, with 12 buffered %0d (watermark %0d expected)",
@@ -849,6 +899,65 @@
                      name, rate));
   endtask
 
+  // Two partial stores hold bank 3 while two loads queue behind them, and a
+  // stream of two loads a cycle to banks 8 to 15 follows at once. The bank 3
+  // reads then meet the stream at the return select, and when the rotating
+  // pointer favours the stream banks, bank 3 keeps two results waiting. The
+  // packets start at every phase of the pointer. DMA reads of bank 3 then
+  // bank 4, then of banks 3, 5, 3, 6, 7 and 3, wait on the broadcast behind
+  // the core operations of bank 3.
+  task automatic dma_beside_result_backlog();
+    int    takes_before;
+    int    takes;
+    int    row;
+    slot_t first;
+    settle();
+    for (int bank = 3; bank < 8; bank++)
+      for (int r = DMA_ROW_FIRST; r < DMA_ROW_FIRST + 4; r++)
+        dma_queue.push_back(dma_request(1'b1, make_dw(bank, r), random64(), 8'hFF));
+    push(store_slot(make_dw(3, 60), random64(), 8'hFF), store_slot(make_dw(3, 61), random64(), 8'hFF));
+    settle();
+    takes_before = backlog_takes;
+    for (int start = 0; start < 32; start++) begin
+      wait_core_idle();
+      wait_dma_idle();
+      wait_core_cycles(20);
+      while (core_cycle % 16 != start % 16)
+        @(negedge core_clk);
+      mark_cycle = -1;
+      first = store_slot(make_dw(3, 40), random64(), 8'h0F);
+      first.flags = FLAG_MARK;
+      push(first, load_slot(make_dw(8, 70), random_load_be(), 1'b0, 0));
+      push(store_slot(make_dw(3, 41), random64(), 8'hF0), load_slot(make_dw(9, 70), random_load_be(), 1'b0, 0));
+      push(load_slot(make_dw(3, 60), random_load_be(), 1'b0, 0), load_slot(make_dw(10, 70), random_load_be(), 1'b1, 0));
+      push(load_slot(make_dw(3, 61), random_load_be(), 1'b1, 0), load_slot(make_dw(11, 70), random_load_be(), 1'b0, 0));
+      for (int k = 0; k < 30; k++)
+        push(load_slot(make_dw(8 + k % 8, 72 + k / 8), random_load_be(), 1'b0, 0),
+             load_slot(make_dw(8 + (k + 4) % 8, 76 + k / 8), random_load_be(), 1'b1, 0));
+      wait_mark();
+      wait_core_cycles(1 + 3 * (start / 16));
+      row = DMA_ROW_FIRST + start % 4;
+      dma_queue.push_back(dma_request(1'b0, make_dw(3, row), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(4, row), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(3, DMA_ROW_FIRST + (start + 1) % 4), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(5, row), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(3, DMA_ROW_FIRST + (start + 2) % 4), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(6, row), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(7, row), 64'h0, 8'h00));
+      dma_queue.push_back(dma_request(1'b0, make_dw(3, DMA_ROW_FIRST + (start + 3) % 4), 64'h0, 8'h00));
+      wait_core_idle();
+      wait_dma_idle();
+    end
+    takes = backlog_takes - takes_before;
+    if (!probes_present)
+      $display("DMA reads taken by bank 3 beside a result backlog: not counted, this build has no probes");
+    else begin
+      $display("DMA reads taken by bank 3 with two core results waiting in it: %0d", takes);
+      if (takes == 0)
+        fail("no DMA read of bank 3 was taken while two core results waited in bank 3");
+    end
+  endtask
+
   task automatic test_dma();
     logic [11:0] dw;
     dma_t        probe;
@@ -869,6 +978,9 @@
       dma_queue.push_back(dma_request(1'b0, dw, 64'h0, 8'h00));
     end
     wait_dma_idle();
+
+    // DMA read data and order with core results waiting in the bank
+    dma_beside_result_backlog();
 
     // A read of a doubleword whose store is still buffered sees the bank
     for (int i = 0; i < 4; i++) begin
@@ -1008,12 +1120,16 @@
   // ==========================================================================
 
   // First packet and DMA request after a reset, on doublewords that no
-  // traffic touched since the last settle point
+  // traffic touched since the last settle point. Both are presented in the
+  // first cycle in which their port is open and are accepted at the edge
+  // after the open edge.
   task automatic first_access_after_core_reset();
     logic [11:0] load_dw;
     logic [11:0] store_dw;
     logic [11:0] dma_dw;
     int          rise_cycle;
+    int          packet_edge;
+    int          dma_edge;
     do
       load_dw = make_dw(random_below(BANKS), random_range(200, CORE_ROW_LAST));
     while (changed[load_dw] || uncertain[load_dw]);
@@ -1025,13 +1141,20 @@
     while (changed[dma_dw] || uncertain[dma_dw]);
     first_accept_wait    = -1;
     first_access_latency = -1;
+    dma_first_accept     = -1;
     push(load_slot(load_dw, random_load_be(), 1'b1, FLAG_FIRST), store_slot(store_dw, random64(), random_partial_be()));
     dma_queue.push_back(dma_request(1'b0, dma_dw, 64'h0, 8'h00));
     rise_cycle = core_release_cycle;
     wait_core_idle();
     wait_dma_idle();
-    $display("first packet after core reset accepted %0d edges after core_rst_n rose, load returned in cycle %0d",
-             first_accept_wait - rise_cycle + 1, first_access_latency);
+    packet_edge = first_accept_wait - rise_cycle + 1;
+    dma_edge    = dma_first_accept - rise_cycle + 1;
+    $display("first packet and DMA request after core reset accepted %0d and %0d edges after core_rst_n rose%s, load returned in cycle %0d",
+             packet_edge, dma_edge, close_note(core_rise_close), first_access_latency);
+    if (packet_edge < CORE_PORT_OPEN_EDGE + 1 || packet_edge > core_open_edge() + 1 ||
+        dma_edge < CORE_PORT_OPEN_EDGE + 1 || dma_edge > core_open_edge() + 1)
+      fail($sformatf("first packet and DMA request after core reset accepted %0d and %0d edges after core_rst_n rose, expected %0d",
+                     packet_edge, dma_edge, core_open_edge() + 1));
   endtask
 
   // Core resets of about four register cycles, their starts swept over a
@@ -1056,15 +1179,120 @@
     check_counters_quiet();
   endtask
 
+  // ==========================================================================
+  // core_reset: core-domain reset held while the register port runs
+  // ==========================================================================
+
+  // A core reset A long enough for the register domain to see it, and a
+  // second reset B that falls a few register cycles after A is released,
+  // while LOAD_COUNT is read back to back. Some read is then waiting for the
+  // first snapshot after A when B falls, and must still be acknowledged.
+  int          waiting_at_fall;
+  int          waiting_worst;
+
+  task automatic reads_across_core_resets();
+    int fall_cycle;
+    int start_cycle;
+    bit waiting;
+    settle();
+    traffic_defaults();
+    traffic_load_percent = 80;
+    start_traffic(1200, 1'b1);
+    wait_traffic();
+    settle();
+    wait_csr_cycles(CSR_BOUND_CYCLES + 2);
+    waiting_at_fall = 0;
+    waiting_worst   = 0;
+    for (int delay = 3; delay <= 16; delay++) begin
+      core_reset_hold(16);
+      start_load_count_reads();
+      wait_csr_cycles(delay - 1);
+      @(posedge csr_clk);
+      #(0.002 * random_range(200, 4000));
+      waiting     = csr_active && csr_cycle - csr_start_cycle >= 2;
+      start_cycle = csr_start_cycle;
+      fork
+        core_reset_hold(16);
+      join_none
+      wait (core_rst_n == 1'b0);
+      fall_cycle = csr_cycle;
+      if (waiting) begin
+        while (csr_active && csr_start_cycle == start_cycle)
+          @(negedge csr_clk);
+        waiting_at_fall = waiting_at_fall + 1;
+        if (csr_ack_cycle - fall_cycle > waiting_worst)
+          waiting_worst = csr_ack_cycle - fall_cycle;
+      end
+      wait (core_rst_n == 1'b1);
+      stop_csr_background();
+      wait_csr_cycles(CSR_BOUND_CYCLES + 2);
+    end
+    resolve_uncertain();
+    $display("LOAD_COUNT read waiting when core_rst_n fell: %0d of 14 resets, acknowledged at most %0d register cycles after the fall",
+             waiting_at_fall, waiting_worst);
+    if (waiting_at_fall == 0)
+      fail("no LOAD_COUNT read was waiting for a snapshot when core_rst_n fell");
+  endtask
+
+  // Every register read, and WATERMARK written, during a core reset of 200
+  // register cycles; counters read back through the release
+  task automatic long_core_reset();
+    logic [31:0] value;
+    int          hold_end;
+    int          writes [4];
+    writes = '{3, 16, 0, 9};
+    settle();
+    traffic_defaults();
+    start_traffic(-1, 1'b1);
+    wait_core_cycles(400);
+    fork
+      core_reset_hold(200);
+    join_none
+    wait (core_rst_n == 1'b0);
+    hold_end = core_fall_csr_cycle + 190;
+    wait_csr_cycles(CORE_RESET_ACK_CYCLES + 1);
+    for (int pass = 0; csr_cycle < hold_end - 12; pass++) begin
+      for (int addr = 0; addr < 8; addr++)
+        csr_read_check(6'(addr), value);
+      csr_read_check(6'(8 + random_below(56)), value);
+      set_watermark(writes[pass % 4]);
+      csr_read_check(REG_WATERMARK, value);
+    end
+    wait (core_rst_n == 1'b1);
+    push_bubbles(random_range(0, 4));
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] dw;
+      do
+        dw = make_dw(random_below(BANKS), random_range(0, CORE_ROW_LAST));
+      while (uncertain[dw] || !core_usable(dw));
+      push(load_slot(dw, random_load_be(), 1'b0, 0), no_slot());
+    end
+    while (csr_cycle < core_release_csr_cycle + CSR_BOUND_CYCLES + 16)
+      for (int addr = REG_LOAD_COUNT; addr <= REG_DMA_COUNT; addr++)
+        csr_read_check(6'(addr), value);
+    resolve_uncertain();
+    settle();
+    wait_csr_cycles(CSR_BOUND_CYCLES);
+    expect_watermark_in_use(expected_watermark, "after a core reset of 200 register cycles");
+    check_counters_quiet();
+  endtask
+
   task automatic test_core_reset();
-    int widths [5];
-    widths = '{0, 3, 12, 40, 1};
+    int widths [8];
+    int falls [8];
+    int rises [8];
+
+    // Falls and rises early, mid and late in a cycle, and inside the window
+    // before an edge
+    widths = '{0, 3, 12, 40, 1, 2, 0, 120};
+    falls  = '{5, 50, 98, 88, 99, 30, 60, 70};
+    rises  = '{50, 98, 5, 88, 30, 99, 99, 50};
 
     set_watermark(0);
     wait_csr_cycles(CSR_BOUND_CYCLES);
     expect_watermark_in_use(0, "before core resets");
 
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 8; round++) begin
       settle();
       traffic_defaults();
       dma_write_percent = 40;
@@ -1073,7 +1301,7 @@
       start_csr_background(1'b0);
       start_traffic(-1, 1'b1);
       wait_core_cycles(random_range(150, 400));
-      core_reset_pulse(widths[round]);
+      core_reset_at(widths[round], falls[round], rises[round]);
       first_access_after_core_reset();
       dma_ready_percent = 100;
       stop_csr_background();
@@ -1086,6 +1314,8 @@
       bank_streams();
       check_counters_quiet();
     end
+    reads_across_core_resets();
+    long_core_reset();
     reset_sweep();
     bank_streams();
   endtask
@@ -1106,8 +1336,11 @@
   task automatic test_csr_reset();
     logic [31:0] value;
     int          normal_latency;
-    int          widths [4];
-    widths = '{0, 1, 6, 30};
+    int          held_widths [4];
+    int          widths [6];
+    int          falls [6];
+    int          rises [6];
+    held_widths = '{0, 1, 6, 30};
 
     // Register domain released first at power-on; no load counted yet
     csr_read_check(REG_LOAD_COUNT, value);
@@ -1139,17 +1372,16 @@
       start_traffic(-1, 1'b1);
       wait_core_cycles(random_range(50, 200));
 
-      // A counter read on the port when the reset asserts is held across it
-      held_done = 1'b0;
+      // A counter read presented once csr_ack has closed is held across the
+      // reset
       fork
-        held_transfer(1'b0, 6'(REG_LOAD_COUNT + round % 3), 32'h0);
+        csr_reset_now(held_widths[round]);
       join_none
-      wait (csr_active == 1'b1);
-      #(1.3);
-      csr_reset_now(widths[round]);
-      expected_watermark = WATERMARK_RESET;
-      while (!held_done)
+      wait (csr_rst_n == 1'b0);
+      @(posedge csr_clk);
+      while (csr_edges_since_fall < CSR_ACK_CLOSE_EDGE)
         @(posedge csr_clk);
+      held_transfer(1'b0, 6'(REG_LOAD_COUNT + round % 3), 32'h0);
       check_counter(6'(REG_LOAD_COUNT + round % 3), held_value, csr_ack_cycle);
       $display("counter read held across register reset %0d acknowledged %0d cycles after csr_rst_n rose",
                round, csr_ack_cycle - csr_release_cycle);
@@ -1185,23 +1417,60 @@
     csr_drop_on_reset = 1'b0;
     expected_watermark = WATERMARK_RESET;
     set_watermark(5);
-    $display("WATERMARK write presented at the register reset release acknowledged after %0d cycles",
-             watermark_write_latency);
-    if (watermark_write_latency > normal_latency + 3)
-      fail($sformatf("WATERMARK write in the first cycle after register reset took %0d cycles", watermark_write_latency));
+    $display("WATERMARK write presented at the register reset release acknowledged after %0d cycles, %0d edges after csr_rst_n rose",
+             watermark_write_latency, csr_ack_edges_after_rise);
+    if (csr_ack_edges_after_rise != CSR_ACK_OPEN_EDGE)
+      fail($sformatf("WATERMARK write presented at the register reset release acknowledged %0d edges after csr_rst_n rose, expected %0d",
+                     csr_ack_edges_after_rise, CSR_ACK_OPEN_EDGE));
     csr_read_check(REG_WATERMARK, value);
     stop_traffic();
+
+    // Register resets early, mid and late in a cycle and inside the window
+    // before an edge, while counters are read, each followed by a
+    // WATERMARK write held across a reset, which completes in the first
+    // cycle in which csr_ack can be high
+    falls  = '{500, 5000, 8800, 9800, 9950, 3000};
+    widths = '{0, 2, 1, 3, 0, 5};
+    rises  = '{2000, 9900, 400, 5000, 9990, 8800};
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic_defaults();
+      start_traffic(-1, 1'b1);
+      start_csr_background(1'b0);
+      wait_csr_cycles(random_range(6, 20));
+      csr_reset_at(widths[phase], falls[phase], rises[phase]);
+      stop_csr_background();
+      stop_traffic();
+      wait_core_idle();
+
+      fork
+        csr_reset_at(4, random_range(500, 4500) * 2, rises[phase]);
+      join_none
+      wait (csr_rst_n == 1'b0);
+      @(posedge csr_clk);
+      while (csr_edges_since_fall < CSR_ACK_CLOSE_EDGE)
+        @(posedge csr_clk);
+      set_watermark(phase % 2 == 0 ? 0 : WATERMARK_MAX);
+      $display("WATERMARK write held across register reset %0d acknowledged %0d edges after csr_rst_n rose%s",
+               phase, csr_ack_edges_after_rise, close_note(csr_rise_close));
+      if (csr_ack_edges_after_rise < CSR_ACK_OPEN_EDGE || csr_ack_edges_after_rise > CSR_ACK_OPEN_EDGE + csr_rise_close)
+        fail($sformatf("WATERMARK write held across register reset %0d acknowledged %0d edges after csr_rst_n rose, expected %0d",
+                       phase, csr_ack_edges_after_rise, CSR_ACK_OPEN_EDGE));
+      csr_read_check(REG_WATERMARK, value);
+      wait_csr_cycles(CSR_BOUND_CYCLES);
+      expect_watermark_in_use(expected_watermark, $sformatf("after register reset at phase %0d", phase));
+    end
 
     // Both domains reset, the register domain released last
     settle();
     start_traffic(-1, 1'b1);
     wait_core_cycles(100);
     fork
-      core_reset_pulse(20);
+      begin
+        core_reset_pulse(20);
+        first_access_after_core_reset();
+      end
       csr_reset_pulse(4);
     join
-    expected_watermark = WATERMARK_RESET;
-    first_access_after_core_reset();
     resolve_uncertain();
     settle();
     wait_csr_cycles(CSR_BOUND_CYCLES);
@@ -1209,6 +1478,143 @@
     expect_watermark_in_use(WATERMARK_RESET, "after both resets");
     bank_streams();
     check_counters_quiet();
+  endtask
+
+  // ==========================================================================
+  // bank_pairs: one load to bank 0 and one to bank 1 in every packet
+  // ==========================================================================
+
+  int          pair_stalls;
+
+  task automatic count_pair_stalls();
+    while (measure_first < 0)
+      @(negedge core_clk);
+    while (core_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (issue_stall === 1'b1 && core_queue.size() > 0)
+        pair_stalls = pair_stalls + 1;
+    end
+  endtask
+
+  task automatic test_bank_pairs();
+    real rate;
+
+    // Distinct content in every core row of banks 0 and 1
+    for (int row = 0; row <= CORE_ROW_LAST; row++)
+      push(store_slot(make_dw(0, row), random64(), 8'hFF), store_slot(make_dw(1, row), random64(), 8'hFF));
+    settle();
+
+    // 600 packets with rising rows, the first 50 cycles left out of the rate
+    pair_stalls   = 0;
+    worst_latency = 0;
+    arm_measure(50, 500);
+    for (int k = 0; k < 600; k++)
+      push(load_slot(make_dw(0, k % (CORE_ROW_LAST + 1)), random_load_be(), random32() % 2 == 0,
+                     FLAG_MEASURE | FLAG_EXACT_LATENCY),
+           load_slot(make_dw(1, k % (CORE_ROW_LAST + 1)), random_load_be(), random32() % 2 == 0,
+                     FLAG_MEASURE | FLAG_EXACT_LATENCY));
+    fork
+      count_pair_stalls();
+    join_none
+    wait_core_idle();
+    measure_armed = 1'b0;
+
+    rate = measured_rate();
+    $display("bank pairs: %0d loads accepted in %0d cycles, %0d stall cycles after the first packet",
+             measure_count, measure_length, pair_stalls);
+    $display("FIGURE bank_pair_accesses_per_cycle %0.3f", rate);
+    $display("FIGURE bank_pair_load_latency_cycles %0d", worst_latency);
+    if (rate < 2.0)
+      fail($sformatf("stream of {load bank 0, load bank 1} sustained %0.3f accesses per cycle, below 2", rate));
+    if (pair_stalls != 0)
+      fail($sformatf("issue_stall high in %0d cycles of a stream of {load bank 0, load bank 1}", pair_stalls));
+  endtask
+
+  // ==========================================================================
+  // drain_age: a buffered store against a stream of loads to its bank
+  // ==========================================================================
+
+  // A store to bank 5 enters the buffer, alone behind a load of its bank or
+  // at the end of an output block over every bank, and loads to bank 5
+  // follow in every packet. The store must reach its SRAM within the bound,
+  // and a DMA read issued after the bound returns it once the loads pause.
+  localparam int KERNEL_PACKETS = STORE_WRITE_BOUND + 200;
+
+  task automatic drain_age_case(input int index, input bit block, input bit both_slots);
+    logic [11:0] store_dw;
+    slot_t       store;
+    slot_t       other;
+    dma_t        probe;
+    int          order [16];
+    order = '{0, 1, 2, 3, 4, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 5};
+    wait_core_idle();
+    wait_dma_idle();
+    wait_core_cycles(20);
+    mark_cycle = -1;
+    store_dw = make_dw(5, 200 + index);
+    store = store_slot(store_dw, random64(), index % 2 == 0 ? 8'hFF : 8'h3C);
+    store.flags = FLAG_WRITE_BOUND | FLAG_MARK;
+    if (block) begin
+      for (int i = 0; i < 14; i += 2) begin
+        slot_t first;
+        first = store_slot(make_dw(order[i], 200 + index), random64(), 8'hFF);
+        other = store_slot(make_dw(order[i + 1], 200 + index), random64(), 8'hFF);
+        first.flags = FLAG_WRITE_BOUND;
+        other.flags = FLAG_WRITE_BOUND;
+        push(first, other);
+      end
+      other = store_slot(make_dw(order[14], 200 + index), random64(), 8'hFF);
+      other.flags = FLAG_WRITE_BOUND;
+      push(other, store);
+    end else begin
+      push(load_slot(make_dw(5, 199), 8'hFF, 1'b0, 0), store);
+    end
+    for (int k = 0; k < KERNEL_PACKETS; k++)
+      push(load_slot(make_dw(5, k % 190), random_load_be(), 1'b0, 0),
+           both_slots ? load_slot(make_dw(5, (k + 95) % 190), random_load_be(), 1'b1, 0) : no_slot());
+
+    // DMA read once the bound has passed, while the loads still stream
+    wait_mark();
+    while (core_cycle < mark_cycle + STORE_WRITE_BOUND + 2)
+      @(negedge core_clk);
+    probe = dma_request(1'b0, store_dw, 64'h0, 8'h00);
+    probe.fresh    = 1'b1;
+    probe.expected = current_version(store_dw);
+    dma_queue.push_back(probe);
+    if (core_queue.size() < 64)
+      fail($sformatf("load stream to bank 5 nearly over when the DMA read was issued (%0d packets left)", core_queue.size()));
+    wait_core_idle();
+    wait_dma_idle();
+  endtask
+
+  task automatic test_drain_age();
+    int watermarks [2];
+    int index;
+    watermarks = '{WATERMARK_RESET, WATERMARK_MAX};
+
+    // Known content in the rows of bank 5 that the loads read
+    for (int row = 0; row < 190; row += 2)
+      push(store_slot(make_dw(5, row), random64(), 8'hFF), store_slot(make_dw(5, row + 1), random64(), 8'hFF));
+    push(store_slot(make_dw(5, 199), random64(), 8'hFF), no_slot());
+    settle();
+
+    index = 0;
+    foreach (watermarks[w]) begin
+      set_watermark(watermarks[w]);
+      wait_csr_cycles(CSR_BOUND_CYCLES);
+      for (int variant = 0; variant < 4; variant++) begin
+        drain_age_case(index, variant / 2, variant % 2);
+        index = index + 1;
+      end
+    end
+    if (!probes_present)
+      $display("stores against the write bound of %0d edges: not checked in their SRAM, this build has no probes",
+               STORE_WRITE_BOUND);
+    else begin
+      $display("stores checked against the write bound of %0d edges: %0d, latest written %0d edges after acceptance",
+               STORE_WRITE_BOUND, bounded_checked, bounded_worst);
+      $display("FIGURE store_write_cycles %0d", bounded_worst);
+    end
   endtask
 
   // ==========================================================================
@@ -1246,16 +1652,111 @@
   // Run selection
   // ==========================================================================
 
-  task automatic run_test();
-    case (test_name)
-      "workload":      test_workload();
-      "hazards":       test_hazards();
-      "conflicts":     test_conflicts();
-      "dma":           test_dma();
-      "csr_watermark": test_csr_watermark();
-      "core_reset":    test_core_reset();
-      "csr_reset":     test_csr_reset();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
+  // Each run starts in a process of its own, so that Verilator builds one
+  // function for each run rather than one for all of them, which takes the
+  // C++ compiler many times longer
+  bit          run_started = 1'b0;
+  bit          run_done    = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "hazards") begin
+      test_hazards();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "conflicts") begin
+      test_conflicts();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "dma") begin
+      test_dma();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "csr_watermark") begin
+      test_csr_watermark();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "csr_reset") begin
+      test_csr_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bank_pairs") begin
+      test_bank_pairs();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "drain_age") begin
+      test_drain_age();
+      run_done = 1'b1;
+    end
+  end
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload":      return 1'b1;
+      "hazards":       return 1'b1;
+      "conflicts":     return 1'b1;
+      "dma":           return 1'b1;
+      "csr_watermark": return 1'b1;
+      "core_reset":    return 1'b1;
+      "csr_reset":     return 1'b1;
+      "random":        return 1'b1;
+      "bank_pairs":    return 1'b1;
+      "drain_age":     return 1'b1;
+      default:         return 1'b0;
     endcase
+  endfunction
+
+  task automatic run_test();
+    if (!known_test(test_name))
+      fail($sformatf("unknown test %s", test_name));
+    run_started = 1'b1;
+    wait (run_done);
   endtask
