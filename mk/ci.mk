@@ -7,11 +7,11 @@ SIGNOFF_CORES  ?= 8
 PLACED_ODB     := $(BUILD)/flow/results/asap7/dmem/base/3_place.odb
 
 # ------------------------------------------------------------------------------
-# Function: lock, design, bench and mutants on the RTL
+# Function: lock, design, bench, coverage and mutants on the RTL
 # ------------------------------------------------------------------------------
 
-signoff-function: ## lock, design, bench and mutants
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+signoff-function: ## lock, design, bench, coverage and mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # ------------------------------------------------------------------------------
 # Placed database: constraints and taps before routing

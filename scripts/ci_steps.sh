@@ -27,6 +27,10 @@ step() {
 
 step lock              signoff lock
 step function          make signoff-function
+step reset-cone        make reset-cone
+step reset-cone-selftest make reset-cone-selftest
+step four-state        make four-state
+step four-state-selftest make four-state-selftest
 step flow              make place flow-check
 step early             make signoff-early
 step floorplan         make check-floorplan
