@@ -156,7 +156,10 @@ model and the check-stage model.
 Faults found after the review, and later changes to the architecture, are
 listed below with the same columns. Model runs are named as in
 Rothesay-DMEM Specification, section 17. Where nothing covers a fault
-yet, the table says so.
+yet, the table says so. R28 to R31 come from a second reading of the plan
+against the requirements, in which each case was worked through the plan
+by hand. Each was then run as a test on the design. R29 and R30 passed on
+the design as it stood and needed no change.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +280,13 @@ yet, the table says so.
      - A stream of loads to one bank, below the watermark, keeps a
        buffered store to that bank waiting for as long as the stream
        lasts, and DMA reads of the doubleword return the old value
-       meanwhile. Found by reasoning.
-     - low
-     - None. The ordering rules allow it, because DMA is not ordered
-       against the core and every core load still sees the store.
-     - not covered yet
+       meanwhile, so a block handed to the DMA engine can be read stale
+       however long software waits.
+     - medium
+     - The store at the buffer head takes drain priority after 8 lost
+       cycles. A store is written into its SRAM within 830 cycles of its
+       acceptance, stated in the interface specification.
+     - check-stage model run check_age; drain_age
    * - R25
      - After power-on, a core reset that comes before the held counters
        are first loaded. The first counter round after each reset resends
@@ -303,14 +308,67 @@ yet, the table says so.
        register arrival, and these paths miss their one-period bound by
        up to 491 ps.
      - high
-     - Open. Either the ports close at the first clock edge of the reset,
-       when the logic behind them enters reset, or the specification
-       derives a longer bound for these paths.
-     - clock tree attempt (run cts-trial); not fixed yet
+     - The port flops reset from the third flop of the reset synchronizer
+       and drive their ports with no gate after them (the fix of R28).
+     - reset-cone; clock tree stage of run route-base
    * - R27
-     - The tree builder puts the 81 clock gates on a short tree of their
-       own, about 215 ps ahead of the flops, so paths from gated into
-       ungated flops miss hold and the gate enables miss setup.
+     - After the tree, paths from flops behind the 81 clock gates into
+       ungated flops missed hold by up to 104 ps, and the gate enables
+       missed setup. The gate clock pins arrive about 110 ps ahead of
+       their flops, which is their own insertion delay, and the gated and
+       ungated flops were balanced to within 15 ps at the median. The
+       misses were on shift paths, where the chains, stitched before the
+       tree, join flops of different leaves at almost every link.
+     - medium
+     - The tree uses BUFx12 on M5, and the chains are stitched again
+       after the tree with the flops of each clock leaf kept together,
+       which cut the hold endpoints from 10,276 to 3,859. The gate enables
+       are repaired with the rest.
+     - clock tree probes (run route-base record)
+   * - R28
+     - ``core_rst_n`` falls just before a ``core_clk`` edge. The
+       synchronizer output clears at once and reaches the synchronous
+       reset logic of thousands of flops inside their setup window, which
+       static timing does not see. The intake can reset one edge before
+       ``issue_stall`` rises, so a packet that the core sees accepted is
+       lost, and a bank queue pointer can clear without its count, so a
+       stale store is written.
      - high
-     - Open. The gates must be balanced against the register tree.
-     - clock tree attempt (run cts-trial); not fixed yet
+     - Two plain flops follow the two release flops of each reset
+       synchronizer. The port flops reset from the third and close one
+       edge before the rest of the logic, which resets from the fourth.
+     - reset-cone (fails on the previous RTL with 2,016 flops and six
+       outputs reached); core_reset and csr_reset, whose check that each
+       functional reset changes only at a clock edge runs in make sim
+   * - R29
+     - Bank 3 holds core results waiting for a ROB lane when the DMA port
+       reads bank 3 and then bank 4. If the DMA result of bank 3 waited
+       behind them, bank 4's would reach the response FIFO first, and the
+       fabric, which has no tag, would pair it with the bank 3 read.
+     - high
+     - None needed. A DMA read leaves its bank one cycle after its SRAM
+       read on a path of its own, and the DMA unit keeps one request in
+       flight, so responses stay in request order.
+     - dma (DMA reads of a bank with waiting core results)
+   * - R30
+     - Every packet loads bank 0 in slot 0 and bank 1 in slot 1. If the
+       centre had to ignore a bank in the cycle after it took its head,
+       each bank would return one result every two cycles and the stream
+       would run at one access a cycle.
+     - high
+     - None needed. The return select is made one cycle ahead and counts
+       a bank with a second result or a read in flight as available, so a
+       bank returns a result every cycle.
+     - bank_pairs (two-bank stream, accesses per cycle and latency)
+   * - R31
+     - A core is parked with ``core_rst_n`` low while software reads one
+       of its counters. The read waits for a handshake round that the
+       core domain, held in reset, never completes, so ``csr_ack`` stays
+       low and a master that must also release the core deadlocks.
+     - high
+     - The core domain's reset state is synchronized into ``csr_clk``.
+       While it is set, counter reads are answered at once with 0, and the
+       held snapshot is marked stale, so no count from before the reset
+       is returned after a 0.
+     - message model run messages_parked_core; core_reset (reads during
+       a held core reset)

@@ -88,7 +88,11 @@ until it ends.
 DMA accesses take idle bank cycles at the lowest priority and are not
 ordered against the core. Software must order DMA and core accesses to the
 same doubleword itself, and a DMA read never sees a store still in the
-store buffer.
+store buffer. A store is written into its SRAM at most 830 ``core_clk``
+cycles after it is accepted, whatever the traffic, so software that hands
+a block to the DMA engine waits that long after its last store before the
+DMA engine reads the block (Rothesay-DMEM Ports and Registers, section
+3.3).
 
 
 5. Port timing
