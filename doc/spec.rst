@@ -626,9 +626,13 @@ crossing entry, and the reset's functional entry is limited to ``func``.
 
 Chains 0 to 6 take the ``core_clk`` flops in seven strips from west to
 east, and each snakes through its strip in bands, so every shift path is
-short. With 14,399 flops at depth 3 (run synth-depth), each ``core_clk``
-chain holds about 2,000 flops, an estimate until the chains are stitched.
-The ``csr_clk`` chain holds the register-domain flops, about 250.
+short. After the clock tree the chains are stitched again in the same
+strips, with the flops of each clock leaf kept together in the order in
+which the snake meets the leaves. Most shift paths then join two flops of
+one leaf, which cut the hold endpoints after the tree from 10,276 to 3,859
+(run cts-probes). The ``core_clk`` chains hold 2,022 to 2,024 flops each
+and the ``csr_clk`` chain 243 (``make scan-shift`` on the placed
+database).
 
 
 11. Clock gating
@@ -785,8 +789,13 @@ M2 and M1 rails                    1.0%
 =============================
 
 ``core_clk`` enters at the north centre. The SRAM clock pins are taken off
-the net before the tree is built and joined to the register tree after it,
-and clock wires are estimated on M5. Flops on port paths are held near the
+the net before the tree is built and joined to the register tree after it.
+The tree is built of BUFx12, and its wires are estimated on M5 and routed
+on M5 to M7, with the builder's non-default rule on the root nets. The
+gated flops hang below their gates on trees of their own, which the
+builder balances against the ungated flops (run cts-probes). After the
+tree the SDC is read again, so the port budgets count from the mean
+register arrival, and setup and hold are repaired at both corners. Flops on port paths are held near the
 mean arrival, within the specification's window for port registers, which
 is met at 1.111 ns. Flops and clock buffers use LVT. Critical paths may use
 SLVT up to 35% of cells, and RVT is allowed. ``csr_clk`` enters on the west
@@ -1365,15 +1374,34 @@ hazards           same-packet cases, full, partial and no cover, held slot-0
 conflicts         bank conflicts, DMA partial writes in the bank of a core load,
                   more than two banks completing in one cycle
 dma               DMA contention, responses held back, DMA order, DMA reads of
-                  buffered stores, core and DMA on shared doublewords
+                  buffered stores, core and DMA on shared doublewords, DMA
+                  reads of a bank whose core results wait for a ROB lane (R29)
 csr_watermark     register protocol, watermark limits and use, counter readback,
                   full store buffer at watermark 16, R6 stream at 0 and 16
-core_reset        core-domain reset alone in mid-traffic, access in the first
-                  cycle after it, short resets swept over a counter round
-csr_reset         register-domain reset alone in mid-handshake, access in the
-                  first cycle after it, both resets
+core_reset        core-domain reset alone in mid-traffic at eight phases of
+                  the clock, port closing and opening edges, access in the
+                  first cycle after it, short resets swept over a counter
+                  round, register reads during a held core reset (R31)
+csr_reset         register-domain reset alone in mid-handshake at six phases,
+                  access in the first cycle after it, both resets
 random            every kind of traffic at once, in ten phases
+bank_pairs        600 packets each loading bank 0 and bank 1, which prints
+                  ``FIGURE bank_pair_accesses_per_cycle`` and
+                  ``FIGURE bank_pair_load_latency_cycles`` (R30)
+drain_age         a store held against a load stream to its bank, at
+                  watermark 8 and 16, written within the bound of section 6.2
+                  (R24)
 ================  ================================================================
+
+Every run checks that the handshake outputs change only at a rising clock
+edge, that each register acknowledge meets its deadline, and that every
+transfer shown at a port is one that the logic took. The checks that look
+inside the design (that each functional reset changes only at a clock
+edge, that the unit behind a port takes each transfer, that no SRAM is
+written while its logic is in reset, the SRAM write of drain_age and the
+result count of R29) are in a probe module that ``make sim`` binds into
+the testbench. The sign-off bench keeps to the ports and runs without
+them.
 
 The workload also runs at every ``BANK_QUEUE_DEPTH`` from 3 to 6
 (``make sim-depth``), outside the signoff bench, which cannot override
@@ -1401,3 +1429,31 @@ queue's full guard, which correct credit counting never exercises. The bench nev
 the select of two heads a cycle one cycle ahead releases results fast
 enough that no sequence found so far leaves three results waiting in one
 bank. Those few lines are also the only ones not covered.
+
+The project's own checks cover what the sign-off command does not, and
+run from ``make signoff`` on the final database. Each was seen to fail on
+a bad input of its own in ``tests/cases``.
+
+==================  ==============================================================
+Check               Rule
+==================  ==============================================================
+``scan-shift``      The netlist of the database is simulated with ``scan_en``
+                    and ``scan_mode`` high, both clocks at 10 ns and both
+                    resets released. Zeros, a walking one, ones, a
+                    checkerboard and a random run are shifted through every
+                    chain, whose length and inversion must equal those of the
+                    walk of its scan inputs in the database.
+``four-state``      The RTL runs in Icarus from unknown state. No control
+                    output (``issue_stall``, both ``ret`` valids,
+                    ``dma_req_ready``, ``dma_rsp_valid``, ``csr_ack``) may be
+                    unknown at any edge from the third after its reset input
+                    falls.
+``targets``         SLVT cells, those whose master ends in ``_SL``, are at most
+                    35% of the standard cells with a signal pin.
+``reset-cone``      The reset inputs reach no flop or output past the third
+                    stage of their synchronizer (section 8).
+==================  ==============================================================
+
+The aspect ratio of the core and the die (at most 1.2), the utilization,
+the insertion delay and the skew are figures of the sign-off command, and
+its goals hold them.
