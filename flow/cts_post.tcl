@@ -8,10 +8,38 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the nearest register leaf
 # ------------------------------------------------------------------------------
 
-# A leaf is a tree buffer that drives flop clock pins only.
+# Port that drives a net through buffers only, or nothing when a clock gate
+# or other cell lies on the way
+proc buffered_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# A leaf is a tree buffer of the ungated core_clk tree that drives flop
+# clock pins only. Leaves of csr_clk and of the gated entry clocks are left
+# out, since an SRAM must run on the free-running core clock.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    if {[buffered_root [[$inst findITerm A] getNet]] ne "core_clk"} {
         continue
     }
     foreach iterm [$inst getITerms] {

@@ -259,8 +259,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
     }
 
-    # The RTL ties each scan output low; the tie cell goes with its net.
+    # After the tree a repair buffer may drive the port. Its input moves to
+    # the new end of the chain, so the port keeps its buffer and its net.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
+    lassign [net_driver [$bterm getNet]] kind driver
+    if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+        [$driver findITerm A] connect $previous
+        utl::info FLW 934 "chain $chain: $length flops"
+        continue
+    }
+
+    # The RTL ties each scan output low; the tie cell goes with its net.
     set tied [$bterm getNet]
     $bterm disconnect
     $bterm connect $previous
