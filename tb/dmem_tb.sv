@@ -1566,7 +1566,8 @@ module dmem_tb;
         fail($sformatf("no load returned for 3000 cycles with %0d outstanding", load_queue.size()));
       if (core_queue.size() > 0 && core_cycle - last_accept_cycle > 3000 && core_edges_after_rise > 3000)
         fail("no packet accepted for 3000 cycles");
-      if (dma_read_queue.size() > 0 && core_cycle - last_dma_response_cycle > 20000)
+      if (dma_read_queue.size() > 0 && core_cycle - last_dma_response_cycle > 20000 &&
+          core_cycle - dma_read_queue[0].accept_cycle > 20000)
         fail($sformatf("no DMA response for 20000 cycles with %0d reads outstanding", dma_read_queue.size()));
     end
     if (!finished && core_cycle > watchdog_cycles)

@@ -619,6 +619,28 @@
     expect_forward_hold("lanes forwarded past a younger store", 96, 0, 0);
   endtask
 
+  // An older full store and a younger slot-0 store of half the lanes, then a
+  // load of all eight lanes. Each round enters an odd number of stores, so
+  // over sixteen rounds the older store takes every buffer entry.
+  task automatic shadow_entry_cases();
+    logic [11:0] x;
+    for (int round = 0; round < 16; round++)
+      for (int half = 0; half < 2; half++) begin
+        wait_core_idle();
+        wait_core_cycles(40);
+        x = make_dw(4 + (round + half) % 8, 160 + 2 * round + half);
+        jam_store_buffer(0);
+        if (half == 0)
+          push(store_slot(make_dw(13, 160 + round), random64(), 8'hFF), no_slot());
+        push(store_slot(x, random64(), 8'hFF), no_slot());
+        push(store_slot(x, random64(), half == 0 ? 8'h0F : 8'hF0), no_slot());
+        push_bubbles(2);
+        push(load_slot(x, 8'hFF, random32() % 2 == 0, 0), no_slot());
+        push(load_slot(x, half == 0 ? 8'hF0 : 8'h0F, 1'b0, 0), no_slot());
+      end
+    wait_core_idle();
+  endtask
+
   // Loads forwarded in the cycle in which two bank loads reach the ROB
   task automatic forward_with_returns();
     logic [11:0] d;
@@ -664,6 +686,7 @@
     same_packet_cases();
     buffered_store_cases();
     forward_lane_cases();
+    shadow_entry_cases();
     forward_with_returns();
 
     // Random traffic on few doublewords
@@ -782,6 +805,59 @@
     wait_core_idle();
   endtask
 
+  // Sixteen partial stores to one bank, for every bank. The bank writes one
+  // every two cycles while the drains ask every cycle, so its credit count
+  // reaches zero again and again as single credits come back.
+  task automatic credit_overrun();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_core_idle();
+      wait_core_cycles(24);
+      for (int i = 0; i < 8; i++)
+        push(store_slot(make_dw(bank, 170 + 2 * i), random64(), random_partial_be() | 8'h01),
+             store_slot(make_dw(bank, 171 + 2 * i), random64(), random_partial_be() | 8'h80));
+      push_bubbles(40);
+      for (int i = 0; i < 8; i++)
+        push(load_slot(make_dw(bank, 170 + 2 * i), 8'hFF, 1'b0, 0), load_slot(make_dw(bank, 171 + 2 * i), 8'hFF, 1'b1, 0));
+    end
+    wait_core_idle();
+  endtask
+
+  // Two partial stores in each of banks T-2, T-1 and T, then loads to each,
+  // so that all three read back to back in the same cycles. Banks T-2 and
+  // T-1 come before T in the return order for 14 of the 16 rotation steps,
+  // so T keeps three results waiting. The start is swept over the rotation,
+  // and every fourth start sends six loads to T-2 and T-1 and eight to T.
+  int          backlog_row [BANKS];
+
+  function automatic slot_t backlog_load(input int bank);
+    backlog_row[bank] = backlog_row[bank] + 1;
+    return load_slot(make_dw(bank, 187 + backlog_row[bank]), 8'hFF, random32() % 2 == 0, 0);
+  endfunction
+
+  task automatic third_slot_cases();
+    int banks [3];
+    int loads;
+    for (int target = 0; target < BANKS; target++)
+      for (int phase = 0; phase < 16; phase++) begin
+        banks  = '{(target + 14) % BANKS, (target + 15) % BANKS, target};
+        loads  = phase % 4 == 3 ? 18 : 9;
+        foreach (backlog_row[i])
+          backlog_row[i] = 0;
+        wait_core_idle();
+        wait_core_cycles(12);
+        while (core_cycle % 16 != phase)
+          @(negedge core_clk);
+        push(store_slot(make_dw(banks[0], 186), random64(), 8'h0F), store_slot(make_dw(banks[1], 186), random64(), 8'hF0));
+        push(store_slot(make_dw(banks[2], 186), random64(), 8'h3C), store_slot(make_dw(banks[0], 187), random64(), 8'hC3));
+        push(store_slot(make_dw(banks[1], 187), random64(), 8'h5A), store_slot(make_dw(banks[2], 187), random64(), 8'hA5));
+        for (int i = 0; i < loads; i += 2)
+          push(backlog_load(banks[i % 3]), i + 1 < loads ? backlog_load(banks[(i + 1) % 3]) : no_slot());
+        for (int i = 0; i < 2 && loads > 9; i++)
+          push(backlog_load(banks[2]), no_slot());
+      end
+    wait_core_idle();
+  endtask
+
   // Mixed packets while a full store buffer frees one entry every two cycles
   task automatic full_buffer_mix();
     logic [11:0] dw;
@@ -845,6 +921,8 @@
     full_buffer_mix();
     result_pileup();
     credit_bursts();
+    credit_overrun();
+    third_slot_cases();
 
     // Random traffic on three neighbouring banks at a time, many loads
     // covered by buffered stores
@@ -1587,6 +1665,40 @@
     wait_dma_idle();
   endtask
 
+  // A buffered store to bank 5 against a stream of loads of its own
+  // doubleword, each forwarded from it. Forwarded loads give their bank
+  // cycles back, so the DMA read after the bound reaches the bank while the
+  // stream still runs, and sees the store only if the age limit drained it.
+  task automatic drain_forward_case(input int index);
+    logic [11:0] store_dw;
+    logic [7:0]  be;
+    slot_t       store;
+    dma_t        probe;
+    wait_core_idle();
+    wait_dma_idle();
+    wait_core_cycles(20);
+    mark_cycle = -1;
+    store_dw = make_dw(5, 200 + index);
+    store = store_slot(store_dw, random64(), 8'hFF);
+    store.flags = FLAG_WRITE_BOUND | FLAG_MARK;
+    push(load_slot(make_dw(5, 199), 8'hFF, 1'b0, 0), store);
+    for (int k = 0; k < KERNEL_PACKETS; k++) begin
+      be = random_load_be();
+      push(load_slot(store_dw, be == 8'h00 ? 8'hFF : be, random32() % 2 == 0, 0), no_slot());
+    end
+    wait_mark();
+    while (core_cycle < mark_cycle + STORE_WRITE_BOUND + 2)
+      @(negedge core_clk);
+    probe = dma_request(1'b0, store_dw, 64'h0, 8'h00);
+    probe.fresh    = 1'b1;
+    probe.expected = current_version(store_dw);
+    dma_queue.push_back(probe);
+    if (core_queue.size() < 64)
+      fail($sformatf("forwarded load stream nearly over when the DMA read was issued (%0d packets left)", core_queue.size()));
+    wait_core_idle();
+    wait_dma_idle();
+  endtask
+
   task automatic test_drain_age();
     int watermarks [2];
     int index;
@@ -1606,6 +1718,8 @@
         drain_age_case(index, variant / 2, variant % 2);
         index = index + 1;
       end
+      drain_forward_case(index);
+      index = index + 1;
     end
     if (!probes_present)
       $display("stores against the write bound of %0d edges: not checked in their SRAM, this build has no probes",
