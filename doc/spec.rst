@@ -1407,28 +1407,37 @@ The workload also runs at every ``BANK_QUEUE_DEPTH`` from 3 to 6
 (``make sim-depth``), outside the signoff bench, which cannot override
 parameters.
 
-The results on the RTL of this revision are given below, from the
-landing checks (``signoff run --only lock,design,bench,mutants``) and from
+The results on the frozen RTL are given below, from the landing checks
+(``signoff run --only lock,design,bench,coverage,mutants``) and from
 ``make sim-depth``.
 
 ================================  ===========  ==========================
 Figure                            Result       Limit
 ================================  ===========  ==========================
 Accesses per cycle, workload      2.000        at least 2.0
+Accesses per cycle, bank_pairs    2.000        at least 2.0
 Load latency, workload (cycles)   7            at most 8
 Accesses per cycle, depth 3 to 6  2.000 each   at least 2.0
-Run time of all eight runs        2.7 s        under 40 s
+Store write after acceptance      13 cycles    830 cycles (section 6.2)
+Run time of all ten runs          3 to 5 s     under 40 s
 Mutants caught, all               28 of 30     at least 26 of 30
-Mutants caught, control           17 of 20     at least 14 of 20
-Lines and branches covered        99.5, 99.3%  at least 90%
+Mutants caught, control           19 of 20     at least 14 of 20
+Lines and branches covered        100, 99.3%   at least 90%
 ================================  ===========  ==========================
 
-Five mutants survive: two of the bank's third result slot, two of store
-buffer write enables that only add writes into free entries, and the bank
-queue's full guard, which correct credit counting never exercises. The bench never fills the third result slot of a bank:
-the select of two heads a cycle one cycle ahead releases results fast
-enough that no sequence found so far leaves three results waiting in one
-bank. Those few lines are also the only ones not covered.
+Three mutants survive. Two are equivalent at the ports. One writes the
+free entry after the tail in a cycle in which no second store enters it,
+and that entry is always rewritten by a real store before anything reads
+it. The other forces the slot-0 store term of ``ready_store0``, which is
+used only where that term is already true. The third forces the bank
+queue's full guard open. It matters only with a bank's queue full, an
+operation held in its input register and its head blocked by full result
+slots, which the credit count allows but which no run reached: the
+queue and input register held at most three of five operations in any
+bank, in every run and in 6,000 random cases aimed at one bank. The
+forwarded-load case of drain_age relies on forwarded loads leaving their
+bank idle (a cancelled grant, section 6), which lets a DMA read show the age limit
+at the ports while the loads still run.
 
 The project's own checks cover what the sign-off command does not, and
 run from ``make signoff`` on the final database. Each was seen to fail on
