@@ -10,13 +10,19 @@ Each run that decided something has a record here, failed ones too. The
 table below gives the stage that each run reached and its main figures.
 Setup figures are at SS and 1.156 ns unless stated, hold at FF.
 
-==============  ============  ========  =======  ========  ==========  =====  ====================  ========
-Run             Stage         WNS (ps)  TNS      Hold      Overflow    DRC    Area                  Commit
-==============  ============  ========  =======  ========  ==========  =====  ====================  ========
-synth-depth     synthesis     n/a       n/a      n/a       n/a         n/a    10,055 um2 of cells   1852d31
-place-base      placement     0         0        +4.5      1.05 est.   n/a    51.3% utilization     aa25aae
-cts-trial       clock tree    -401      -48,012  -71.7     n/a         n/a    no repair (second)    aa25aae
-==============  ============  ========  =======  ========  ==========  =====  ====================  ========
+===========  ============  ========  =======  ======  =========  ==========  ===================  =======
+Run          Stage         WNS (ps)  TNS      Hold    Overflow   DRC         Area                 Commit
+===========  ============  ========  =======  ======  =========  ==========  ===================  =======
+synth-depth  synthesis     n/a       n/a      n/a     n/a        n/a         10,055 um2 of cells  1852d31
+place-base   placement     0         0        +4.5    1.05 est.  n/a         51.3% utilization    aa25aae
+cts-trial    clock tree    -401      -48,012  -71.7   n/a        n/a         no repair (second)   aa25aae
+cts-probes   clock tree    n/a       n/a      -60.5   n/a        n/a         3,751 hold buffers   33f67d1
+route-base   global route  +21.3     0        +10.0   none       n/a         82,888 cells         f4a478c
+route-base   detail route  n/a       n/a      n/a     n/a        36,504 (1)  stopped              f4a478c
+route-fix    global route  +43.3     0        +10.0   none       n/a         82,806 cells         b1c616e
+===========  ============  ========  =======  ======  =========  ==========  ===================  =======
+
+(1) Router violations after the first of its passes; the run was stopped.
 
 Records:
 
@@ -25,5 +31,10 @@ Records:
   1.111 ns with the check-stage paths, and the layout picture.
 - ``cts-trial.rst``: two clock tree attempts; the first stopped in hold
   repair, the second was timed without repair.
+- ``cts-probes.rst``: clock tree probes on the base placement, the choice
+  of BUFx12 and the second stitching of the chains by clock leaf.
+- ``route-base/route-base.rst``: the frozen RTL to global routing and into
+  detailed routing, with the layout picture and the tree-step faults that
+  sign-off's logic checks found.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

@@ -57,7 +57,7 @@ Global routing of run C (the rehearsal of the routing stages, 8 threads)
 had no overflow (26.6% of the derated tracks), but hold fell again by up
 to 75 ps against the tree step's estimate: 3,362 endpoints with a worst of
 -64.6 ps, repaired with 3,708 more buffers in about 50 minutes. A hold
-margin of 30 ps at the tree step, tried to move that work forward, did not
-converge (16,562 buffers and still -41 ps after 14,740 iterations) and was
-dropped. The mismatch between the tree step's wire estimate and global
+margin of 30 ps at the tree step, tried on the placement of run route-base
+to move that work forward, did not converge (16,562 buffers and still
+-41 ps after 14,740 iterations) and was dropped. The mismatch between the tree step's wire estimate and global
 routing is open.

@@ -14,50 +14,64 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Placed database](runs/place-base/dmem_place.png)
+![Placement at global routing, run route-base](runs/route-base/dmem_grt.png)
 
 ## Targets and results
 
 The targets are the specification's limits and goals. Each figure names the
-run that made it; run records are in `runs/`.
+run that made it; run records are in `runs/`. The block is one flat level,
+so its flat timing is the level's own timing and no separate flat-timing
+script is needed.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Accesses per cycle, conflict-free stream | at least 2.0 | 2.000 | bench `test=workload` (landing checks) | 2c5e6a8 |
-| Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | 2c5e6a8 |
-| Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | 2c5e6a8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | landing checks | 2c5e6a8 |
-| Lines / branches covered | 90% / 90% | 99.5% / 99.3% | sign-off coverage check | 2c5e6a8 |
-| Cells as synthesized | about 50,000, ceiling 100,000 | 80,874 at depth 4, 76,139 at depth 3 | synth-depth | 1852d31 |
-| Utilization, placed | 56% planned | 51.3% (55.9% with hold and repair allowances) | place-base | aa25aae |
-| Aspect ratio | at most 1.2 | 1.012 (core 209.088 x 211.680 um) | place-base | aa25aae |
-| Placed WNS at SS, 1.156 ns | at least -58 ps | 0 (worst core_clk path +82.0 ps) | place-base | aa25aae |
-| Placed WNS at SS, 1.111 ns | reported | -2.4 ps (a reset path through the scan bypass; worst core_clk path +37.0 ps) | place-base | aa25aae |
-| SLVT share of cells | at most 35% | 5.5% placed | place-base | aa25aae |
+| Accesses per cycle, conflict-free stream | at least 2.0 | 2.000 | bench `test=workload` (landing checks) | f4a478c |
+| Accesses per cycle, two-bank stream | at least 2.0 | 2.000 | bench `test=bank_pairs` (landing checks) | f4a478c |
+| Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | f4a478c |
+| Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | f4a478c |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | landing checks | 1ce7d25 |
+| Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 1ce7d25 |
+| Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
+| Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
+| Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
+| SLVT share of cells | at most 35% | 5.7% placed | own check `make targets`, route-base placement | f4a478c |
+| Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +43.3 ps | route-fix | b1c616e |
+| Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met) | route-fix | b1c616e |
+| Global routing overflow | none | none (27.0% of tracks) | route-fix | b1c616e |
+| Sign-off logic checks on the netlist after the tree | pass | equiv, rtl, structure, crossings, gatesim pass | route-fix | b1c616e |
+| Detailed routing, GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached; detailed routing stopped after its first pass (36,504 violations) | route-base | f4a478c |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
-| Clock tree, routed timing, GDS, DRC, LVS, power, IR drop | sign-off | not reached; a tree built alone: setup -401 ps, hold -71.7 ps before repair | cts-trial | aa25aae |
-
 ## State
 
-Closed: the specification and its review table, RTL of every unit at full
-size, the testbench with its reference model (every run passes), both Murphi
-models (`make model`, every run passes), constraints for both modes, and the
-flow through detailed placement with the designed floorplan, power grid, scan
-swap and stitching. The landing checks pass: lock, design, bench and mutants
-on the RTL, the flow through placement with its own check, `signoff run
---early` on the placed database, and the own floorplan check with its
-self-test.
+RTL freeze: the RTL is frozen at commit f4a478c. Later RTL changes need a
+reason from a report, a review or a failing test.
 
-Open: the clock tree (two attempts put the 81 clock gates on a short tree
-of their own, 215 ps ahead of the flops, and the reset-gated port outputs
-missed their one-period bound once the reset input counts from the mean
-arrival; run cts-trial), routing, GDS and the
-whole sign-off run, `make signoff`, the scan shift and four-state
-simulations, RTL freeze, and the 900 MHz ECO. Every open item stands in
-`signoff/pending` with its figure. The design is not signed off.
+The design is not signed off. Closed: the specification with its review
+table (R1 to R31), RTL of every unit at full size, the testbench with its
+reference model (ten runs, every one passes), both Murphi models (`make
+model`, every run passes), constraints for both modes, and the flow from
+synthesis to GDS as scripts: the designed floorplan, power grid, scan swap
+and stitching, a clock tree with the SRAM clocks hung on register leaves
+and the chains stitched again by clock leaf, and routing and finish
+stages. The landing checks pass: lock, design, bench, coverage and mutants
+on the RTL, the reset-cone and four-state checks, the flow through
+placement with its own check, `signoff run --early` on the placed
+database, and the own floorplan check with its self-test.
 
-The landing checks take about 55 minutes from an empty build folder, well
-over the 20 minutes aimed at, mainly in placement (22 minutes on 8 threads).
+Open: the first full pass on the frozen RTL (run route-base) reached
+global routing with timing met and no overflow, and sign-off's logic
+checks on that netlist found two faults of the tree step (four SRAMs on
+`csr_clk` leaves, and scan outputs left with two drivers), fixed since and
+rerun to global routing (run route-fix). Detailed routing left 36,504
+violations after its first pass, mostly on M2, and was stopped, so there
+is no final database, GDS or whole sign-off run yet, and the 900 MHz ECO
+is not started. Every open item stands in `signoff/pending` with its
+figure.
+
+The landing checks take about an hour from an empty build folder, well
+over the 20 minutes aimed at, mainly in placement (22 minutes on 8
+threads) and the mutant run.
 
 ## Tools
 
@@ -70,11 +84,13 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench and mutants on the RTL, the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
-| `make sim` | every testbench run in Verilator, with a summary |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants on the RTL, the reset-cone and four-state checks with their self-tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
+| `make sim` | every testbench run in Verilator, with the internal probes, and a summary |
 | `make sim-depth` | the workload run at every `BANK_QUEUE_DEPTH` from 3 to 6 |
-| `make model` | both Murphi models (outside CI, about 12 minutes) |
-| `make synth floorplan place` | the flow stages, each rerun when its inputs' content changes |
+| `make model` | both Murphi models (outside CI, about 20 minutes on one thread) |
+| `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
+| `make signoff` | everything to GDS from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; hours, outside CI |
+| `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
 
 The CI entry is `.ci/run`, which installs its packages and calls `make ci`.
