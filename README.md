@@ -34,7 +34,7 @@ script is needed.
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 5.7% placed | own check `make targets`, route-base placement | f4a478c |
+| SLVT share of cells | at most 35% | 5.9% placed (4,370 of 74,438) | own check `make targets` on the placement of route-base | f4a478c |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
 | WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +43.3 ps | route-fix | b1c616e |
 | Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met) | route-fix | b1c616e |
@@ -42,6 +42,7 @@ script is needed.
 | Sign-off logic checks on the netlist after the tree | pass | equiv, rtl, structure, crossings, gatesim pass | route-fix | b1c616e |
 | Detailed routing, GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached; detailed routing stopped after its first pass (36,504 violations) | route-base | f4a478c |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
+
 ## State
 
 RTL freeze: the RTL is frozen at commit f4a478c. Later RTL changes need a
