@@ -19,3 +19,16 @@ signoff: gds ## rebuild to GDS, run the sign-off command and the own scripts
 	exit $$status
 
 .PHONY: signoff
+
+# ------------------------------------------------------------------------------
+# Routed timing at the 900 MHz period
+# ------------------------------------------------------------------------------
+
+# The SDC takes the core_clk period from CORE_CLK_PERIOD_PS, so the same
+# database is timed at 1.111 ns. The verdict is PARTIAL at best (--only);
+# the figures are read from the report.
+timing-1111: ## routed slack at 1.111 ns, on the final database
+	CORE_CLK_PERIOD_PS=1111 signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack \
+		--out $(BUILD)/signoff/dmem-1111
+
+.PHONY: timing-1111
