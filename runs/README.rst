@@ -10,19 +10,23 @@ Each run that decided something has a record here, failed ones too. The
 table below gives the stage that each run reached and its main figures.
 Setup figures are at SS and 1.156 ns unless stated, hold at FF.
 
-===========  ============  ========  =======  ======  =========  ==========  ===================  =======
-Run          Stage         WNS (ps)  TNS      Hold    Overflow   DRC         Area                 Commit
-===========  ============  ========  =======  ======  =========  ==========  ===================  =======
-synth-depth  synthesis     n/a       n/a      n/a     n/a        n/a         10,055 um2 of cells  1852d31
-place-base   placement     0         0        +4.5    1.05 est.  n/a         51.3% utilization    aa25aae
-cts-trial    clock tree    -401      -48,012  -71.7   n/a        n/a         no repair (second)   aa25aae
-cts-probes   clock tree    n/a       n/a      -60.5   n/a        n/a         3,751 hold buffers   33f67d1
-route-base   global route  +21.3     0        +10.0   none       n/a         82,888 cells         f4a478c
-route-base   detail route  n/a       n/a      n/a     n/a        36,504 (1)  stopped              f4a478c
-route-fix    global route  +43.3     0        +10.0   none       n/a         82,806 cells         b1c616e
-===========  ============  ========  =======  ======  =========  ==========  ===================  =======
+============  ============  =========  =======  ======  =========  ==========  ====================  =======
+Run           Stage         WNS (ps)   TNS      Hold    Overflow   DRC         Area                  Commit
+============  ============  =========  =======  ======  =========  ==========  ====================  =======
+synth-depth   synthesis     n/a        n/a      n/a     n/a        n/a         10,055 um2 of cells   1852d31
+place-base    placement     0          0        +4.5    1.05 est.  n/a         51.3% utilization     aa25aae
+cts-trial     clock tree    -401       -48,012  -71.7   n/a        n/a         no repair (second)    aa25aae
+cts-probes    clock tree    n/a        n/a      -60.5   n/a        n/a         3,751 hold buffers    33f67d1
+route-base    global route  +21.3      0        +10.0   none       n/a         82,888 cells          f4a478c
+route-base    detail route  n/a        n/a      n/a     n/a        36,504 (1)  stopped               f4a478c
+route-fix     global route  +43.3      0        +10.0   none       n/a         82,806 cells          b1c616e
+route-derate  global route  +19.2      0        -148.3  none       n/a         200 hold buffers      fc7ad93
+route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
+============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
+(2) Repair table of global routing, not a separate timing report.
+(3) Second setting, 0.15 on M4 to M7, in a build folder of its own.
 
 Records:
 
@@ -36,5 +40,7 @@ Records:
 - ``route-base/route-base.rst``: the frozen RTL to global routing and into
   detailed routing, with the layout picture and the tree-step faults that
   sign-off's logic checks found.
+- ``route-derate.rst``: a larger global-route derating of M2 and M3, the
+  clock detours that it caused, and a second setting with more room above.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.
