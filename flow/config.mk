@@ -129,5 +129,6 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Routing and finish
 # ==============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL   = $(DMEM_FLOW)/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL   = $(DMEM_FLOW)/final_pre.tcl
 

@@ -38,7 +38,7 @@ SDC_INPUTS        = constraints/dmem.sdc
 FLOORPLAN_INPUTS  = flow/core_area.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS      = flow/scan_stitch.tcl flow/io_pins.tcl flow/place_supply.tcl
 CTS_INPUTS        = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS      = flow/final_pre.tcl
+ROUTE_INPUTS      = flow/grt_pre.tcl flow/final_pre.tcl
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -65,6 +65,13 @@ $(FLOW_STAMPS)/cts.sha1: $(FLOW_STAMPS)/place.sha1 FORCE
 
 $(FLOW_STAMPS)/route.sha1: $(FLOW_STAMPS)/cts.sha1 FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts.sha1,$(ROUTE_SETTINGS))
+
+# ROUTE_END_ITERATION caps the detailed router's passes (the flow's default
+# of 64 when empty), for a first database that is routed but not clean.
+ROUTE_END_ITERATION ?=
+
+$(FLOW_STAMPS)/drt.sha1: $(FLOW_STAMPS)/route.sha1 FORCE
+	$(call content_stamp,,$(FLOW_STAMPS)/route.sha1,echo 'end iteration $(ROUTE_END_ITERATION)')
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -98,8 +105,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/drt.sha1
+	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -1,0 +1,18 @@
+# ==============================================================================
+# grt_pre.tcl                        Global-route derating by layer
+# ==============================================================================
+
+# The floorplan's stock derating (0.25 on M2 to M7) stays in force for the
+# placer. Global routing alone takes more off the two lowest signal layers
+# and less off the four above: M2 carries a supply rail every row and the
+# cells' pin access, M3 the via stacks from M2 to the M5 straps, and with
+# the stock figure the detailed router's first pass left 37,006 violations,
+# a third of them M2 end-of-line keep-outs, while M7 carried under 1% of the
+# wire. Wire that leaves M2 and M3 needs room on M4 to M7: with 0.25 kept
+# there, the clock nets (M5 to M7 only) took detours of up to 14 times their
+# span around the reorder buffer and hold missed by 148 ps (run
+# route-derate); with 0.15 the clock guides stayed as with the stock
+# figure and repair needed 251 hold buffers instead of 980.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
