@@ -67,7 +67,8 @@ $(FLOW_STAMPS)/route.sha1: $(FLOW_STAMPS)/cts.sha1 FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts.sha1,$(ROUTE_SETTINGS))
 
 # ROUTE_END_ITERATION caps the detailed router's passes (the flow's default
-# of 64 when empty), for a first database that is routed but not clean.
+# of 64 when empty), for a first database that is routed but not clean. The
+# router runs passes 0 to N: 1 gives two passes.
 ROUTE_END_ITERATION ?=
 
 $(FLOW_STAMPS)/drt.sha1: $(FLOW_STAMPS)/route.sha1 FORCE
