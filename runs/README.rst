@@ -22,6 +22,8 @@ route-base    detail route  n/a        n/a      n/a     n/a        36,504 (1)  s
 route-fix     global route  +43.3      0        +10.0   none       n/a         82,806 cells          b1c616e
 route-derate  global route  +19.2      0        -148.3  none       n/a         200 hold buffers      fc7ad93
 route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
+route-first   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
+route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  second pass unended   55f924c
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -42,5 +44,8 @@ Records:
   sign-off's logic checks found.
 - ``route-derate.rst``: a larger global-route derating of M2 and M3, the
   clock detours that it caused, and a second setting with more room above.
+- ``route-first/route-first.rst``: the design rebuilt from an empty
+  folder into detailed routing, with the router's first pass at both
+  global-route deratings, and the layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

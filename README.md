@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Placement at global routing, run route-base](runs/route-base/dmem_grt.png)
+![Placement at global routing, run route-first](runs/route-first/dmem_grt.png)
 
 ## Targets and results
 
@@ -36,11 +36,12 @@ script is needed.
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
 | SLVT share of cells | at most 35% | 5.9% placed (4,370 of 74,438) | own check `make targets` on the placement of route-base | f4a478c |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
-| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +43.3 ps | route-fix | b1c616e |
-| Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met) | route-fix | b1c616e |
-| Global routing overflow | none | none (27.0% of tracks) | route-fix | b1c616e |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +46.0 ps (repair table) | route-first (setting of route-derate) | 55f924c |
+| Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met, 251 hold buffers) | route-first (setting of route-derate) | 55f924c |
+| Global routing overflow | none | none (27.4% of derated tracks) | route-first (setting of route-derate) | 55f924c |
 | Sign-off logic checks on the netlist after the tree | pass | equiv, rtl, structure, crossings, gatesim pass | route-fix | b1c616e |
-| Detailed routing, GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached; detailed routing stopped after its first pass (36,504 violations) | route-base | f4a478c |
+| Detailed routing | no violation | 29,772 violations after the router's first pass (37,006 with the stock derating); the second pass did not end within the session | route-first | 55f924c |
+| GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached: no routed database | route-first | 55f924c |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -64,11 +65,13 @@ Open: the first full pass on the frozen RTL (run route-base) reached
 global routing with timing met and no overflow, and sign-off's logic
 checks on that netlist found two faults of the tree step (four SRAMs on
 `csr_clk` leaves, and scan outputs left with two drivers), fixed since and
-rerun to global routing (run route-fix). Detailed routing left 36,504
-violations after its first pass, mostly on M2, and was stopped, so there
-is no final database, GDS or whole sign-off run yet, and the 900 MHz ECO
-is not started. Every open item stands in `signoff/pending` with its
-figure.
+rerun to global routing (run route-fix). Detailed routing is the open
+step: its first pass takes 52 to 56 minutes on 8 threads and about 33 GB,
+and leaves 29,772 violations with the committed global-route derating
+(run route-first; 37,006 with the stock one), mostly M2 end-of-line
+keep-outs. No pass sequence has ended yet, so there is no final database,
+GDS or whole sign-off run, and the 900 MHz ECO is not started. Every open
+item stands in `signoff/pending` with its figure.
 
 The landing checks take about an hour from an empty build folder, well
 over the 20 minutes aimed at, mainly in placement (22 minutes on 8
@@ -93,6 +96,8 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make signoff` | everything to GDS from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; hours, outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
+| `make timing-1111` | sign-off's slack check on the final database at the 900 MHz period, in `build/signoff/dmem-1111` |
+| `make route ROUTE_END_ITERATION=N` | detailed routing capped at passes 0 to N, for a first routed database that is not clean; the cap has its own content stamp |
 
 The CI entry is `.ci/run`, which installs its packages and calls `make ci`.
 
