@@ -9,6 +9,6 @@ BUILD        ?= build
 include $(sort $(wildcard mk/*.mk))
 
 help:
-	@grep -hE '^[a-z][a-z_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
+	@grep -hE '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
 
 .PHONY: help
