@@ -23,7 +23,7 @@ route-fix     global route  +43.3      0        +10.0   none       n/a         8
 route-derate  global route  +19.2      0        -148.3  none       n/a         200 hold buffers      fc7ad93
 route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
 route-first   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
-route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  second pass unended   55f924c
+route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.

@@ -60,7 +60,22 @@ and M3 and more on M5::
     Total wire length = 855196 um   (M2 132,632, M3 269,442, M4 190,553, M5 169,547, M6 83,452, M7 9,568)
 
 An end iteration of 1 still runs the router's second pass (passes 0 and
-1), which the cap was set to leave out.
+1), which the cap was meant to leave out. The second pass was slower than
+the first: 40% after 28 minutes with 22,027 violations left in the whole
+database, and 80% after 57.5 minutes with 9,501 (35 GB). It was stopped
+there, an hour before the session's end, so that the records could land;
+no routed database was written, and fill, finish, GDS and the whole
+sign-off run were not reached::
+
+    Completing 40% with 22027 violations.
+    elapsed time = 00:27:45, memory = 33842.89 (MB).
+    Completing 80% with 9501 violations.
+    elapsed time = 00:57:32, memory = 34911.91 (MB).
+
+What follows from it: two passes of this router take about two hours at
+this size on 8 threads, and the violations fall by two thirds in the
+second pass, so the next run starts with the full pass count (no cap) in a
+session of its own, with finish, GDS and the whole sign-off after it.
 
 .. image:: dmem_grt.png
    :alt: Placement at global routing, run route-first

@@ -40,7 +40,7 @@ script is needed.
 | Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met, 251 hold buffers) | route-first (setting of route-derate) | 55f924c |
 | Global routing overflow | none | none (27.4% of derated tracks) | route-first (setting of route-derate) | 55f924c |
 | Sign-off logic checks on the netlist after the tree | pass | equiv, rtl, structure, crossings, gatesim pass | route-fix | b1c616e |
-| Detailed routing | no violation | 29,772 violations after the router's first pass (37,006 with the stock derating); the second pass did not end within the session | route-first | 55f924c |
+| Detailed routing | no violation | 29,772 violations after the router's first pass (37,006 with the stock derating), 9,501 when the second pass was stopped at 80% | route-first | 55f924c |
 | GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached: no routed database | route-first | 55f924c |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
