@@ -24,6 +24,7 @@ route-derate  global route  +19.2      0        -148.3  none       n/a         2
 route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
 route-first   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
 route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
+place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         494 hold buffers      05893ef
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -47,5 +48,7 @@ Records:
 - ``route-first/route-first.rst``: the design rebuilt from an empty
   folder into detailed routing, with the router's first pass at both
   global-route deratings, and the layout picture.
+- ``place-spread/place-spread.rst``: a lower placement density, judged
+  at global routing against run route-first, not taken.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.
