@@ -25,11 +25,13 @@ route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         2
 route-first   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
 route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
 place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         494 hold buffers      05893ef
+gds-first     sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
 (2) Repair table of global routing, not a separate timing report.
 (3) Second setting, 0.15 on M4 to M7, in a build folder of its own.
+(4) Router violations at the end, and markers in the judged rules of sign-off's deck check.
 
 Records:
 
@@ -50,5 +52,8 @@ Records:
   global-route deratings, and the layout picture.
 - ``place-spread/place-spread.rst``: a lower placement density, judged
   at global routing against run route-first, not taken.
+- ``gds-first/gds-first.rst``: the router's passes to no violation,
+  finish and GDS, the whole sign-off with its four misses, the own checks
+  and timing at 1.111 ns, with the layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Placement at global routing, run route-first](runs/route-first/dmem_grt.png)
+![GDS of run gds-first, M2 to M9](runs/gds-first/dmem_gds.png)
 
 ## Targets and results
 
@@ -34,14 +34,24 @@ script is needed.
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 5.9% placed (4,370 of 74,438) | own check `make targets` on the placement of route-base | f4a478c |
+| SLVT share of cells | at most 35% | 6.1% of the final cells (4,991 of 82,186) | own check `make targets` on the final database of gds-first | 05893ef |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
 | WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +46.0 ps (repair table) | route-first (setting of route-derate) | 55f924c |
 | Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met, 251 hold buffers) | route-first (setting of route-derate) | 55f924c |
 | Global routing overflow | none | none (27.4% of derated tracks) | route-first (setting of route-derate) | 55f924c |
-| Sign-off logic checks on the netlist after the tree | pass | equiv, rtl, structure, crossings, gatesim pass | route-fix | b1c616e |
-| Detailed routing | no violation | 29,772 violations after the router's first pass (37,006 with the stock derating), 9,501 when the second pass was stopped at 80% | route-first | 55f924c |
-| GDS, DRC, LVS, power, IR drop, routed timing at 1.156 and 1.111 ns | sign-off | not reached: no routed database | route-first | 55f924c |
+| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | gds-first | 05893ef |
+| Detailed routing | no violation | 0 after eight passes (29,772 after the first), 3 h 40 min on 8 threads | gds-first | 05893ef |
+| Routed setup at SS, 1.156 ns | 0 | +35.1 ps | gds-first (sign-off) | 05893ef |
+| Routed hold at FF | 0 | -3.4 ps, 8 endpoints (miss) | gds-first (sign-off) | 05893ef |
+| Routed timing at 1.111 ns (R11) | reported | setup -9.9 ps (12 endpoints), hold -3.4 ps | gds-first (`make timing-1111`) | 05893ef |
+| Slew at SS / clock slew at TT | 320 ps / 60 ps | 374 ps on 7 pins / 64.0 ps on 2 clock pins (misses) | gds-first (sign-off) | 05893ef |
+| Port buffers | every port | scan_in[1], [2], [4] unbuffered (miss) | gds-first (sign-off) | 05893ef |
+| Utilization, final | goal, sized from 56% at freeze | 53.3% | gds-first (sign-off) | 05893ef |
+| Clock insertion delay / skew, core_clk at SS | goal, no bound | 347 ps / 94 ps | gds-first (sign-off) | 05893ef |
+| Power on the workload | reported | 103.5 mW (SRAMs 79.8) | gds-first (sign-off) | 05893ef |
+| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) | gds-first (sign-off) | 05893ef |
+| DRC / LVS | pass | pass (0 markers in judged rules) / pass | gds-first (sign-off) | 05893ef |
+| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift` on the final database of gds-first | 05893ef |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -61,17 +71,18 @@ on the RTL, the reset-cone and four-state checks, the flow through
 placement with its own check, `signoff run --early` on the placed
 database, and the own floorplan check with its self-test.
 
-Open: the first full pass on the frozen RTL (run route-base) reached
-global routing with timing met and no overflow, and sign-off's logic
-checks on that netlist found two faults of the tree step (four SRAMs on
-`csr_clk` leaves, and scan outputs left with two drivers), fixed since and
-rerun to global routing (run route-fix). Detailed routing is the open
-step: its first pass takes 52 to 56 minutes on 8 threads and about 33 GB,
-and leaves 29,772 violations with the committed global-route derating
-(run route-first; 37,006 with the stock one), mostly M2 end-of-line
-keep-outs. No pass sequence has ended yet, so there is no final database,
-GDS or whole sign-off run, and the 900 MHz ECO is not started. Every open
-item stands in `signoff/pending` with its figure.
+Open: run gds-first took the frozen RTL to a final database and GDS, with
+no router violation after eight passes, and ran the whole sign-off (`make
+signoff`). Every check passes but four misses of the final database, each
+in `signoff/pending` with its figure: hold at FF (-3.4 ps on 8
+endpoints), slew at SS (7 pins up to 374 ps against 320), clock slew at
+TT (2 pins at 64 ps against 60), and three scan inputs with no port
+buffer. They are to be fixed by an ECO stage on the routed database,
+which is not written yet. The own scan shift, four-state and SLVT checks
+pass on that database. At 1.111 ns the routed base misses setup by 9.9 ps
+on 12 endpoints; the 900 MHz ECO is not started. Detailed routing takes 3
+hours 40 minutes on 8 threads and about 36 GB, so only one runs on this
+machine at a time.
 
 The landing checks take about an hour from an empty build folder, well
 over the 20 minutes aimed at, mainly in placement (22 minutes on 8
@@ -93,7 +104,7 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make sim-depth` | the workload run at every `BANK_QUEUE_DEPTH` from 3 to 6 |
 | `make model` | both Murphi models (outside CI, about 20 minutes on one thread) |
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
-| `make signoff` | everything to GDS from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; hours, outside CI |
+| `make signoff` | everything to GDS from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; about 5 h 40 min from empty on this machine by the stage times of runs route-first and gds-first (detailed routing 3 h 40 min, the sign-off command 34 min), outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
 | `make timing-1111` | sign-off's slack check on the final database at the 900 MHz period, in `build/signoff/dmem-1111` |
