@@ -73,7 +73,9 @@ database, and the own floorplan check with its self-test.
 
 Open: run gds-first took the frozen RTL to a final database and GDS, with
 no router violation after eight passes, and ran the whole sign-off (`make
-signoff`). Every check passes but four misses of the final database, each
+signoff`); the run with `--record` (runs/signoff.csv) ended `SIGNOFF OPEN
+dmem: 25 passed; open: slack, clocks, electrical`. Every check passes but
+four misses of the final database, each
 in `signoff/pending` with its figure: hold at FF (-3.4 ps on 8
 endpoints), slew at SS (7 pins up to 374 ps against 320), clock slew at
 TT (2 pins at 64 ps against 60), and three scan inputs with no port
