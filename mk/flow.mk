@@ -15,9 +15,10 @@ FLOW_CONFIG   := $(abspath flow/config.mk)
 # command line. DFFHQx4 has no scan twin; SDF and ICG cells enter only by name.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = $(call ORFS_AT,$(FLOW_VARIANT))
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
@@ -67,9 +68,11 @@ $(FLOW_STAMPS)/route.sha1: $(FLOW_STAMPS)/cts.sha1 FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts.sha1,$(ROUTE_SETTINGS))
 
 # ROUTE_END_ITERATION caps the detailed router's passes (the flow's default
-# of 64 when empty), for a first database that is routed but not clean. The
-# router runs passes 0 to N: 1 gives two passes.
-ROUTE_END_ITERATION ?=
+# of 64 when empty). The router runs passes 0 to N: 1 gives two passes. Run
+# gds-first ended with no violation after passes 0 to 7 under a cap of 8, so
+# 8 is the default: the stamp then matches that run, and a routing that needs
+# more passes ends with violations that sign-off's routing and drc checks fail.
+ROUTE_END_ITERATION ?= 8
 
 $(FLOW_STAMPS)/drt.sha1: $(FLOW_STAMPS)/route.sha1 FORCE
 	$(call content_stamp,,$(FLOW_STAMPS)/route.sha1,echo 'end iteration $(ROUTE_END_ITERATION)')
@@ -116,6 +119,47 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) gds
 
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# flow/eco.tcl reads the base variant's final database and writes the ECO
+# variant's 6_1_fill.odb; the flow's own final report and GDS steps then run
+# in that variant. Hold margin in ps, slew margin in percent of the limit,
+# and the slow-corner slew in ps above which a clock pin's driver is upsized.
+ECO_VARIANT       := eco
+ECO_RESULTS       := $(FLOW_WORK)/results/asap7/dmem/$(ECO_VARIANT)
+ECO_LOGS          := $(FLOW_WORK)/logs/asap7/dmem/$(ECO_VARIANT)
+ECO_HOLD_MARGIN   ?= 8
+ECO_SLEW_MARGIN   ?= 10
+ECO_CLOCK_SLEW_PS ?= 75
+ECO_ENV = DMEM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DMEM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	DMEM_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+
+$(FLOW_STAMPS)/eco.sha1: $(FLOW_STAMPS)/drt.sha1 FORCE
+	$(call content_stamp,flow/eco.tcl,$(FLOW_STAMPS)/drt.sha1,echo '$(ECO_ENV)')
+
+# The database is written under a temporary name and moved into place only
+# when the run ends well, so a stopped run leaves no stale result.
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha1
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ECO_ENV) DMEM_ECO_ODB=$(ECO_RESULTS)/6_1_fill.new.odb DMEM_ECO_DRC=$(ECO_LOGS)/7_eco_drc.rpt \
+		$(call ORFS_RUN,flow/eco.tcl,7_eco)
+	cp $(FLOW_LOGS)/7_eco.log $(ECO_LOGS)/7_eco.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $(ECO_RESULTS)/6_1_fill.new.odb $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(call ORFS_AT,$(ECO_VARIANT)) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(call ORFS_AT,$(ECO_VARIANT)) do-gds
+
+# The edits of the ECO judged in a few minutes: the run stops before routing.
+eco-dry: ## the ECO's edits and repair, stopped before routing
+	$(ECO_ENV) DMEM_ECO_DRY_RUN=1 $(call ORFS_RUN,flow/eco.tcl,7_eco_dry)
+
 synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place_report.txt ## global and detailed placement, with a timing report
@@ -124,6 +168,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb ## global routing with repair
 route: $(FLOW_RESULTS)/5_route.odb ## detailed routing and fill cells
 final: $(FLOW_RESULTS)/6_final.odb ## metal fill, final database and reports
 gds: $(FLOW_RESULTS)/6_final.gds ## GDS merged with the kit's cells
+eco: $(ECO_RESULTS)/6_final.gds ## ECO on the routed database, final report and GDS
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -168,6 +213,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place cts grt route final gds core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route final gds eco eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:
