@@ -120,14 +120,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) gds
 
 # ------------------------------------------------------------------------------
-# ECO on the routed database
+# Closing ECO of the base revision
 # ------------------------------------------------------------------------------
 
-# flow/eco.tcl reads the base variant's final database and writes the ECO
-# variant's 6_1_fill.odb; the flow's own final report and GDS steps then run
-# in that variant. Hold margin in ps, slew margin in percent of the limit,
+# flow/base_eco.tcl mends the last misses of the routed base database at the
+# base period: it reads the base variant's final database and writes the
+# base_eco variant's 6_1_fill.odb, and the flow's own final report and GDS
+# steps then run in that variant. The 900 MHz revision's rounds are separate. Hold margin in ps, slew margin in percent of the limit,
 # and the slow-corner slew in ps above which a clock pin's driver is upsized.
-ECO_VARIANT       := eco
+ECO_VARIANT       := base_eco
 ECO_RESULTS       := $(FLOW_WORK)/results/asap7/dmem/$(ECO_VARIANT)
 ECO_LOGS          := $(FLOW_WORK)/logs/asap7/dmem/$(ECO_VARIANT)
 ECO_HOLD_MARGIN   ?= 8
@@ -136,16 +137,16 @@ ECO_CLOCK_SLEW_PS ?= 75
 ECO_ENV = DMEM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DMEM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	DMEM_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
-$(FLOW_STAMPS)/eco.sha1: $(FLOW_STAMPS)/drt.sha1 FORCE
-	$(call content_stamp,flow/eco.tcl,$(FLOW_STAMPS)/drt.sha1,echo '$(ECO_ENV)')
+$(FLOW_STAMPS)/base_eco.sha1: $(FLOW_STAMPS)/drt.sha1 FORCE
+	$(call content_stamp,flow/base_eco.tcl,$(FLOW_STAMPS)/drt.sha1,echo '$(ECO_ENV)')
 
 # The database is written under a temporary name and moved into place only
 # when the run ends well, so a stopped run leaves no stale result.
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha1
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/base_eco.sha1
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) DMEM_ECO_ODB=$(ECO_RESULTS)/6_1_fill.new.odb DMEM_ECO_DRC=$(ECO_LOGS)/7_eco_drc.rpt \
-		$(call ORFS_RUN,flow/eco.tcl,7_eco)
-	cp $(FLOW_LOGS)/7_eco.log $(ECO_LOGS)/7_eco.log
+	$(ECO_ENV) DMEM_ECO_ODB=$(ECO_RESULTS)/6_1_fill.new.odb DMEM_ECO_DRC=$(ECO_LOGS)/7_base_eco_drc.rpt \
+		$(call ORFS_RUN,flow/base_eco.tcl,7_base_eco)
+	cp $(FLOW_LOGS)/7_base_eco.log $(ECO_LOGS)/7_base_eco.log
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	mv $(ECO_RESULTS)/6_1_fill.new.odb $@
@@ -157,8 +158,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(call ORFS_AT,$(ECO_VARIANT)) do-gds
 
 # The edits of the ECO judged in a few minutes: the run stops before routing.
-eco-dry: ## the ECO's edits and repair, stopped before routing
-	$(ECO_ENV) DMEM_ECO_DRY_RUN=1 $(call ORFS_RUN,flow/eco.tcl,7_eco_dry)
+base-eco-dry: ## the closing ECO's edits and repair, stopped before routing
+	$(ECO_ENV) DMEM_ECO_DRY_RUN=1 $(call ORFS_RUN,flow/base_eco.tcl,7_base_eco_dry)
 
 synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
@@ -168,7 +169,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb ## global routing with repair
 route: $(FLOW_RESULTS)/5_route.odb ## detailed routing and fill cells
 final: $(FLOW_RESULTS)/6_final.odb ## metal fill, final database and reports
 gds: $(FLOW_RESULTS)/6_final.gds ## GDS merged with the kit's cells
-eco: $(ECO_RESULTS)/6_final.gds ## ECO on the routed database, final report and GDS
+base-eco: $(ECO_RESULTS)/6_final.gds ## closing ECO on the routed base database, final report and GDS
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -213,6 +214,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place cts grt route final gds eco eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route final gds base-eco base-eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:

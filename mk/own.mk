@@ -7,8 +7,9 @@ OWN_THREADS  ?= 4
 OWN_RTL      := $(sort $(wildcard rtl/*.v))
 OWN_MODELS   := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 
-# The routed database by default; OWN_DATABASE=.../3_place.odb for a trial
-OWN_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+# The final database after the closing ECO by default; OWN_DATABASE=.../3_place.odb
+# for a trial
+OWN_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain

@@ -6,14 +6,17 @@ include = "signoff/dmem.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The routed database by default; -D stage=3_place judges the placed one.
+# The final database of the closing ECO on the routed one by default; -D variant=base
+# judges the routed database before the ECO, and -D variant=base -D
+# stage=3_place the placed one.
 [vars]
-stage = "6_final"
+variant = "base_eco"
+stage   = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/dmem/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dmem/base/$stage.odb"
-gds   = "build/flow/results/asap7/dmem/base/6_final.gds"
+odb   = "build/flow/results/asap7/dmem/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/dmem/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco.tcl                            Last fixes on the routed database
+# base_eco.tcl                       Closing ECO on the routed base database
 # ==============================================================================
 
 # Reads the final database of the base variant with the final report's
 # extraction at both corners, mends what the routed timing shows, and writes
-# DMEM_ECO_ODB (the ECO variant's 6_1_fill.odb):
+# DMEM_ECO_ODB (the base_eco variant's 6_1_fill.odb):
 #   1. a buffer between each input port and the logic where the port's net
 #      reaches a cell that is not a buffer (sign-off's port buffer rule);
 #   2. a BUFx24 for each clock driver whose register or SRAM clock pins see
