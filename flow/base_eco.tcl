@@ -3,37 +3,28 @@
 # ==============================================================================
 
 # Reads the final database of the base variant with the final report's
-# extraction at both corners, mends what the routed timing shows, and writes
-# DMEM_ECO_ODB (the base_eco variant's 6_1_fill.odb):
-#   1. a buffer between each input port and the logic where the port's net
-#      reaches a cell that is not a buffer (sign-off's port buffer rule);
-#   2. a BUFx24 for each clock driver whose register or SRAM clock pins see
-#      more than DMEM_ECO_CLOCK_SLEW_PS at the slow corner;
-#   3. slew repair with DMEM_ECO_SLEW_MARGIN percent of margin;
-#   4. hold repair with DMEM_ECO_HOLD_MARGIN ps of margin;
-#   5. legalisation of the new and resized cells only, the others locked;
-#   6. incremental global routing and detailed routing of each net whose pins
-#      changed or moved, with the other wires kept, and fill.
-# With DMEM_ECO_DRY_RUN = 1 it stops before routing and writes nothing, so
-# that the edits can be judged in a few minutes.
+# extraction at both corners and mends slew, clock slew and hold by swapping
+# cells for their twins of another threshold voltage. A twin has the same
+# footprint and pins, so every wire stays as it is and no routing is run;
+# the final report and the GDS are then made again. It writes DMEM_ECO_ODB
+# (the base_eco variant's 6_1_fill.odb):
+#   1. the driver of each net with a pin over its slew limit less
+#      DMEM_ECO_SLEW_MARGIN percent becomes SLVT;
+#   2. the driver of each clock net whose register or SRAM clock pins see
+#      more than DMEM_ECO_CLOCK_SLEW_PS at the slow corner becomes SLVT;
+#   3. cells on the data path of each endpoint with less than
+#      DMEM_ECO_HOLD_MARGIN ps of hold slack, the launching register
+#      included, step to a slower flavor (SLVT to LVT, LVT to RVT) while the
+#      setup slack at their output stays above DMEM_ECO_SETUP_GUARD ps.
+# Edits that need new cells or wires, such as a port buffer, are not made
+# here (flow/route_eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
 proc eco_say {text} { puts "ECO: $text" }
-
-proc eco_snapshot {block} {
-    set result [dict create]
-    foreach inst [$block getInsts] {
-        dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $result
-}
 
 proc eco_report {title} {
     eco_say "timing $title"
@@ -43,157 +34,162 @@ proc eco_report {title} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# The twin of an instance's master in another flavor (suffix _R, _L or _SL).
+proc eco_twin {inst flavor} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old]} { return "" }
+    if {$old eq $flavor} { return "" }
+    set twin [[ord::get_db] findMaster ${stem}${flavor}]
+    if {$twin eq "NULL"} { return "" }
+    return $twin
+}
+
+proc eco_flavor {inst} {
+    if {[regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} { return $flavor }
+    return ""
+}
+
+set ::eco_swaps 0
+proc eco_swap {inst twin why} {
+    set from [[$inst getMaster] getName]
+    # The timer follows a swap in the database through its callbacks. Its
+    # worst setup slack is read after each swap: in a trial without these
+    # reads, the report after all swaps gave -1,636 ps of setup slack, and
+    # +35.1 ps with them, for the same swaps.
+    $inst swapMaster $twin
+    incr ::eco_swaps
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    eco_say "swap [$inst getName] $from -> [$twin getName] ($why); worst setup slack [format %.2f $worst] ps"
+}
+
+proc eco_driver {pin} {
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    return ""
+}
+
+# Pins over the slew limit, read from the timer's own report.
+proc eco_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
 eco_report "before the edits"
 
-remove_fillers
-set before [eco_snapshot $block]
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
 # ------------------------------------------------------------------------------
-# 1. Port buffers on inputs
+# 1. Slew
 # ------------------------------------------------------------------------------
 
-# Clock inputs already drive the root buffer of their tree. insert_buffer
-# refuses a port's net (STA-0100), so the buffer is made in odb: it takes
-# every load of the port's net and is placed at the port, for legalisation.
-set port_master [$db findMaster BUFx2_ASAP7_75t_R]
-set port_nets {}
-set count 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} { continue }
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
-    set direct 0
-    foreach iterm [$net getITerms] {
-        if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
-    }
-    if {!$direct} { continue }
-    set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$count]
-    set inner  [odb::dbNet_create $block eco_port_net_$count]
-    $inner setSigType SIGNAL
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    lappend port_nets $net $inner
-    eco_say "port buffer eco_port_buffer_$count at [$bterm getName]"
-    incr count
+# The limit is lowered for this session only, so that the margin is kept;
+# the SDC of the result is the base's.
+set slew_limit [expr {320.0 * (1.0 - $::env(DMEM_ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_limit [current_design]
+foreach pin [eco_slew_pins] {
+    set driver [eco_driver [get_pins $pin]]
+    if {$driver eq ""} { eco_say "slew at $pin: no cell drives it"; continue }
+    set twin [eco_twin $driver SL]
+    if {$twin eq ""} { continue }
+    eco_swap $driver $twin "slew [format %.1f [get_property [get_pins $pin] slew_max]] ps at $pin"
 }
-eco_say "$count port buffers"
-global_connect
+set left [eco_slew_pins]
+eco_say "[llength $left] pins over $slew_limit ps after the swaps: [lrange $left 0 9]"
 
 # ------------------------------------------------------------------------------
-# 2. Clock drivers of slow register and SRAM clock pins
+# 2. Clock slew
 # ------------------------------------------------------------------------------
 
 # Sign-off holds register clock pins to 60 ps at the typical corner. On the
 # worst leaf of run gds-first the typical slew was 0.73 of the slow one, so
-# 75 ps at the slow corner stands for about 55 ps at the typical one.
-# Liberty's time unit is the picosecond, so slews read in ps.
-set clock_limit $::env(DMEM_ECO_CLOCK_SLEW_PS)
-set clock_master [$db findMaster BUFx24_ASAP7_75t_L]
-set count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set driver ""
+# DMEM_ECO_CLOCK_SLEW_PS at the slow corner stands for about 0.73 of it at
+# the typical one. Liberty's time unit is the picosecond.
+proc eco_clock_worst {net} {
     set worst 0.0
+    set driver ""
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set master [$inst getMaster]
         if {[$iterm isOutputSignal]} { set driver $inst; continue }
         # Only register, clock gate and SRAM clock pins count; a buffer's
         # input inside the tree does not.
-        if {[string match "BUF*" [$master getName]]} { continue }
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set slew [get_property $pin slew_max]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} { continue }
+        set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
         if {$slew > $worst} { set worst $slew }
     }
-    if {$driver eq "" || $worst <= $clock_limit} { continue }
-    if {![string match "BUF*" [[$driver getMaster] getName]]} { continue }
-    eco_say [format "clock driver %s (%s) to BUFx24: worst clock pin %.1f ps" \
-        [$driver getName] [[$driver getMaster] getName] $worst]
-    $driver swapMaster $clock_master
-    incr count
+    return [list $driver $worst]
 }
-eco_say "$count clock drivers upsized"
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    lassign [eco_clock_worst $net] driver worst
+    if {$driver eq "" || $worst <= $::env(DMEM_ECO_CLOCK_SLEW_PS)} { continue }
+    set twin [eco_twin $driver SL]
+    if {$twin eq ""} { eco_say "clock net [$net getName]: [format %.1f $worst] ps, no faster twin"; continue }
+    eco_swap $driver $twin "clock pins up to [format %.1f $worst] ps"
+    lassign [eco_clock_worst $net] driver worst
+    eco_say "clock net [$net getName]: [format %.1f $worst] ps after the swap"
+}
 
 # ------------------------------------------------------------------------------
-# 3. and 4. Slew and hold
+# 3. Hold
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin $::env(DMEM_ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(DMEM_ECO_HOLD_MARGIN) -verbose
-
-eco_report "after repair, the changed nets without wires"
-
-# ------------------------------------------------------------------------------
-# 5. Legalise the new and changed cells only
-# ------------------------------------------------------------------------------
-
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-    } else {
-        incr changed
+set slower {SL L L R}
+set hold_margin $::env(DMEM_ECO_HOLD_MARGIN)
+set setup_guard $::env(DMEM_ECO_SETUP_GUARD)
+for {set round 1} {$round <= 8} {incr round} {
+    # Path ends die with the next timing update, so each path is first read
+    # into names: its endpoint, slack and the pins of its data path, from the
+    # launching register's output on. The data cells of the reorder buffer's
+    # misses in run gds-first are RVT already, so the launching register,
+    # with hundreds of ps of setup slack, is the cell that can step.
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set outputs {}
+        foreach point [get_property $end points] {
+            lappend outputs [get_full_name [get_property $point pin]]
+        }
+        lappend paths [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $outputs]
     }
-}
-eco_say "$changed new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-
-# Nets with a pin on a new, resized or moved cell lose their wires, as do the
-# port nets split above.
-set after [eco_snapshot $block]
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} { continue }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-        dict set touched [$net getName] $net
+    if {[llength $paths] == 0} { break }
+    set changed 0
+    foreach path $paths {
+        lassign $path endpoint slack names
+        foreach name $names {
+            # A port is no cell's pin.
+            if {[llength [get_ports -quiet $name]]} { continue }
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "output"} { continue }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[regexp {^(DHL|DLL|ICG)} [[$inst getMaster] getName]]} { continue }
+            set flavor [eco_flavor $inst]
+            if {$flavor eq "" || $flavor eq "R"} { continue }
+            set setup [get_property $pin slack_max]
+            if {$setup eq "INF" || $setup < $setup_guard} { continue }
+            set twin [eco_twin $inst [dict get $slower $flavor]]
+            if {$twin eq ""} { continue }
+            eco_swap $inst $twin "hold [format %.1f $slack] ps at $endpoint, setup [format %.1f $setup] ps"
+            # One cell a path a round, so that the slack is read again.
+            set changed 1
+            break
+        }
     }
+    if {!$changed} { break }
 }
-foreach net $port_nets { dict set touched [$net getName] $net }
-eco_say "[dict size $touched] nets to route again"
+set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+eco_say "[llength $left] hold endpoints below 0 after the swaps"
+
+eco_report "after the swaps"
+eco_say "$::eco_swaps cells swapped"
 
 if {[info exists ::env(DMEM_ECO_DRY_RUN)] && $::env(DMEM_ECO_DRY_RUN)} {
-    eco_say "dry run: stopped before routing, nothing written"
+    eco_say "dry run: nothing written"
     exit
 }
-
-foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-# ------------------------------------------------------------------------------
-# 6. Routing and fill
-# ------------------------------------------------------------------------------
-
-global_route -end_incremental
-detailed_route -output_drc $::env(DMEM_ECO_DRC) -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
-
 write_db $::env(DMEM_ECO_ODB)
 eco_say "wrote $::env(DMEM_ECO_ODB)"

@@ -124,18 +124,22 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 
 # flow/base_eco.tcl mends the last misses of the routed base database at the
-# base period: it reads the base variant's final database and writes the
+# base period by swapping cells for twins of another threshold voltage, with
+# no routing: it reads the base variant's final database and writes the
 # base_eco variant's 6_1_fill.odb, and the flow's own final report and GDS
-# steps then run in that variant. The 900 MHz revision's rounds are separate. Hold margin in ps, slew margin in percent of the limit,
-# and the slow-corner slew in ps above which a clock pin's driver is upsized.
+# steps then run in that variant. Hold margin in ps, slew margin in percent
+# of the limit, the slow-corner slew in ps above which a clock pin's driver
+# becomes SLVT, and the setup slack in ps that a slowed cell must keep. The
+# 900 MHz revision's rounds are separate.
 ECO_VARIANT       := base_eco
 ECO_RESULTS       := $(FLOW_WORK)/results/asap7/dmem/$(ECO_VARIANT)
 ECO_LOGS          := $(FLOW_WORK)/logs/asap7/dmem/$(ECO_VARIANT)
-ECO_HOLD_MARGIN   ?= 8
+ECO_HOLD_MARGIN   ?= 4
 ECO_SLEW_MARGIN   ?= 10
 ECO_CLOCK_SLEW_PS ?= 75
+ECO_SETUP_GUARD   ?= 20
 ECO_ENV = DMEM_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DMEM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	DMEM_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+	DMEM_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) DMEM_ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
 
 $(FLOW_STAMPS)/base_eco.sha1: $(FLOW_STAMPS)/drt.sha1 FORCE
 	$(call content_stamp,flow/base_eco.tcl,$(FLOW_STAMPS)/drt.sha1,echo '$(ECO_ENV)')
@@ -144,8 +148,7 @@ $(FLOW_STAMPS)/base_eco.sha1: $(FLOW_STAMPS)/drt.sha1 FORCE
 # when the run ends well, so a stopped run leaves no stale result.
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/base_eco.sha1
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) DMEM_ECO_ODB=$(ECO_RESULTS)/6_1_fill.new.odb DMEM_ECO_DRC=$(ECO_LOGS)/7_base_eco_drc.rpt \
-		$(call ORFS_RUN,flow/base_eco.tcl,7_base_eco)
+	$(ECO_ENV) DMEM_ECO_ODB=$(ECO_RESULTS)/6_1_fill.new.odb $(call ORFS_RUN,flow/base_eco.tcl,7_base_eco)
 	cp $(FLOW_LOGS)/7_base_eco.log $(ECO_LOGS)/7_base_eco.log
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
@@ -157,9 +160,18 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(call ORFS_AT,$(ECO_VARIANT)) do-gds
 
-# The edits of the ECO judged in a few minutes: the run stops before routing.
-base-eco-dry: ## the closing ECO's edits and repair, stopped before routing
+# The swaps of the ECO judged in a few minutes: nothing is written.
+base-eco-dry: ## the closing ECO's swaps and timing, with nothing written
 	$(ECO_ENV) DMEM_ECO_DRY_RUN=1 $(call ORFS_RUN,flow/base_eco.tcl,7_base_eco_dry)
+
+# flow/route_eco.tcl adds cells and routes again: port buffers, a larger
+# clock driver, slew and hold repair, and incremental detailed routing. Its
+# one run stopped in the router's third pass with DRT-1231 on a pin of an
+# untouched net, after 2 h 40 min (run base-eco); it is not part of make
+# signoff. Only its dry run is a target.
+route-eco-dry: ## the routed ECO's edits and repair, stopped before routing
+	DMEM_ECO_HOLD_MARGIN=8 DMEM_ECO_SLEW_MARGIN=10 DMEM_ECO_CLOCK_SLEW_PS=75 DMEM_ECO_DRY_RUN=1 \
+		$(call ORFS_RUN,flow/route_eco.tcl,7_route_eco_dry)
 
 synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
@@ -214,6 +226,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place cts grt route final gds base-eco base-eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route final gds base-eco base-eco-dry route-eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:
