@@ -26,12 +26,15 @@ route-first   global route  +46.0 (2)  0        +10.0   none       n/a         2
 route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
 place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         494 hold buffers      05893ef
 gds-first     sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
+base-eco      routed ECO    n/a        n/a      n/a     n/a        682 (5)     stopped (DRT-1231)    1f9ab4f
+base-eco      sign-off      +35.1      0        -0.5    none       0 (4)       22 cells swapped      53ea7ab
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
 (2) Repair table of global routing, not a separate timing report.
 (3) Second setting, 0.15 on M4 to M7, in a build folder of its own.
 (4) Router violations at the end, and markers in the judged rules of sign-off's deck check.
+(5) Router violations after the second of its passes; the router stopped in the third.
 
 Records:
 
@@ -55,5 +58,10 @@ Records:
 - ``gds-first/gds-first.rst``: the router's passes to no violation,
   finish and GDS, the whole sign-off with its four misses, the own checks
   and timing at 1.111 ns, with the layout picture.
+- ``base-eco/base-eco.rst``: a rebuild from an empty folder to global
+  routing, equal to the routed database's; the routed ECO that stopped in
+  the router; the closing ECO by threshold-voltage swaps, its whole
+  sign-off, the own checks and the landing checks in two lanes, with the
+  layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![GDS of run gds-first, M2 to M9](runs/gds-first/dmem_gds.png)
+![GDS of run base-eco, M2 to M9](runs/base-eco/dmem_gds.png)
 
 ## Targets and results
 
@@ -34,24 +34,26 @@ script is needed.
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 6.1% of the final cells (4,991 of 82,186) | own check `make targets` on the final database of gds-first | 05893ef |
+| SLVT share of cells | at most 35% | 6.1% of the final cells (5,001 of 82,186) | own check `make targets` on the final database of base-eco | 53ea7ab |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
 | WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +46.0 ps (repair table) | route-first (setting of route-derate) | 55f924c |
 | Hold at FF after global routing | 0 | +10.0 ps (10 ps margin met, 251 hold buffers) | route-first (setting of route-derate) | 55f924c |
 | Global routing overflow | none | none (27.4% of derated tracks) | route-first (setting of route-derate) | 55f924c |
-| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | gds-first | 05893ef |
+| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | gds-first, base-eco | 05893ef, 53ea7ab |
 | Detailed routing | no violation | 0 after eight passes (29,772 after the first), 3 h 40 min on 8 threads | gds-first | 05893ef |
 | Routed setup at SS, 1.156 ns | 0 | +35.1 ps | gds-first (sign-off) | 05893ef |
-| Routed hold at FF | 0 | -3.4 ps, 8 endpoints (miss) | gds-first (sign-off) | 05893ef |
+| Routed setup at SS after the closing ECO, 1.156 ns | 0 | +35.1 ps | base-eco (sign-off) | 53ea7ab |
+| Routed hold at FF | 0 | -3.4 ps on 8 endpoints before the closing ECO; -0.5 ps on 1 after it, a scan-input shift path (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
 | Routed timing at 1.111 ns (R11) | reported | setup -9.9 ps (12 endpoints), hold -3.4 ps | gds-first (`make timing-1111`) | 05893ef |
-| Slew at SS / clock slew at TT | 320 ps / 60 ps | 374 ps on 7 pins / 64.0 ps on 2 clock pins (misses) | gds-first (sign-off) | 05893ef |
-| Port buffers | every port | scan_in[1], [2], [4] unbuffered (miss) | gds-first (sign-off) | 05893ef |
+| Slew at SS | 320 ps | 374 ps on 7 pins before the closing ECO; 326.7 ps on 2 after it (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
+| Clock slew at TT | 60 ps | 64.0 ps on 2 clock pins before the closing ECO; 59.4 ps after it | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
+| Port buffers | every port | scan_in[1], [2], [4] unbuffered (miss) | base-eco (sign-off) | 53ea7ab |
 | Utilization, final | goal, sized from 56% at freeze | 53.3% | gds-first (sign-off) | 05893ef |
 | Clock insertion delay / skew, core_clk at SS | goal, no bound | 347 ps / 94 ps | gds-first (sign-off) | 05893ef |
 | Power on the workload | reported | 103.5 mW (SRAMs 79.8) | gds-first (sign-off) | 05893ef |
 | Static IR drop | at most 3% per rail | 0.86% (6.0 mV) | gds-first (sign-off) | 05893ef |
 | DRC / LVS | pass | pass (0 markers in judged rules) / pass | gds-first (sign-off) | 05893ef |
-| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift` on the final database of gds-first | 05893ef |
+| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift` on the final database of base-eco | 53ea7ab |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -72,23 +74,33 @@ placement with its own check, `signoff run --early` on the placed
 database, and the own floorplan check with its self-test.
 
 Open: run gds-first took the frozen RTL to a final database and GDS, with
-no router violation after eight passes, and ran the whole sign-off (`make
-signoff`); the run with `--record` (runs/signoff.csv) ended `SIGNOFF OPEN
-dmem: 25 passed; open: slack, clocks, electrical`. Every check passes but
-four misses of the final database, each
-in `signoff/pending` with its figure: hold at FF (-3.4 ps on 8
-endpoints), slew at SS (7 pins up to 374 ps against 320), clock slew at
-TT (2 pins at 64 ps against 60), and three scan inputs with no port
-buffer. They are to be fixed by an ECO stage on the routed database,
-which is not written yet. The own scan shift, four-state and SLVT checks
-pass on that database. At 1.111 ns the routed base misses setup by 9.9 ps
-on 12 endpoints; the 900 MHz ECO is not started. Detailed routing takes 3
-hours 40 minutes on 8 threads and about 36 GB, so only one runs on this
-machine at a time.
+no router violation after eight passes, and the whole sign-off found four
+misses. Run base-eco mended part of them by a closing ECO (`make
+base-eco`) that swaps 22 cells for twins of another threshold voltage,
+with no routing: the whole sign-off on its final database passes every
+check but slack and electrical (clocks failed there only on its stale
+pending row, since clock slew at TT is now 59.4 ps against 60). What is
+left stands in `signoff/pending` with its figures: hold at FF -0.5 ps on
+one scan-input shift path; slew at SS 326.7 ps on 2 pins of one 80 um
+net; and three scan inputs with no port buffer. All three need new cells
+and routing. The routed ECO that adds them (`flow/route_eco.tcl`) ran once
+and stopped in the router's third pass with DRT-1231 on a pin of an
+untouched net, after 2 h 38 min; each of its passes walks the whole die in
+about an hour. The own scan shift, four-state and SLVT checks pass on the
+final database. At 1.111 ns the routed base (before the closing ECO)
+misses setup by 9.9 ps on 12 endpoints; the 900 MHz ECO is not started.
 
-The landing checks take about an hour from an empty build folder, well
-over the 20 minutes aimed at, mainly in placement (22 minutes on 8
-threads) and the mutant run.
+A rebuild from an empty build folder reached global routing with a
+database equal to the one that the final database was routed from, in
+every instance, location, net and route guide count (run base-eco).
+Detailed routing and the later stages were not rebuilt from empty.
+Detailed routing takes 3 hours 40 minutes on 8 threads and about 36 GB,
+and a routed ECO about as much memory, so only one runs on this machine
+at a time.
+
+The landing checks take about 37 minutes from an empty build folder, over
+the 20 minutes aimed at, mainly in synthesis and placement (about 32
+minutes on 8 threads), which the RTL checks now run beside.
 
 ## Tools
 
@@ -101,16 +113,18 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants on the RTL, the reset-cone and four-state checks with their self-tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
+| `make ci` | the landing checks, in two lanes side by side: lock, design, bench, coverage and mutants on the RTL with the reset-cone and four-state checks and their self-tests; and the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
 | `make sim` | every testbench run in Verilator, with the internal probes, and a summary |
 | `make sim-depth` | the workload run at every `BANK_QUEUE_DEPTH` from 3 to 6 |
 | `make model` | both Murphi models (outside CI, about 20 minutes on one thread) |
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
-| `make signoff` | everything to GDS from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; about 5 h 40 min from empty on this machine by the stage times of runs route-first and gds-first (detailed routing 3 h 40 min, the sign-off command 34 min), outside CI |
+| `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
+| `make base-eco-dry` / `make route-eco-dry` | the closing ECO's swaps, or the routed ECO's edits and repair, with nothing written |
+| `make signoff` | everything to GDS with the closing ECO from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; about 6 h from empty on this machine by the stage times of runs route-first, gds-first and base-eco (detailed routing 3 h 40 min, the ECO with its final report and GDS 17 min, the sign-off command 34 to 45 min), outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
 | `make timing-1111` | sign-off's slack check on the final database at the 900 MHz period, in `build/signoff/dmem-1111` |
-| `make route ROUTE_END_ITERATION=N` | detailed routing capped at passes 0 to N, for a first routed database that is not clean; the cap has its own content stamp |
+| `make route ROUTE_END_ITERATION=N` | detailed routing capped at passes 0 to N (8 by default, the setting of run gds-first); the cap has its own content stamp |
 
 The CI entry is `.ci/run`, which installs its packages and calls `make ci`.
 
