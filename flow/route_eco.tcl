@@ -2,9 +2,14 @@
 # route_eco.tcl                      Routed ECO on the base database (attempt)
 # ==============================================================================
 
+# Not part of make signoff: its one full run (run base-eco) stopped in the
+# router's third pass with DRT-1231 on pins of nets that it had not touched,
+# after 2 h 38 min, and wrote nothing. The next run has to take the wires
+# off such nets as well. Only its dry run is a target (make route-eco-dry).
+#
 # Reads the final database of the base variant with the final report's
 # extraction at both corners, mends what the routed timing shows, and writes
-# DMEM_ECO_ODB (the base_eco variant's 6_1_fill.odb):
+# DMEM_ECO_ODB:
 #   1. a buffer between each input port and the logic where the port's net
 #      reaches a cell that is not a buffer (sign-off's port buffer rule);
 #   2. a BUFx24 for each clock driver whose register or SRAM clock pins see
@@ -35,12 +40,13 @@ proc eco_snapshot {block} {
     return $result
 }
 
+# Worst slacks, total negative slack and the electrical violators.
 proc eco_report {title} {
     eco_say "timing $title"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
+    foreach command {{report_worst_slack -max} {report_worst_slack -min} {report_tns}
+                     {report_check_types -max_slew -max_capacitance -violators}} {
+        {*}$command
+    }
 }
 
 eco_report "before the edits"

@@ -62,7 +62,7 @@ not change between passes 0 and 1; in the full routing of run gds-first
 they fell only in pass 3 (304, 188, 181, 6). The remedy for DRT-1231 is
 to take the wires off the nets of such pins as well and route again; an
 ECO that needs the router costs about an hour a pass at this size, so it
-has to start early in a session. Not tried again in this run.
+has to start with several hours in hand. Not tried again in this run.
 
 Closing ECO by threshold-voltage swaps
 --------------------------------------
