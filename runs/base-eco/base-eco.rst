@@ -145,8 +145,15 @@ Figures of the run (report.json)::
 
 With the pending list brought up to date (clocks' row removed, the slack
 and electrical rows given this run's figures), ``signoff run --only
-slack,clocks,electrical`` was started again in a folder of its own; its
-result is added below once it ends.
+slack,clocks,electrical -j 6`` ran again in a folder of its own (32
+minutes)::
+
+    OPEN  electrical   10 of 13 items passed
+    OPEN  slack        40 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PARTIAL dmem (not signed off): 1 passed; open: slack, electrical; not run: (the other checks)
+
+The open items are those listed above, each under its pending row.
 
 Own checks of make signoff, on the base_eco variant's final database:
 
