@@ -109,3 +109,8 @@ max    = 8
 [[goal]]
 figure = "macro_area_um2"
 min    = 11235
+
+# Outline fixed at RTL freeze from 56% utilization: die 213.408 x 216.000 um
+[[goal]]
+figure = "die_area_um2"
+max    = 46097
