@@ -93,6 +93,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # instead of gathering in the middle of the core.
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# Slew and capacitance are repaired 20% under Liberty's limits at placement
+# and global routing. Against the flow's repair to the limit itself,
+# extraction added the rest: slew at SS reached 374 ps against 320 on the
+# routed database of run gds-first, 17% over.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # The stock stage reports take two minutes each at this size; the place
 # target writes its own.
 export SKIP_REPORT_METRICS    = 1
@@ -125,10 +132,27 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # derated skew, than the BUFx24 that the builder picks by default.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Left to itself the builder clustered the core_clk registers 30 to a leaf
+# within 50 um, and the worst register clock pin reached 64.0 ps at TT
+# against the limit of 60 (run gds-first). Leaves of at most 20 registers
+# within 40 um take a third off a leaf's load.
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 40
+
 # ==============================================================================
 # Routing and finish
 # ==============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL   = $(DMEM_FLOW)/grt_pre.tcl
+
+# Hold margin of the repair at global routing, in ps. With 10 ps there, the
+# worst hold at FF read +10.0 ps on the global-route estimate and -3.4 ps at
+# sign-off on the routed database made from it (run gds-first), a gap of
+# 13.4 ps. The hold slacks after the tree step sit close together above its
+# 10 ps margin: 765 endpoints under 12 ps, 2,598 under 14 and 14,169 under
+# 20 (run base-fix), and a margin of 20 ps had repair adding a buffer an
+# endpoint for over an hour. 14 ps covers the gap. The tree step keeps
+# HOLD_SLACK_MARGIN, so the scan shift paths are not padded twice.
+export DMEM_GRT_HOLD_MARGIN   = 14
 export PRE_FINAL_REPORT_TCL   = $(DMEM_FLOW)/final_pre.tcl
 

@@ -16,3 +16,6 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Hold repair here aims at the margin measured against sign-off (config.mk).
+set ::env(HOLD_SLACK_MARGIN) $::env(DMEM_GRT_HOLD_MARGIN)

@@ -228,14 +228,51 @@ lappend chains [chain_order [units_of $flops $domain csr_clk $second_of $paired]
 # Stitching
 # ------------------------------------------------------------------------------
 
-proc port_net {block name} {
+# Each scan port gets a buffer of its own beside the pin, as the flow's port
+# buffering gives the other ports. That buffering runs before the chains
+# exist, when the scan inputs drive nothing and the scan outputs are tied,
+# so it passes them by. The buffers stand before the tree and its repair,
+# so hold and slew repair see the port paths in both modes.
+set ::dmem_port_buffer BUFx2_ASAP7_75t_R
+
+proc place_beside_pin {inst bterm} {
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
+# Net that the first flop of a chain reads: the output of the scan input's
+# buffer, made on the first stitching and found again on the second
+proc scan_input_net {block chain} {
+    set name "scan_in\[$chain\]"
     set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
+    set port [$bterm getNet]
+    if {$port eq "NULL"} {
+        set port [odb::dbNet_create $block $name]
+        $bterm connect $port
     }
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer ne "NULL"} {
+        return [[$buffer findITerm Y] getNet]
+    }
+    set master [[ord::get_db] findMaster $::dmem_port_buffer]
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port
+    [$buffer findITerm Y] connect $net
+    place_beside_pin $buffer $bterm
     return $net
+}
+
+# Buffer between the last flop of a chain and its scan output
+proc buffer_scan_output {block chain bterm previous} {
+    set master [[ord::get_db] findMaster $::dmem_port_buffer]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $bterm connect $net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    place_beside_pin $buffer $bterm
 }
 
 proc chain_output_net {block inst} {
@@ -249,7 +286,7 @@ proc chain_output_net {block inst} {
 }
 
 for {set chain 0} {$chain < 8} {incr chain} {
-    set previous [port_net $block "scan_in\[$chain\]"]
+    set previous [scan_input_net $block $chain]
     set length 0
     foreach unit [lindex $chains $chain] {
         foreach inst $unit {
@@ -259,8 +296,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
     }
 
-    # After the tree a repair buffer may drive the port. Its input moves to
-    # the new end of the chain, so the port keeps its buffer and its net.
+    # On the second stitching the port's buffer (or a repair buffer after
+    # it) drives the port. Its input moves to the new end of the chain, so
+    # the port keeps its buffer and its net.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     lassign [net_driver [$bterm getNet]] kind driver
     if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
@@ -272,7 +310,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     # The RTL ties each scan output low; the tie cell goes with its net.
     set tied [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
+    buffer_scan_output $block $chain $bterm $previous
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set ties {}
         foreach iterm [$tied getITerms] {

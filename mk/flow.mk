@@ -15,7 +15,7 @@ FLOW_CONFIG   := $(abspath flow/config.mk)
 # command line. DFFHQx4 has no scan twin; SDF and ICG cells enter only by name.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_AT = $(SUBMAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS = $(call ORFS_AT,$(FLOW_VARIANT))
@@ -67,15 +67,20 @@ $(FLOW_STAMPS)/cts.sha1: $(FLOW_STAMPS)/place.sha1 FORCE
 $(FLOW_STAMPS)/route.sha1: $(FLOW_STAMPS)/cts.sha1 FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts.sha1,$(ROUTE_SETTINGS))
 
-# ROUTE_END_ITERATION caps the detailed router's passes (the flow's default
-# of 64 when empty). The router runs passes 0 to N: 1 gives two passes. Run
-# gds-first ended with no violation after passes 0 to 7 under a cap of 8, so
-# 8 is the default: the stamp then matches that run, and a routing that needs
-# more passes ends with violations that sign-off's routing and drc checks fail.
-ROUTE_END_ITERATION ?= 8
+# ROUTE_END_ITERATION caps the detailed router's passes, which run from 0 to
+# N. Run gds-first ended with no violation after passes 0 to 7. Passes after
+# the third take minutes, so a cap of 20 leaves room for a layout that needs
+# a few more, and a routing that still has violations then fails sign-off's
+# routing and drc checks.
+# The router runs on ROUTE_CORES threads, the other stages on FLOW_CORES: at
+# 8 threads it took 3 h 40 min and 36.7 GB of the 47 GB here (run
+# gds-first), so it gets 12 while nothing else heavy runs. Both are pinned,
+# since the router's result depends on its thread count.
+ROUTE_END_ITERATION ?= 20
+ROUTE_CORES         ?= 12
 
 $(FLOW_STAMPS)/drt.sha1: $(FLOW_STAMPS)/route.sha1 FORCE
-	$(call content_stamp,,$(FLOW_STAMPS)/route.sha1,echo 'end iteration $(ROUTE_END_ITERATION)')
+	$(call content_stamp,,$(FLOW_STAMPS)/route.sha1,echo 'end iteration $(ROUTE_END_ITERATION) threads $(ROUTE_CORES)')
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -109,8 +114,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
 	$(ORFS) do-5_1_grt
 
+# The router writes its violations after every pass, so that the first
+# pass's markers can be set against the placement's pin density.
+ROUTE_ARGS = -droute_end_iter $(ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/drt.sha1
-	$(ORFS) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
