@@ -1399,9 +1399,19 @@ transfer shown at a port is one that the logic took. The checks that look
 inside the design (that each functional reset changes only at a clock
 edge, that the unit behind a port takes each transfer, that no SRAM is
 written while its logic is in reset, the SRAM write of drain_age and the
-result count of R29) are in a probe module that ``make sim`` binds into
-the testbench. The sign-off bench keeps to the ports and runs without
-them.
+result count of R29, and the head age limit of section 6.1) are in a
+probe module that ``make sim`` binds into the testbench. The sign-off
+bench keeps to the ports and runs without them.
+
+The head age check fails a run when, once the head store has waited 8
+cycles without a drain grant, a load lane takes its bank, or drain lane 0
+leaves its bank's free credit unused, or when a store spends more than 27
+cycles at the head. The drain_age run fails unless the limit was reached
+with a load asking for the bank. ``make sim-age-selftest`` applies two
+planted faults to a copy of the RTL (the limit raised to 200, and bank
+credits that never return) and passes only when the bench fails on each.
+Before this check existed, the bench passed with the limit at 200 and
+measured a store write of 205 cycles, within the bound of section 6.2.
 
 The workload also runs at every ``BANK_QUEUE_DEPTH`` from 3 to 6
 (``make sim-depth``), outside the signoff bench, which cannot override
@@ -1419,6 +1429,7 @@ Accesses per cycle, bank_pairs    2.000        at least 2.0
 Load latency, workload (cycles)   7            at most 8
 Accesses per cycle, depth 3 to 6  2.000 each   at least 2.0
 Store write after acceptance      13 cycles    830 cycles (section 6.2)
+Cycles at the buffer head         9            27 (section 6.2)
 Run time of all ten runs          3 to 5 s     under 40 s
 Mutants caught, all               28 of 30     at least 26 of 30
 Mutants caught, control           19 of 20     at least 14 of 20

@@ -89,4 +89,34 @@ sim-depth: ## workload run at BANK_QUEUE_DEPTH 3 to 6, each at 2 accesses a cycl
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: sim sim-depth
+# ------------------------------------------------------------------------------
+# Head age check on patched RTL
+# ------------------------------------------------------------------------------
+
+# Each case patches a copy of rtl/, and each run that its 'Runs:' line names
+# must then fail with the message of its 'Fails:' line. A case that does not
+# apply exactly fails the target.
+sim-age-selftest: ## the head age check must fail on each patched copy of rtl/
+	@for case in tests/cases/age_limit_*.patch; do \
+	    message=$$(sed -n 's/^# Fails: //p' $$case); \
+	    tests=$$(sed -n 's/^# Runs: //p' $$case); \
+	    [ -n "$$message" ] && [ -n "$$tests" ] || { echo "$$case: no 'Fails' or 'Runs' line"; exit 1; }; \
+	    dir=$(SIM_DIR)/$$(basename $$case .patch); \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir/rtl; \
+	    cp rtl/*.v $$dir/rtl/; \
+	    patch --silent --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $$dir < $$case \
+	        || { echo "$$case: does not apply to rtl/"; exit 1; }; \
+	    $(VERILATOR_SIM) --Mdir $$dir/obj -o Vdmem_tb $(SIM_MODELS) $$(ls $$dir/rtl/*.v | sort) $(SIM_BENCH) \
+	        > $$dir/build.log 2>&1 || { tail -40 $$dir/build.log; exit 1; }; \
+	    for test in $$tests; do \
+	        $$dir/obj/Vdmem_tb +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$dir/$$test.log 2>&1; \
+	        if grep -qx 'BENCH PASS' $$dir/$$test.log; then \
+	            echo "$$case: $$test passed"; exit 1; fi; \
+	        grep -q "^BENCH FAIL $$test: $$message" $$dir/$$test.log \
+	            || { echo "$$case: $$test gave no '$$message' failure"; grep -v '^- ' $$dir/$$test.log | tail -3; exit 1; }; \
+	        echo "$$case: $$(grep -m1 '^BENCH FAIL' $$dir/$$test.log)"; \
+	    done; \
+	done
+
+.PHONY: sim sim-depth sim-age-selftest

@@ -39,6 +39,8 @@ rtl_lane() {
     step reset-cone-selftest make reset-cone-selftest
     step four-state          make four-state
     step four-state-selftest make four-state-selftest
+    step sim                 make sim
+    step age-selftest        make sim-age-selftest
 }
 
 flow_lane() {
@@ -48,7 +50,7 @@ flow_lane() {
     step floorplan-selftest  make check-floorplan-selftest
 }
 
-STEPS=(lock function reset-cone reset-cone-selftest four-state four-state-selftest
+STEPS=(lock function reset-cone reset-cone-selftest four-state four-state-selftest sim age-selftest
        flow early floorplan floorplan-selftest)
 
 start=$SECONDS

@@ -323,13 +323,17 @@ module dmem_tb;
 
   // The own simulation binds probes into this bench that look inside the
   // design. They set probes_present, count DMA takes beside a result
-  // backlog, and take stores off bounded_stores once their SRAM holds them.
+  // backlog, take stores off bounded_stores once their SRAM holds them, and
+  // count the stores that reach the head age limit.
   // The sign-off bench keeps to the ports and runs without them.
-  bit             probes_present  = 1'b0;
-  int             backlog_takes   = 0;
-  int             bounded_worst   = 0;
-  int             bounded_checked = 0;
+  bit             probes_present    = 1'b0;
+  int             backlog_takes     = 0;
+  int             bounded_worst     = 0;
+  int             bounded_checked   = 0;
   bounded_store_t bounded_stores [$];
+  int             aged_stores       = 0;
+  int             aged_contested    = 0;
+  int             head_cycles_worst = 0;
 
   // ==========================================================================
   // Reference memory
@@ -1717,6 +1721,12 @@ module dmem_tb;
     power_on_reset(test_name == "csr_reset");
     run_test();
     final_sweep();
+    if (probes_present) begin
+      $display("FIGURE age_limit_stores %0d", aged_stores);
+      $display("FIGURE age_limit_contested_cycles %0d", aged_contested);
+      $display("FIGURE head_store_cycles %0d", head_cycles_worst);
+    end else
+      $display("head age limit: not checked, this build has no probes");
     $display("loads checked %0d, DMA reads checked %0d, register reads checked %0d, core cycles %0d",
              loads_checked, dma_reads_checked, csr_reads_checked, core_cycle);
     $display("BENCH PASS");

@@ -41,6 +41,12 @@ package dmem_tb_pkg;
   // Cycles from the edge that accepts a store to the edge that writes it
   localparam int          STORE_WRITE_BOUND     = 830;
 
+  // Cycles without a drain grant after which the store at the head of the
+  // buffer takes priority for its bank, and cycles it can spend at the head,
+  // its grant included
+  localparam int          AGE_LIMIT             = 8;
+  localparam int          HEAD_CYCLE_BOUND      = AGE_LIMIT + 19;
+
   // Rows written by DMA; core traffic stays below them
   localparam int          DMA_ROW_FIRST         = 224;
   localparam int          CORE_ROW_LAST         = 223;

@@ -155,6 +155,71 @@ module dmem_tb_probes;
   end
 
   // ==========================================================================
+  // Head age limit
+  // ==========================================================================
+
+  // The store at the head of the buffer counts the cycles in which drain lane
+  // 0 is not granted. From the cycle after AGE_LIMIT of them until it drains,
+  // no load lane may take its bank, and drain lane 0 must take the bank in
+  // every cycle in which the bank has a credit. The store must be granted
+  // within HEAD_CYCLE_BOUND cycles at the head.
+  logic [3:0] entry_bank [16];
+
+  generate
+    for (genvar g = 0; g < 16; g++) begin : buffer_entry
+      assign entry_bank[g] = dmem_tb.dut.store_buffer.entry[g].addr_reg[3:0];
+    end
+  endgenerate
+
+  int head_waited = 0;
+
+  always @(negedge dmem_tb.core_clk) begin
+    logic [3:0]  bank;
+    logic [15:0] bank_onehot;
+    logic [3:0]  request;
+    logic [3:0]  grant;
+    logic [1:0]  load_takes;
+    bit          contested;
+    if (dmem_tb.dut.store_buffer.reset_n !== 1'b1 || dmem_tb.dut.store_buffer.count == 5'd0)
+      head_waited = 0;
+    else begin
+      bank        = entry_bank[dmem_tb.dut.store_buffer.head];
+      bank_onehot = 16'd1 << bank;
+      request     = dmem_tb.dut.request_xbar.lane_request;
+      grant       = dmem_tb.dut.request_xbar.lane_grant;
+      load_takes  = {grant[1] && (dmem_tb.dut.request_xbar.lane1_bank & bank_onehot) != '0,
+                     grant[0] && (dmem_tb.dut.request_xbar.lane0_bank & bank_onehot) != '0};
+      contested   = (request[0] && (dmem_tb.dut.request_xbar.lane0_bank & bank_onehot) != '0) ||
+                    (request[1] && (dmem_tb.dut.request_xbar.lane1_bank & bank_onehot) != '0);
+
+      if (head_waited >= AGE_LIMIT) begin
+        if (contested)
+          dmem_tb.aged_contested = dmem_tb.aged_contested + 1;
+        if (load_takes != 2'b00)
+          dmem_tb.fail($sformatf("head age limit of %0d cycles: the store at the buffer head (entry %0d, bank %0d) waited %0d cycles without a drain grant, and load lane %0d took its bank",
+                                 AGE_LIMIT, dmem_tb.dut.store_buffer.head, bank, head_waited, load_takes[0] ? 0 : 1));
+        else if (dmem_tb.dut.request_xbar.has_credit[bank] &&
+                 !(grant[2] && dmem_tb.dut.request_xbar.lane2_bank == bank_onehot))
+          dmem_tb.fail($sformatf("head age limit of %0d cycles: the store at the buffer head (entry %0d, bank %0d) waited %0d cycles without a drain grant, and drain lane 0 did not take its bank with a credit free",
+                                 AGE_LIMIT, dmem_tb.dut.store_buffer.head, bank, head_waited));
+      end
+
+      if (grant[2]) begin
+        if (head_waited + 1 > dmem_tb.head_cycles_worst)
+          dmem_tb.head_cycles_worst = head_waited + 1;
+        head_waited = 0;
+      end else begin
+        head_waited = head_waited + 1;
+        if (head_waited == AGE_LIMIT)
+          dmem_tb.aged_stores = dmem_tb.aged_stores + 1;
+        if (head_waited == HEAD_CYCLE_BOUND)
+          dmem_tb.fail($sformatf("the store at the buffer head (entry %0d, bank %0d) has no drain grant after %0d cycles at the head, the most it can spend there",
+                                 dmem_tb.dut.store_buffer.head, bank, head_waited));
+      end
+    end
+  end
+
+  // ==========================================================================
   // DMA service beside a result backlog
   // ==========================================================================
 

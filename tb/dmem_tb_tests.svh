@@ -1616,6 +1616,8 @@
   // at the end of an output block over every bank, and loads to bank 5
   // follow in every packet. The store must reach its SRAM within the bound,
   // and a DMA read issued after the bound returns it once the loads pause.
+  // With the probes bound in, the store must also reach the head age limit
+  // while loads ask for its bank.
   localparam int KERNEL_PACKETS = STORE_WRITE_BOUND + 200;
 
   task automatic drain_age_case(input int index, input bit block, input bit both_slots);
@@ -1728,6 +1730,9 @@
       $display("stores checked against the write bound of %0d edges: %0d, latest written %0d edges after acceptance",
                STORE_WRITE_BOUND, bounded_checked, bounded_worst);
       $display("FIGURE store_write_cycles %0d", bounded_worst);
+      if (aged_stores == 0 || aged_contested == 0)
+        fail($sformatf("head age limit not exercised: %0d stores reached it, %0d cycles under it with a load asking for the store's bank",
+                       aged_stores, aged_contested));
     end
   endtask
 
