@@ -1,0 +1,276 @@
+# ==============================================================================
+# round2_hold_slew_routed.tcl        Hold, slew and port buffers, routed
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DMEM_ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(DMEM_ECO_SPEF)
+read_spef -corner fast $::env(DMEM_ECO_SPEF)
+
+# Port delays count from the mean clock arrival, so the SDC comes after the
+# parasitics.
+set ::clock_tree_built 1
+source $::env(DMEM_SDC)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc eco_say {text} { puts "ECO: $text" }
+
+# Slacks are read from a path search, as in the round before.
+proc eco_report {title} {
+    set worst_setup INF
+    set worst_hold INF
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst_setup eq "INF" || [get_property $end slack] < $worst_setup} { set worst_setup [get_property $end slack] }
+    }
+    foreach end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst_hold eq "INF" || [get_property $end slack] < $worst_hold} { set worst_hold [get_property $end slack] }
+    }
+    set total 0.0
+    set failing 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $end slack]}]
+        incr failing
+    }
+    eco_say [format "timing %s: worst setup %.2f ps, total %.2f ps on %d endpoints, worst hold %.2f ps" \
+        $title $worst_setup $total $failing $worst_hold]
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+proc eco_snapshot {block} {
+    set result [dict create]
+    foreach inst [$block getInsts] {
+        dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $result
+}
+
+eco_report "before the edits, core_clk at $::env(CORE_CLK_PERIOD_PS) ps"
+
+set before [eco_snapshot $block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# insert_buffer refuses a port's net (STA-0100), so the buffer is made in
+# odb: it takes every load of the port's net and is placed at the pin, for
+# legalisation. Clock ports already drive the root buffer of their tree.
+set port_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_nets {}
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {!$direct} { continue }
+    set buffer [odb::dbInst_create $block $port_master eco900_port_buffer_$count]
+    set inner  [odb::dbNet_create $block eco900_port_net_$count]
+    $inner setSigType SIGNAL
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend port_nets $net $inner
+    eco_say "port buffer eco900_port_buffer_$count at [$bterm getName]"
+    incr count
+}
+eco_say "$count port buffers"
+global_connect
+
+# ------------------------------------------------------------------------------
+# Slew, hold and setup
+# ------------------------------------------------------------------------------
+
+# Clock nets are left to the tree, which is frozen. Setup repair runs only
+# where the swaps of the round before left a miss, and removes no buffer.
+repair_design -slew_margin $::env(DMEM_ECO_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(DMEM_ECO_HOLD_MARGIN) -verbose
+if {[llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]] > 0} {
+    repair_timing -setup -setup_margin $::env(DMEM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+}
+
+eco_report "after repair, the changed nets without wires"
+
+# ------------------------------------------------------------------------------
+# Legalisation of the new and resized cells
+# ------------------------------------------------------------------------------
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+    } else {
+        incr changed
+    }
+}
+eco_say "$changed new or resized cells"
+
+# With no edit the input database is the round's result, and nothing is
+# routed.
+if {$changed == 0} {
+    if {[info exists ::env(DMEM_ECO_DRY_RUN)] && $::env(DMEM_ECO_DRY_RUN)} {
+        eco_say "dry run: no edit, nothing written"
+        exit
+    }
+    file copy -force $::env(DMEM_ECO_INPUT) $::env(DMEM_ECO_OUTPUT).odb
+    write_sdc -no_timestamp $::env(DMEM_ECO_OUTPUT).sdc
+    file delete -force $::env(DMEM_ECO_OUTPUT).spef
+    file link -hard $::env(DMEM_ECO_OUTPUT).spef $::env(DMEM_ECO_SPEF)
+    eco_say "no edit: $::env(DMEM_ECO_OUTPUT).odb is the input"
+    exit
+}
+
+# Fill cells are taken out only beside the new and resized cells, one row
+# up and down and DMEM_ECO_FILL_WINDOW um to each side, so that few start
+# cells are removed; the rest of the fill stays where it was.
+set window [expr {int($::env(DMEM_ECO_FILL_WINDOW) * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        dict lappend fill_rows [lindex [$inst getLocation] 1] $inst
+    }
+}
+set edited {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {LOCKED FIRM}} { continue }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+    lappend edited $inst
+}
+set removed 0
+foreach inst $edited {
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - $window}]
+    set right  [expr {[$box xMax] + $window}]
+    set bottom [expr {[$box yMin] - $row_height}]
+    set top    [expr {[$box yMax] + $row_height}]
+    dict for {y fillers} $fill_rows {
+        if {$y < $bottom || $y >= $top} { continue }
+        set kept {}
+        foreach filler $fillers {
+            set fill_box [$filler getBBox]
+            if {[$fill_box xMax] > $left && [$fill_box xMin] < $right} {
+                odb::dbInst_destroy $filler
+                incr removed
+            } else {
+                lappend kept $filler
+            }
+        }
+        dict set fill_rows $y $kept
+    }
+}
+eco_say "$removed fill cells taken out beside them"
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Nets with a pin on a new, resized or moved cell lose their wires, as do
+# the port nets split above.
+set after [eco_snapshot $block]
+set touched [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} { continue }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [lindex [dict get $after $name] 0]} { incr moved }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+        dict set touched [$net getName] $net
+    }
+}
+foreach net $port_nets { dict set touched [$net getName] $net }
+eco_say "$moved cells moved by legalisation, [dict size $touched] nets to route again"
+
+if {[info exists ::env(DMEM_ECO_DRY_RUN)] && $::env(DMEM_ECO_DRY_RUN)} {
+    eco_say "dry run: stopped before routing, nothing written"
+    exit
+}
+
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+global_route -end_incremental
+
+# The router can stop with DRT-1231 (a pin without an access point) on nets
+# that were not touched, since it moves neighbouring wires too. The wires
+# of each net that it names are then taken off and it runs again. Its log
+# goes to a file for the duration, so that the pins can be read back.
+set router_log $::env(DMEM_ECO_OUTPUT).drt.log
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::redirectFileBegin $router_log
+    set failed [catch {detailed_route -output_drc $::env(DMEM_ECO_DRC) -verbose 1} message]
+    utl::redirectFileEnd
+    set channel [open $router_log]
+    set text [read $channel]
+    close $channel
+    puts $text
+    if {!$failed} { break }
+
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 || $attempt == 3} { error "ECO: detailed routing stopped: $message" }
+    foreach {match pin} $pins {
+        set pin [string map {\\ ""} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "ECO: the router names $pin, which is no pin of the block" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL"} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        eco_say "attempt $attempt: DRT-1231 at $pin, wires of [$net getName] taken off"
+    }
+}
+
+filler_placement -prefix ECO900_FILL_ $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
+
+# ------------------------------------------------------------------------------
+# Parasitics and result
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(DMEM_ECO_OUTPUT).spef
+read_spef -corner slow $::env(DMEM_ECO_OUTPUT).spef
+read_spef -corner fast $::env(DMEM_ECO_OUTPUT).spef
+eco_report "after routing and extraction"
+
+write_db $::env(DMEM_ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(DMEM_ECO_OUTPUT).sdc
+eco_say "wrote $::env(DMEM_ECO_OUTPUT).odb"
