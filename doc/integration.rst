@@ -14,7 +14,8 @@ core, a flat hard block named ``dmem`` that is placed once for each of the
 eight cores. It is delivered in two revisions from one floorplan, the base
 at 865 MHz (1.156 ns) and the ECO revision at 900 MHz (1.111 ns). Both have
 the same outline, pins, macros, power grid and clock tree. Each revision is
-handed over with GDS, LEF, Liberty, netlist, SPEF and SDC.
+handed over with GDS, LEF, Liberty, netlist, SPEF and SDC, described in
+section 9.
 
 The ports and their behaviour are given in Rothesay-DMEM Ports and
 Registers. These notes cover what the chip must provide around the block.
@@ -37,8 +38,8 @@ Clock         Side   Period in ``func``                      In ``shift``
 The block assumes an uncertainty of 35 ps for setup and 10 ps for hold.
 Port budgets count from the mean clock arrival at the port registers, so
 the chip must balance its clock to the core and to the register master
-against that arrival. The insertion delay of each revision is given in
-its run record.
+against that arrival. Section 10 gives the insertion delay of each
+revision.
 
 
 3. Resets
@@ -138,13 +139,53 @@ parity from a flush.
 7. Power
 ========
 
-The block uses one supply pair, ``VDD`` and ``VSS``, on M9 straps. M8 and
-M9 carry no signals. The block holds its static drop within 3% of the
-supply on each rail, measured from its M9 pins, with each of the sixteen
-SRAMs at 2.5 mW (40 mW in all) and the cells at the power of the workload
-run. This 3% is the block's share of the chip budget. The drop of the chip
-grid up to the block pins adds to it and must fit in the remainder of the
-chip budget.
+The block uses one supply pair, ``VDD`` and ``VSS``, whose pins are straps
+on M9. M8 and M9 carry no signals. The supply pins of the base revision's
+abstract (run views-base) are listed below. The ECO revision keeps the
+grid, and its abstract is not yet made.
+
+=======  ======  =====  =======================  =============  ================================
+Pin      Use     Layer  Straps                   Width          Place
+=======  ======  =====  =======================  =============  ================================
+``VDD``  power   M9     10, north to south       1.6 um         x = 8.56 um, then every 21.6 um
+``VSS``  ground  M9     10, north to south       1.6 um         x = 5.36 um, then every 21.6 um
+=======  ======  =====  =======================  =============  ================================
+
+The straps run from y = 2.151 um to y = 213.849 um. Below them the grid has
+M8 straps of the same width and pitch, M7 straps of 0.544 um every 10.8 um,
+and the kit's M5 and M6 straps and M1 and M2 rails. The abstract obstructs
+M1 to M9 over the whole outline, so the chip connects its grid to the M9
+pins where they lie.
+
+Sign-off holds the block's static drop within 3% of the supply on each
+rail, measured from its M9 pins, with each of the sixteen SRAMs at 2.5 mW
+(40 mW in all) and the cells at the power of the workload run. At the
+chip the drop of the chip grid up to the block pins adds to the block's
+own, and both must fit in the 3% per rail of the specification. The
+figures below are those of the whole sign-off of the base revision (run
+base-eco), with every M9 pin shape held at the ideal supply, and the
+remainder that they leave to the chip grid.
+
+==============================================  ================  ==========================
+Figure                                          Base              ECO
+==============================================  ================  ==========================
+Power on the workload, TT, 1.156 ns             103.5 mW          105.9 mW at 1.111 ns
+of which SRAMs                                  79.8 mW           81.3 mW
+of which clock network                          9.1 mW            9.5 mW
+of which leakage at TT                          2.2 mW            2.2 mW
+Static drop on ``VDD``                          0.86% (6.02 mV)   0.88% (6.14 mV), worst rail
+Static drop on ``VSS``                          0.80% (5.62 mV)   not yet available
+Left to the chip grid within 3%, ``VDD``        2.14%             not yet available
+Left to the chip grid within 3%, ``VSS``        2.20%             not yet available
+==============================================  ================  ==========================
+
+The SRAM power and so the drop rest on the kit's abstract SRAM model,
+which has no real power figures, so both are estimates. The workload is
+the testbench run that measures the stated throughput, and its activity
+comes from a simulation without cell delays, so glitch power is left
+out. The ECO revision's figures come from a run of its power and ir
+checks on the trial database of run eco-trial, which reports the drop
+of the worst rail only.
 
 
 8. Outline and pins
@@ -171,3 +212,223 @@ The control group holds ``core_rst_n``, ``issue_stall``, and every request
 and return signal except the store and load data. The block routes signals
 on M1 to M7 over its whole outline and holds its
 power straps on M8 and M9, so chip signals are not routed over it.
+
+The abstract of the base revision (run views-base) has the signal pins
+counted below by side and layer, one shape each. Together with ``VDD``
+and ``VSS`` they are the 619 ports of the block. The ECO revision keeps
+every pin.
+
+=====  =====  ====
+Side   Layer  Pins
+=====  =====  ====
+north  M5     371
+south  M5     153
+west   M6     93
+east          0
+=====  =====  ====
+
+
+9. Hand-off views
+=================
+
+The views of a revision are made from its final database by ``make views
+REVISION=base`` or ``make views REVISION=eco`` and written to
+``build/views/REVISION``. The base revision is the final database of the
+closing ECO (flow variant ``base_eco``) at 1.156 ns, and the ECO revision
+that of the 900 MHz rounds (variant ``eco900``) at 1.111 ns. The target
+reads the flow's results and runs no flow stage, and it stops when the
+revision's database is missing. Each view comes from a tool run of its
+own, as listed below.
+
+================  ==============================  ===================================================
+View              Files                           Made by
+================  ==============================  ===================================================
+GDS               ``dmem.gds``                    the flow's merged GDS of the revision, copied
+Abstract          ``dmem.lef``                    OpenROAD ``write_abstract_lef -bloat_occupied_layers``
+Netlist           ``dmem.v``                      OpenROAD ``write_verilog``, without taps, fillers
+                                                  and decaps
+Parasitics        ``dmem_slow.spef``,             OpenRCX with the kit's extraction rules
+                  ``dmem_fast.spef``
+Timing model      ``dmem_slow.lib``,              OpenROAD ``write_timing_model``, one run per corner
+                  ``dmem_fast.lib``
+Constraints       ``dmem_func.sdc``,              OpenROAD ``write_sdc`` after the mode's SDC is read
+                  ``dmem_shift.sdc``              on the propagated tree
+================  ==============================  ===================================================
+
+The kit's extraction rules hold one process corner, so both SPEF files
+carry the same extraction, and the corners differ only in their
+libraries. Via resistance comes from the platform and the M8 and M9
+resistance from the flow's final step, so the extraction is the one that
+the flow's final report and sign-off make. In run views-base it equalled
+both line for line apart from the date.
+
+Each timing model is written in a session that holds one corner only: the
+kit's SS NLDM libraries of the three threshold voltages for the slow model
+and the FF ones for the fast model, each with the SRAM's view. With both
+corners loaded, the fast model would take the slow clock-to-output delay
+and hide hold misses at the chip. The models are written from the
+functional constraints with no driving cell on any input, because the
+tool counts an input's driving cell into the arcs of that port, and the
+chip's own driver would then be counted twice. Each data input is given
+instead the transition that the BUFx2 of the constraints gives it at the
+model's corner. Setup and hold at an input are therefore single values
+from the block's pin, and the delay of the chip's driver into the pin
+capacitance of the model comes on top. Clock-to-output delays are tables
+over the output load.
+
+The arcs count from the clock pin and contain the clock tree. The clock
+tree path arcs on the clock pins let the timer take the tree off again
+for an ideal clock, so the chip must time the block with its clocks
+propagated. The tool writes every arc without derates, even when the
+constraints hold them, so the models contain neither the 5% OCV of
+sign-off nor the 10% on the SRAM's typical view. The chip must derate
+the model's delay arcs with its own OCV, as it derates every other cell,
+and must add the margins of section 10.3 to the checks at the block's
+pins, which no derate reaches. No model is made for ``shift``. The chip
+times shift with the netlist, the SPEF and ``dmem_shift.sdc``.
+
+The constraints are written by the timer after the project's mode SDC has
+been read on the routed database with the parasitics of both corners. The
+files hold plain commands and source no other file. A port budget keeps
+its reference to the clock pin of the register nearest the mean clock
+arrival, so that in a flat chip run the budget follows the clock that the
+chip brings to that register. In ``shift`` OpenSTA passes no rising edge
+through a clock gate whose test enable is held at 1, so it leaves 7,130
+endpoints untimed, on the registers behind the 81 clock gates and on the
+scan inputs and ``scan_out[6]`` that they feed (run views-base). The
+chip must time shift with a timer that times through the gates, as the
+block's sign-off does.
+
+The kit's SRAM has a LEF abstract and no layout, so the GDS holds an empty
+``fakeram_256x64`` cell, placed sixteen times. The chip's GDS merge must
+supply the memory's layout or keep the cell as a black box, as the
+block's own DRC and LVS did.
+
+Each view is read back by the tool that uses it, and every item below
+must pass for the target to pass.
+
+================  =====================================  =====================================================
+View              Read by                                Items
+================  =====================================  =====================================================
+GDS               KLayout                                one top cell ``dmem``, no shape outside the
+                                                         abstract's outline, no empty cell but the SRAM's
+Abstract          OpenROAD, with the kit's technology    class BLOCK, one pin with a shape for each port bit
+                  LEF                                    of the netlist and no other, directions as in the
+                                                         netlist, every signal pin on the die edge,
+                                                         ``VDD`` and ``VSS`` on M9
+Netlist, SPEF     OpenSTA, each corner                   links with the corner's libraries, every driver
+                                                         annotated
+Constraints       OpenSTA with netlist and SPEF, each    read with no error, ``check_setup`` finds no
+                  corner and mode                        unclocked register or loop, and no unconstrained
+                                                         endpoint but those behind the clock gates in
+                                                         ``shift``, setup and hold timed
+Timing model      OpenSTA, one instance in a top of      a pin for each port bit, an arc for each port that
+                  the block's ports, each corner         the flat netlist times, port timing set against
+                                                         the flat netlist (section 10)
+================  =====================================  =====================================================
+
+
+10. Timing at the pins
+======================
+
+10.1 Insertion delay
+--------------------
+
+The insertion delay of each clock is the mean arrival of its rising edge
+at the register clock pins, midway between the early and the late arrival
+with 5% OCV, with clock gates and SRAM clock pins left out. It is given
+below for the base revision from the whole sign-off (run base-eco) and from
+the flat read-back of the views (run views-base), with the earliest and
+latest register of the latter.
+
+==========  ======  ================  ===========================  =================
+Clock       Corner  Sign-off (ps)     Views: mean, range (ps)      ECO
+==========  ======  ================  ===========================  =================
+core_clk    SS      347.4             347.4, 311.0 to 405.4        347.4, 311.0 to 405.4
+core_clk    TT      255.3             not made                     not made
+core_clk    FF      204.1             204.1, 180.7 to 259.1        204.1, 180.7 to 259.1
+csr_clk     SS      133.6             133.6, 131.1 to 135.8        133.6, 131.1 to 135.8
+csr_clk     TT      95.9              not made                     not made
+csr_clk     FF      74.5              74.5, 72.6 to 76.3           74.5, 72.6 to 76.3
+==========  ======  ================  ===========================  =================
+
+The ECO revision's column is the flat read-back of its views, made on
+the trial database of run eco-trial (round 1 on run base-eco's
+database). The round swaps no clock cell, so the tree and its insertion
+delay are the base's.
+
+10.2 Port windows
+-----------------
+
+The windows below hold for every port of each group at the base revision.
+They are measured on the flat netlist with its SPEF and 5% OCV (run
+views-base), against the clock edge at the block's clock pin, with no
+clock uncertainty, the BUFx2 driver on each input and 4 fF on each output.
+An input must be stable from its setup time before that edge until its
+hold time after it. An output changes between its shortest and longest
+clock-to-output delay after the edge. A negative setup time allows the
+input to arrive after the edge.
+
+====================  ==========================  ============  ============
+Ports                 Window                      SS (ps)       FF (ps)
+====================  ==========================  ============  ============
+``req*`` inputs       setup, hold                 156.8, 218.1  84.3, 150.1
+``dma_*`` inputs      setup, hold                 169.7, 213.9  70.7, 149.8
+``csr_*`` inputs      setup, hold                 518.3, 33.4   263.9, 31.4
+``scan_in[6:0]``      setup, hold                 -85.0, 253.3  -53.9, 161.3
+``scan_in[7]``        setup, hold                 22.4, 29.8    0.6, 29.5
+``issue_stall``       clock to output, min, max   424.0, 495.3  250.0, 289.1
+``ret*`` outputs      clock to output, min, max   365.0, 559.6  218.3, 329.4
+``dma_*`` outputs     clock to output, min, max   369.8, 467.6  222.0, 273.5
+``csr_*`` outputs     clock to output, min, max   195.5, 246.0  109.3, 133.8
+``scan_out[6:0]``     clock to output, min, max   481.2, 633.3  306.4, 404.3
+``scan_out[7]``       clock to output, min, max   218.9, 258.9  133.4, 154.9
+====================  ==========================  ============  ============
+
+``core_rst_n`` and ``csr_rst_n`` are bounded to one period of their clock
+from the pin to the reset synchronizer, with no hold check, as section 3
+describes. ``scan_en`` and ``scan_mode`` are static in ``func``. The
+ECO revision's windows are not yet available.
+
+10.3 Timing model against flat timing
+-------------------------------------
+
+The timing models were set against the flat netlist with its SPEF at
+each corner, port by port (run views-base). Both views were timed with
+the windows' conditions of section 10.2, with 5% OCV on every cell and
+net as a chip applies it, and with the clocks propagated. The models are
+written without derates, so the model's own arcs got that OCV in the
+same way as the cells around it.
+
+The model still promises more slack than the flat netlist has, for
+three reasons in ``write_timing_model`` that the views cannot change, so
+this optimism is unresolved. Setup and hold arcs at the inputs hold the
+clock tree and the path inside the block at nominal delay, and no derate
+of the chip reaches a check arc, so they lack about 5% of the insertion
+delay and the internal path. A clock-to-output arc is one table, filled
+from the late path, which also serves as the earliest clock-to-output
+delay. An output pin that is driven over a long net inside the block
+gets the net as a lumped capacitance in the model, without its RC delay.
+The largest differences of each kind, rounded up, are listed below. The
+chip must add them as margin when it times the block with the models.
+
+====================================  ===========  ===========
+Margin against the model              SS (ps)      FF (ps)
+====================================  ===========  ===========
+Input hold                            30           21
+Input setup                           28           17
+Output hold (min clock to output)     21           11
+Output setup (max clock to output)    14           14
+====================================  ===========  ===========
+
+The reset inputs are not carried by the models. Each model gives
+``core_rst_n`` and ``csr_rst_n`` a setup arc, which is the recovery check
+of the two first flops of the reset synchronizer counted from the clock
+edge at those flops, since the tool applies no ``-ignore_clock_latency``.
+The path from the pin to a NAND gate that no clock captures is left
+out. The chip must therefore hold the bound of section 10.2 itself,
+with the delay from the pin to the synchronizer that the flat netlist
+gives (``core_rst_n`` 131.4 ps at SS and 83.8 ps at FF, ``csr_rst_n``
+30.9 ps and 16.6 ps). Timing the block flat, with ``dmem.v``, the SPEF
+and the propagated clock, needs none of these margins. The differences
+of the ECO revision's models are not yet available.
