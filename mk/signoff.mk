@@ -8,13 +8,19 @@ SIGNOFF_OUT := $(BUILD)/signoff/dmem
 # Every check of the sign-off command, then the own scripts
 # ------------------------------------------------------------------------------
 
-# The own scripts run whatever the command's verdict, and the target fails
-# when any of them or the command fails.
-signoff: base-eco ## rebuild to GDS with the closing ECO, run the sign-off command and the own scripts
+# Both revisions are built and judged in turn: the base with its closing
+# ECO, then the 900 MHz rounds on it, then each revision's hand-off views.
+# Every part runs whatever the verdict before it, and the target fails when
+# any of them fails.
+signoff: base-eco ## rebuild to GDS with the closing ECO, sign off the base and its own scripts, then the 900 MHz ECO and both revisions' views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for target in scan-shift four-state targets; do \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+		$(SUBMAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(SUBMAKE) --no-print-directory eco-signoff || { echo "signoff: eco-signoff failed"; status=1; }; \
+	for revision in base eco; do \
+		$(SUBMAKE) --no-print-directory views REVISION=$$revision || { echo "signoff: views of $$revision failed"; status=1; }; \
 	done; \
 	exit $$status
 

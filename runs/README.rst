@@ -28,6 +28,11 @@ place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         4
 gds-first     sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
 base-eco      routed ECO    n/a        n/a      n/a     n/a        682 (5)     stopped (DRT-1231)    1f9ab4f
 base-eco      sign-off      +35.1      0        -0.5    none       0 (4)       22 cells swapped      53ea7ab
+base-fix      global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          e269287
+base-fix      detail route  n/a        n/a      n/a     n/a        29,421 (1)  stopped, pass 1 (6)   8f4e922
+eco-trial     ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a         27 cells swapped      37dc5a7
+eco-trial     sign-off      +10.1 (7)  0        -0.5    none       0 (4)       25 checks pass        36ea73d
+views-base    views         n/a        n/a      n/a     n/a        n/a         49 read-backs pass    8f7ae15
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -35,6 +40,8 @@ base-eco      sign-off      +35.1      0        -0.5    none       0 (4)       2
 (3) Second setting, 0.15 on M4 to M7, in a build folder of its own.
 (4) Router violations at the end, and markers in the judged rules of sign-off's deck check.
 (5) Router violations after the second of its passes; the router stopped in the third.
+(6) Stopped by the kernel for memory after 1 h 45 min, when a second heavy job started beside it.
+(7) At SS and 1.111 ns, sign-off's slack check on the round's database.
 
 Records:
 
@@ -55,6 +62,13 @@ Records:
   global-route deratings, and the layout picture.
 - ``place-spread/place-spread.rst``: a lower placement density, judged
   at global routing against run route-first, not taken.
+- ``base-fix/base-fix.rst``: a fix in the flow for each miss of run
+  base-eco, the base rebuilt from the floorplan and judged at global
+  routing, and the router's first pass.
+- ``eco-trial/eco-trial.rst``: the first 900 MHz ECO round, tried on run
+  base-eco's final database before the base's rebuild.
+- ``views-base/views-base.rst``: the base revision's hand-off views and
+  their read-back.
 - ``gds-first/gds-first.rst``: the router's passes to no violation,
   finish and GDS, the whole sign-off with its four misses, the own checks
   and timing at 1.111 ns, with the layout picture.
