@@ -28,11 +28,11 @@ place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         4
 gds-first     sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
 base-eco      routed ECO    n/a        n/a      n/a     n/a        682 (5)     stopped (DRT-1231)    1f9ab4f
 base-eco      sign-off      +35.1      0        -0.5    none       0 (4)       22 cells swapped      53ea7ab
-base-fix      global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          e269287
-base-fix      detail route  n/a        n/a      n/a     n/a        29,421 (1)  stopped, pass 1 (6)   8f4e922
-eco-trial     ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a         27 cells swapped      37dc5a7
-eco-trial     sign-off      +10.1 (7)  0        -0.5    none       0 (4)       25 checks pass        36ea73d
-views-base    views         n/a        n/a      n/a     n/a        n/a         49 read-backs pass    8f7ae15
+base-fix      global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          af5cf4c
+base-fix      detail route  n/a        n/a      n/a     n/a        29,421 (1)  stopped, pass 1 (6)   af5cf4c
+eco-trial     ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a         27 cells swapped      3f5bde6
+eco-trial     sign-off      +10.1 (7)  0        -0.5    none       0 (4)       25 checks pass        3f5bde6
+views-base    views         n/a        n/a      n/a     n/a        n/a         49 read-backs pass    2a10c43
 ============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.

@@ -8,8 +8,8 @@ Run base-fix: the base rebuilt with fixes
 
 Run base-eco left four classes of miss on the base revision: scan ports
 without a buffer, hold at FF, slew at SS and a clock slew 0.6 ps under
-its limit at TT. This run put a fix for each into the flow (commits
-cd76ee7, e269287 and 8f4e922) and rebuilt the base from the floorplan in
+its limit at TT. This run put a fix for each into the flow (commit
+af5cf4c) and rebuilt the base from the floorplan in
 the cached build folder, since synthesis and the SDC were unchanged. The
 flow ran on 8 threads and the router on 12.
 
@@ -123,7 +123,7 @@ done)::
 
 A whole sign-off run had started beside it: ``make -n signoff`` runs every
 recipe line that names ``$(MAKE)``, and the ``signoff`` recipe is one such
-line. The recipes now call make through ``SUBMAKE`` (commit ad754e1), so
+line. The recipes now call make through ``SUBMAKE`` (commit af5cf4c), so
 ``make -n`` only prints. The stage was not started again, since it could
 not end within the session, so this run has no routed database; the
 final database judged by sign-off is still that of run base-eco.

@@ -12,7 +12,7 @@ first round to the final database of run base-eco (the base after its
 closing ECO, ``build/flow/results/asap7/dmem/base_eco/6_final.odb``). It
 was run on that database before the base's rebuild, with the scripts
 as first committed (the commit that added ``eco/``; the working tree was
-then commit 05e29aa with those files on top). The rebuilt base will have other cells
+then commit cd52fd9 with those files on top). The rebuilt base will have other cells
 and wires, so every figure below belongs to this database only.
 
 Each round is a script in ``eco/`` (``make eco``, ``mk/eco.mk``) and is
@@ -221,7 +221,7 @@ round2 (routed)      not run   not run   not run   not run                      
 ---------------------------------------
 
 ``signoff run signoff/dmem_eco.toml -j 8`` then ran on the variant's
-final database (commit 36ea73d, 44 minutes, beside other jobs). It
+final database (with the configuration before its workload period was set, 44 minutes, beside other jobs). It
 passed 25 checks, among them equiv, frozen, clocks, routing, drc, lvs,
 gatesim, mutants and the goals (period 1.111 ns, touched cells 0.033%
 of 82,186)::
@@ -239,7 +239,7 @@ record          ``runs/signoff.csv`` has no row for ``dmem_eco`` yet
 ==============  ===========================================================
 
 The configuration now passes the workload ``+period_ns=1.111`` (commit
-37ed182), and a run of power and ir alone on the same database then
+3f5bde6), and a run of power and ir alone on the same database then
 passed both: 105.9 mW on the workload at 1.111 ns (SRAMs 81.3 mW, clock
 network 9.5 mW), and a static drop of 0.88% (6.1 mV)::
 

@@ -32,24 +32,24 @@ script is needed.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | landing checks | 1ce7d25 |
 | Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 1ce7d25 |
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
-| Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | dfddb5c |
+| Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
 | SLVT share of cells | at most 35% | 6.1% of the final cells (5,001 of 82,186) | own check `make targets` on the final database of base-eco | 53ea7ab |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
-| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.6 ps (repair table) | base-fix | e269287 |
-| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,934 hold buffers) | base-fix | e269287 |
-| Global routing overflow | none | none (27.4% of derated tracks) | base-fix | e269287 |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.6 ps (repair table) | base-fix | af5cf4c |
+| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,934 hold buffers) | base-fix | af5cf4c |
+| Global routing overflow | none | none (27.4% of derated tracks) | base-fix | af5cf4c |
 | Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | gds-first, base-eco | 05893ef, 53ea7ab |
 | Detailed routing | no violation | 0 after eight passes (29,772 after the first), 3 h 40 min on 8 threads | gds-first | 05893ef |
-| Detailed routing of the fixed flow | no violation | 29,421 after the first pass (38 min on 12 threads); stopped by the kernel for memory in the second pass (open) | base-fix | 8f4e922 |
+| Detailed routing of the fixed flow | no violation | 29,421 after the first pass (38 min on 12 threads); stopped by the kernel for memory in the second pass (open) | base-fix | af5cf4c |
 | Routed setup at SS, 1.156 ns | 0 | +35.1 ps | gds-first (sign-off) | 05893ef |
 | Routed setup at SS after the closing ECO, 1.156 ns | 0 | +35.1 ps | base-eco (sign-off) | 53ea7ab |
 | Routed hold at FF | 0 | -3.4 ps on 8 endpoints before the closing ECO; -0.5 ps on 1 after it, a scan-input shift path (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
-| Routed timing at 1.111 ns (R11) | reported | setup -9.9 ps (12 endpoints), hold -0.5 ps | eco-trial (start database, base-eco's final one) | 37dc5a7 |
-| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +10.1 ps after round 1 (27 cells swapped to LVT or SLVT, 0.03% of 82,186); equiv and frozen pass; hold -0.5 ps is the base's scan-input miss | eco-trial (`make eco-check-round1_setup_vt`) | 37dc5a7 |
-| 900 MHz ECO, whole sign-off (trial database) | SIGNOFF PASS | FAIL: 25 checks pass; slack and electrical are the base's misses; power and ir failed on the workload's period, since fixed, and then passed (105.9 mW, drop 0.88%) | eco-trial | 36ea73d, 37ed182 |
-| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass (base); the Liberty models read up to 30 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-base | 8f7ae15 |
+| Routed timing at 1.111 ns (R11) | reported | setup -9.9 ps (12 endpoints), hold -0.5 ps | eco-trial (start database, base-eco's final one) | 3f5bde6 |
+| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +10.1 ps after round 1 (27 cells swapped to LVT or SLVT, 0.03% of 82,186); equiv and frozen pass; hold -0.5 ps is the base's scan-input miss | eco-trial (`make eco-check-round1_setup_vt`) | 3f5bde6 |
+| 900 MHz ECO, whole sign-off (trial database) | SIGNOFF PASS | FAIL: 25 checks pass; slack and electrical are the base's misses; power and ir failed on the workload's period, since fixed, and then passed (105.9 mW, drop 0.88%) | eco-trial | 3f5bde6 |
+| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass (base); the Liberty models read up to 30 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-base | 2a10c43 |
 | Slew at SS | 320 ps | 374 ps on 7 pins before the closing ECO; 326.7 ps on 2 after it (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
 | Clock slew at TT | 60 ps | 64.0 ps on 2 clock pins before the closing ECO; 59.4 ps after it | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
 | Port buffers | every port | scan_in[1], [2], [4] unbuffered (miss) | base-eco (sign-off) | 53ea7ab |
