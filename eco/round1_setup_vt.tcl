@@ -2,48 +2,10 @@
 # round1_setup_vt.tcl                Setup at 1.111 ns by faster twins
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DMEM_ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(DMEM_ECO_SPEF)
-read_spef -corner fast $::env(DMEM_ECO_SPEF)
-
-# The SDC takes the core_clk period from CORE_CLK_PERIOD_PS, 1111 here. It
-# is read in the flow's own mode, with scan_en and scan_mode free, so that
-# the hold paths of both sign-off modes are timed in one session. Its port
-# delays count from the mean clock arrival, so it comes after the
-# parasitics, as in sign-off.
-set ::clock_tree_built 1
-source $::env(DMEM_SDC)
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco_lib.tcl]
+eco_load
 
 set block [ord::get_db_block]
-
-proc eco_say {text} { puts "ECO: $text" }
-
-# Slacks are read from a path search. The timer's running worst slack,
-# read after a pass of swaps, gave -485 ps where no endpoint was below zero
-# (run eco-trial).
-proc eco_report {title} {
-    set worst_setup INF
-    set worst_hold INF
-    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst_setup eq "INF" || [get_property $end slack] < $worst_setup} { set worst_setup [get_property $end slack] }
-    }
-    foreach end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst_hold eq "INF" || [get_property $end slack] < $worst_hold} { set worst_hold [get_property $end slack] }
-    }
-    set total 0.0
-    set failing 0
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $end slack]}]
-        incr failing
-    }
-    eco_say [format "timing %s: worst setup %.2f ps, total %.2f ps on %d endpoints, worst hold %.2f ps" \
-        $title $worst_setup $total $failing $worst_hold]
-    report_check_types -max_slew -max_capacitance -violators
-}
 
 # ------------------------------------------------------------------------------
 # Base figures
@@ -65,26 +27,12 @@ eco_report "before the swaps, core_clk at $::env(CORE_CLK_PERIOD_PS) ps"
 
 set setup_margin $::env(DMEM_ECO_SETUP_MARGIN)
 set hold_margin  $::env(DMEM_ECO_HOLD_MARGIN)
-set failing [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
-eco_say "[llength $failing] endpoints below $setup_margin ps of setup slack"
-foreach end $failing {
-    eco_say [format "  %8.2f ps  %s from %s" [get_property $end slack] \
-        [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
-}
+eco_say "endpoints below $setup_margin ps of setup slack:"
+eco_say "[eco_list_paths max $setup_margin] endpoints below $setup_margin ps of setup slack"
 
 # ------------------------------------------------------------------------------
 # Swaps
 # ------------------------------------------------------------------------------
-
-# The twin of an instance's master in another flavor (suffix _R, _L or _SL).
-proc eco_twin {inst flavor} {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old]} { return "" }
-    if {$old eq $flavor} { return "" }
-    set twin [[ord::get_db] findMaster ${stem}${flavor}]
-    if {$twin eq "NULL"} { return "" }
-    return $twin
-}
 
 # Registers, clock gates and the cells of the clock tree keep their
 # masters, since the tree is frozen with its sinks and a register's flavor
@@ -170,12 +118,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 
 set left [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
 eco_say "[llength $left] setup endpoints below 0 after the swaps"
-set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-eco_say "[llength $left] hold endpoints below 0 after the swaps"
-foreach end $left {
-    eco_say [format "  %8.2f ps  %s from %s" [get_property $end slack] \
-        [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
-}
+eco_say "hold endpoints below 0 after the swaps:"
+eco_say "[eco_list_paths min 0] hold endpoints below 0 after the swaps"
 eco_report "after the swaps"
 eco_say "$swaps swaps on [dict size $swapped] cells, $refused swaps taken back for hold"
 
@@ -185,8 +129,4 @@ if {[info exists ::env(DMEM_ECO_DRY_RUN)] && $::env(DMEM_ECO_DRY_RUN)} {
 }
 
 # No wire moved, so the parasitics of the input stand for the output.
-write_db $::env(DMEM_ECO_OUTPUT).odb
-write_sdc -no_timestamp $::env(DMEM_ECO_OUTPUT).sdc
-file delete -force $::env(DMEM_ECO_OUTPUT).spef
-file link -hard $::env(DMEM_ECO_OUTPUT).spef $::env(DMEM_ECO_SPEF)
-eco_say "wrote $::env(DMEM_ECO_OUTPUT).odb"
+eco_write_unrouted

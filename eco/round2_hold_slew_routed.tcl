@@ -2,52 +2,11 @@
 # round2_hold_slew_routed.tcl        Hold, slew and port buffers, routed
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DMEM_ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(DMEM_ECO_SPEF)
-read_spef -corner fast $::env(DMEM_ECO_SPEF)
-
-# Port delays count from the mean clock arrival, so the SDC comes after the
-# parasitics.
-set ::clock_tree_built 1
-source $::env(DMEM_SDC)
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco_lib.tcl]
+eco_load
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-proc eco_say {text} { puts "ECO: $text" }
-
-# Slacks are read from a path search, as in the round before.
-proc eco_report {title} {
-    set worst_setup INF
-    set worst_hold INF
-    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst_setup eq "INF" || [get_property $end slack] < $worst_setup} { set worst_setup [get_property $end slack] }
-    }
-    foreach end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst_hold eq "INF" || [get_property $end slack] < $worst_hold} { set worst_hold [get_property $end slack] }
-    }
-    set total 0.0
-    set failing 0
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $end slack]}]
-        incr failing
-    }
-    eco_say [format "timing %s: worst setup %.2f ps, total %.2f ps on %d endpoints, worst hold %.2f ps" \
-        $title $worst_setup $total $failing $worst_hold]
-    report_check_types -max_slew -max_capacitance -violators
-}
-
-proc eco_snapshot {block} {
-    set result [dict create]
-    foreach inst [$block getInsts] {
-        dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $result
-}
 
 eco_report "before the edits, core_clk at $::env(CORE_CLK_PERIOD_PS) ps"
 

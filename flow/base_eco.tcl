@@ -17,7 +17,8 @@
 #      included, step to a slower flavor (SLVT to LVT, LVT to RVT) while the
 #      setup slack at their output stays above DMEM_ECO_SETUP_GUARD ps.
 # Edits that need new cells or wires, such as a port buffer, are not made
-# here (flow/route_eco.tcl).
+# here: the flow buffers the ports, and the 900 MHz rounds in eco/ route
+# their new cells incrementally.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]

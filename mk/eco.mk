@@ -63,7 +63,7 @@ ECO900_RUN = $(ECO900_ENV) $(call ORFS_AT,$(ECO900_VARIANT)) run
 
 define eco900_round
 $(ECO900_RESULTS)/$(2).sha1: $(ECO900_RESULTS)/$(1).sha1 FORCE
-	$$(call eco900_stamp,sed 's/^[[:space:]]*#.*//' eco/$(2).tcl; cat $(ECO900_RESULTS)/$(1).sha1)
+	$$(call eco900_stamp,sed 's/^[[:space:]]*#.*//' eco/$(2).tcl flow/eco_lib.tcl; cat $(ECO900_RESULTS)/$(1).sha1)
 
 $(ECO900_RESULTS)/$(2).odb: $(ECO900_RESULTS)/$(1).odb $(ECO900_RESULTS)/$(2).sha1
 	DMEM_ECO_INPUT=$(ECO900_RESULTS)/$(1).odb DMEM_ECO_SPEF=$(ECO900_RESULTS)/$(1).spef \

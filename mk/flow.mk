@@ -173,15 +173,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 base-eco-dry: ## the closing ECO's swaps and timing, with nothing written
 	$(ECO_ENV) DMEM_ECO_DRY_RUN=1 $(call ORFS_RUN,flow/base_eco.tcl,7_base_eco_dry)
 
-# flow/route_eco.tcl adds cells and routes again: port buffers, a larger
-# clock driver, slew and hold repair, and incremental detailed routing. Its
-# one run stopped in the router's third pass with DRT-1231 on a pin of an
-# untouched net, after 2 h 40 min (run base-eco); it is not part of make
-# signoff. Only its dry run is a target.
-route-eco-dry: ## the routed ECO's edits and repair, stopped before routing
-	DMEM_ECO_HOLD_MARGIN=8 DMEM_ECO_SLEW_MARGIN=10 DMEM_ECO_CLOCK_SLEW_PS=75 DMEM_ECO_DRY_RUN=1 \
-		$(call ORFS_RUN,flow/route_eco.tcl,7_route_eco_dry)
-
 synth: $(FLOW_RESULTS)/1_synth.odb ## synthesis with ORFS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb ## outline, SRAMs, scan swap, taps and power grid
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place_report.txt ## global and detailed placement, with a timing report
@@ -235,6 +226,6 @@ place-timing-1111: place ## placed timing at the 900 MHz period
 	CORE_CLK_PERIOD_PS=1111 DMEM_REPORT=$(FLOW_WORK)/place_report_1111.txt \
 		$(call ORFS_RUN,flow/place_report.tcl,place_report_1111)
 
-.PHONY: synth floorplan place cts grt route final gds base-eco base-eco-dry route-eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route final gds base-eco base-eco-dry core-size flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
 	place-timing-1111 FORCE
 FORCE:

@@ -139,7 +139,7 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make model` | both Murphi models (outside CI, about 20 minutes on one thread) |
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
 | `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
-| `make base-eco-dry` / `make route-eco-dry` | the closing ECO's swaps, or the routed ECO's edits and repair, with nothing written |
+| `make base-eco-dry` | the closing ECO's swaps, with nothing written |
 | `make signoff` | everything to GDS with the closing ECO from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; about 6 h from empty on this machine by the stage times of runs route-first, gds-first and base-eco (detailed routing 3 h 40 min, the ECO with its final report and GDS 17 min, the sign-off command 34 to 45 min), outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
