@@ -113,9 +113,10 @@ eco: $(ECO900_RESULTS)/6_final.gds ## the 900 MHz ECO rounds, then the final rep
 ECO900_CONFIG := signoff/dmem_eco.toml
 
 # One round's database against the frozen start: equivalence, the frozen
-# items, slack at 1.111 ns in both modes and the ECO's goals. The placement
-# check gives the outline figures that the goals read.
-ECO900_ROUND_CHECKS := equiv,frozen,slack,placement,goals
+# items, slack at 1.111 ns in both modes and the ECO's goals. The goals read
+# figures of the placement, clocks and bench checks, and a goal whose figure
+# was not measured is an error.
+ECO900_ROUND_CHECKS := equiv,frozen,slack,placement,clocks,bench,goals
 
 eco-check-%: $(ECO900_RESULTS)/%.odb
 	signoff run $(ECO900_CONFIG) -D stage=$* -j $(SIGNOFF_CORES) --only $(ECO900_ROUND_CHECKS) \
