@@ -29,8 +29,12 @@ round2 (routed)    +10.36      0           +7.15      none: no edit             
 Sign-off           +10.4       0           +7.1       13 resized, 0 added or moved  pass
 =================  ==========  ==========  =========  ============================  ==============
 
-(1) ``make eco-check-round1_setup_vt``: equiv, frozen, slack, placement
-and goals against the round's database.
+(1) ``make eco-check-round1_setup_vt``: equiv, frozen, slack,
+placement, clocks, bench and goals against the round's database
+(``SIGNOFF PARTIAL``, 6 checks pass and clocks is open on its pending
+row; 0.0158% of 82,323 cells touched). Its first run left out clocks and
+bench, and the goals then failed on figures that only those checks
+measure, so the target now runs them too.
 (2) The round found nothing to repair and copied its input, so its
 database is byte for byte that of round 1.
 
