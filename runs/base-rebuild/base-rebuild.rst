@@ -72,8 +72,14 @@ final database::
     SIGNOFF FAIL dmem (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Slack and electrical failed only on their pending rows from run
-base-eco ("nothing fails under the pending row"), which are now removed.
-Every item under them passes:
+base-eco ("nothing fails under the pending row"). With those rows removed
+and the clock slew row added, a second whole run (``-j 6``, 43 minutes
+beside other jobs) gave::
+
+    SIGNOFF OPEN dmem (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's. Every item under slack and electrical
+passes:
 
 ==========================  ==================  ==================  ======
 Figure                      Run base-eco        This run            Limit
