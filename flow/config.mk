@@ -139,6 +139,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 
+# SRAM clock pins on leaf buffers of their own (1) or on the nearest
+# register leaf (0). Run clock-wide judged 1 at global routing only, so the
+# flow keeps 0 until a routed run has signed it off.
+export DMEM_SRAM_CLOCK_LEAVES = 0
+
 # ==============================================================================
 # Routing and finish
 # ==============================================================================
@@ -154,5 +159,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DMEM_FLOW)/grt_pre.tcl
 # endpoint for over an hour. 14 ps covers the gap. The tree step keeps
 # HOLD_SLACK_MARGIN, so the scan shift paths are not padded twice.
 export DMEM_GRT_HOLD_MARGIN   = 14
+
+# Layers on which clock nets get twice the width (grt_pre.tcl), none by
+# default; run clock-wide judged M2 to M7 and M3 to M7 at global routing.
+export DMEM_CLOCK_WIDE_LAYERS =
 export PRE_FINAL_REPORT_TCL   = $(DMEM_FLOW)/final_pre.tcl
 

@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins onto the nearest register leaf
+# SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------------
 
 # Port that drives a net through buffers only, or nothing when a clock gate
@@ -59,6 +59,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+set sram_clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
         continue
@@ -79,7 +81,24 @@ foreach inst [$block getInsts] {
     if {$best eq {}} {
         utl::error FLW 951 "no register leaf for [$inst getName]"
     }
-    $pin connect $best
+    if {!$::env(DMEM_SRAM_CLOCK_LEAVES)} {
+        $pin connect $best
+        continue
+    }
+
+    # Own leaf buffer beside the pin, driven by the parent of the nearest
+    # register leaf. The pin's 25 fF at the end of a register leaf took that
+    # leaf's far pins to 75 ps at TT against a limit of 60 (run base-rebuild).
+    set parent [[[$best getFirstDriverInst] findITerm A] getNet]
+    regexp {\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set buffer [odb::dbInst_create $block $sram_clock_buffer clkbuf_sram_$bank]
+    set net [odb::dbNet_create $block clknet_sram_$bank]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------

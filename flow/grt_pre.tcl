@@ -19,3 +19,35 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # Hold repair here aims at the margin measured against sign-off (config.mk).
 set ::env(HOLD_SLACK_MARGIN) $::env(DMEM_GRT_HOLD_MARGIN)
+
+# ------------------------------------------------------------------------------
+# Wide clock nets
+# ------------------------------------------------------------------------------
+
+# The global router applies the clock layers to non-leaf clock nets only, so
+# leaf nets run on M2 to M4 as signals do, and their wire took far register
+# clock pins to 71 ps at TT against a limit of 60 (run base-rebuild). Clock
+# nets with no rule of their own get twice the width on the layers that
+# DMEM_CLOCK_WIDE_LAYERS lists. The rule names every routing layer, since
+# the parasitics estimate of global routing crashes on a layer that it
+# leaves out.
+if {$::env(DMEM_CLOCK_WIDE_LAYERS) ne ""} {
+    set tech  [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set clock_rule [odb::dbTechNonDefaultRule_create $block dmem_clock_wide]
+    foreach name {M2 M3 M4 M5 M6 M7} {
+        set layer  [$tech findLayer $name]
+        set factor [expr {$name in $::env(DMEM_CLOCK_WIDE_LAYERS) ? 2 : 1}]
+        set rule   [odb::dbTechLayerRule_create $clock_rule $layer]
+        $rule setWidth [expr {$factor * [$layer getWidth]}]
+        $rule setSpacing [$layer getSpacing]
+    }
+    set wide_clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+            $net setNonDefaultRule $clock_rule
+            incr wide_clock_nets
+        }
+    }
+    utl::info FLW 961 "$wide_clock_nets clock nets on the wide rule"
+}
