@@ -10,30 +10,37 @@ Each run that decided something has a record here, failed ones too. The
 table below gives the stage that each run reached and its main figures.
 Setup figures are at SS and 1.156 ns unless stated, hold at FF.
 
-============  ============  =========  =======  ======  =========  ==========  ====================  =======
-Run           Stage         WNS (ps)   TNS      Hold    Overflow   DRC         Area                  Commit
-============  ============  =========  =======  ======  =========  ==========  ====================  =======
-synth-depth   synthesis     n/a        n/a      n/a     n/a        n/a         10,055 um2 of cells   1852d31
-place-base    placement     0          0        +4.5    1.05 est.  n/a         51.3% utilization     aa25aae
-cts-trial     clock tree    -401       -48,012  -71.7   n/a        n/a         no repair (second)    aa25aae
-cts-probes    clock tree    n/a        n/a      -60.5   n/a        n/a         3,751 hold buffers    33f67d1
-route-base    global route  +21.3      0        +10.0   none       n/a         82,888 cells          f4a478c
-route-base    detail route  n/a        n/a      n/a     n/a        36,504 (1)  stopped               f4a478c
-route-fix     global route  +43.3      0        +10.0   none       n/a         82,806 cells          b1c616e
-route-derate  global route  +19.2      0        -148.3  none       n/a         200 hold buffers      fc7ad93
-route-derate  global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
-route-first   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
-route-first   detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
-place-spread  global route  +46.0 (2)  0        +10.0   none       n/a         494 hold buffers      05893ef
-gds-first     sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
-base-eco      routed ECO    n/a        n/a      n/a     n/a        682 (5)     stopped (DRT-1231)    1f9ab4f
-base-eco      sign-off      +35.1      0        -0.5    none       0 (4)       22 cells swapped      53ea7ab
-base-fix      global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          af5cf4c
-base-fix      detail route  n/a        n/a      n/a     n/a        29,421 (1)  stopped, pass 1 (6)   af5cf4c
-eco-trial     ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a         27 cells swapped      3f5bde6
-eco-trial     sign-off      +10.1 (7)  0        -0.5    none       0 (4)       25 checks pass        3f5bde6
-views-base    views         n/a        n/a      n/a     n/a        n/a         49 read-backs pass    2a10c43
-============  ============  =========  =======  ======  =========  ==========  ====================  =======
+=============  ============  =========  =======  ======  =========  ==========  ====================  =======
+Run            Stage         WNS (ps)   TNS      Hold    Overflow   DRC         Area                  Commit
+=============  ============  =========  =======  ======  =========  ==========  ====================  =======
+synth-depth    synthesis     n/a        n/a      n/a     n/a        n/a         10,055 um2 of cells   1852d31
+place-base     placement     0          0        +4.5    1.05 est.  n/a         51.3% utilization     aa25aae
+cts-trial      clock tree    -401       -48,012  -71.7   n/a        n/a         no repair (second)    aa25aae
+cts-probes     clock tree    n/a        n/a      -60.5   n/a        n/a         3,751 hold buffers    33f67d1
+route-base     global route  +21.3      0        +10.0   none       n/a         82,888 cells          f4a478c
+route-base     detail route  n/a        n/a      n/a     n/a        36,504 (1)  stopped               f4a478c
+route-fix      global route  +43.3      0        +10.0   none       n/a         82,806 cells          b1c616e
+route-derate   global route  +19.2      0        -148.3  none       n/a         200 hold buffers      fc7ad93
+route-derate   global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers (3)  fc7ad93
+route-first    global route  +46.0 (2)  0        +10.0   none       n/a         251 hold buffers      55f924c
+route-first    detail route  n/a        n/a      n/a     n/a        29,772 (1)  stopped in pass 2     55f924c
+place-spread   global route  +46.0 (2)  0        +10.0   none       n/a         494 hold buffers      05893ef
+gds-first      sign-off      +35.1      0        -3.4    none       0 (4)       53.3% utilization     05893ef
+base-eco       routed ECO    n/a        n/a      n/a     n/a        682 (5)     stopped (DRT-1231)    1f9ab4f
+base-eco       sign-off      +35.1      0        -0.5    none       0 (4)       22 cells swapped      53ea7ab
+base-fix       global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          af5cf4c
+base-fix       detail route  n/a        n/a      n/a     n/a        29,421 (1)  stopped, pass 1 (6)   af5cf4c
+eco-trial      ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a         27 cells swapped      3f5bde6
+eco-trial      sign-off      +10.1 (7)  0        -0.5    none       0 (4)       25 checks pass        3f5bde6
+views-base     views         n/a        n/a      n/a     n/a        n/a         49 read-backs pass    2a10c43
+base-rebuild   global route  +45.6 (2)  0        +14.0   none       n/a         82,323 cells          af5cf4c
+base-rebuild   sign-off      +35.6      0        +7.1    none       0 (4)       4 cells swapped       af5cf4c
+eco-900        ECO round 1   +10.4 (7)  0        +7.1    n/a        n/a         13 cells swapped      d45508e
+eco-900        sign-off      +10.4 (7)  0        +7.1    none       0 (4)       28 checks pass        d45508e
+views-rebuild  views         n/a        n/a      n/a     n/a        n/a         49 read-backs each    d45508e
+clock-wide     global route  +47.0 (2)  0        +14.0   none       n/a         2 clock pins (8)      2e973f8
+clock-wide     global route  +50.3 (2)  0        n/a     none       n/a         stopped in hold (9)   2e973f8
+=============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
 (2) Repair table of global routing, not a separate timing report.
@@ -42,6 +49,8 @@ views-base    views         n/a        n/a      n/a     n/a        n/a         4
 (5) Router violations after the second of its passes; the router stopped in the third.
 (6) Stopped by the kernel for memory after 1 h 45 min, when a second heavy job started beside it.
 (7) At SS and 1.111 ns, sign-off's slack check on the round's database.
+(8) Variant A: clock pins over 60 ps at TT on global-route parasitics (30 for run base-rebuild's global routing).
+(9) Variant B: hold repair at global routing stopped after 50 minutes; clock pins not timed.
 
 Records:
 
@@ -77,5 +86,15 @@ Records:
   the router; the closing ECO by threshold-voltage swaps, its whole
   sign-off, the own checks and the landing checks in two lanes, with the
   layout picture.
+- ``base-rebuild/base-rebuild.rst``: the base rebuilt from an empty
+  folder with the fixed flow, routed to no violation, its closing ECO,
+  whole sign-off and own checks, the clock slew at TT with its cause, and
+  the layout picture.
+- ``eco-900/eco-900.rst``: the 900 MHz rounds on the rebuilt base, the
+  rounds' table and the revision's whole sign-off.
+- ``views-rebuild/views-rebuild.rst``: both revisions' hand-off views and
+  their read-back.
+- ``clock-wide/clock-wide.rst``: an own leaf for each SRAM clock and wide
+  clock wires, judged at global routing by the clock slew at TT.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

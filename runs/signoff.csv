@@ -27,7 +27,7 @@ dmem_eco,core_area_um2,44259.7
 dmem_eco,core_aspect_ratio,1.0124
 dmem_eco,die_area_um2,46096.1
 dmem_eco,die_aspect_ratio,1.01215
-dmem_eco,eco_touched_cells_pct,0.0158178
+dmem_eco,eco_touched_cells_pct,0.0157915
 dmem_eco,excepted_endpoints,3146
 dmem_eco,exceptions,11
 dmem_eco,hold_slack_ns,0.007149

@@ -26,7 +26,7 @@ Round              WNS (ps)    TNS (ps)    Hold (ps)  Cells touched             
 Start              -9.39       -31.60      +7.15      n/a                           n/a
 round1_setup_vt    +10.36      0           +7.15      13 resized (15 swaps)         pass (1)
 round2 (routed)    +10.36      0           +7.15      none: no edit                 pass (2)
-Sign-off           +10.4       0           +7.1       13 resized, 0 added or moved  pass
+Sign-off           +10.4       0           +7.1       13 resized, 0 added or moved  pass (3)
 =================  ==========  ==========  =========  ============================  ==============
 
 (1) ``make eco-check-round1_setup_vt``: equiv, frozen, slack,
@@ -37,6 +37,8 @@ bench, and the goals then failed on figures that only those checks
 measure, so the target now runs them too.
 (2) The round found nothing to repair and copied its input, so its
 database is byte for byte that of round 1.
+(3) Whole sign-off of the variant's final database, ``SIGNOFF OPEN`` with
+clocks open on its pending row.
 
 Round 1
 -------
@@ -90,6 +92,12 @@ taken of 82,186 cells, the count of the earlier base that the
 configuration then held; the configuration now divides by 82,323, which
 changes it in the fourth digit. Clocks fails on the base's tree, which the
 rounds may not change: clock slew at TT 74.6 ps on 19 pins, as in run
-base-rebuild. It stands in ``signoff/pending`` as ``dmem_eco:clocks``.
+base-rebuild. It stands in ``signoff/pending`` as ``dmem_eco:clocks``,
+and a second whole run with that row and the new divisor (``-j 7``, 37
+minutes beside other jobs) gave::
+
+    SIGNOFF OPEN dmem_eco (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds that run's figures.
 The own scan shift (all eight chains), four-state and SLVT checks pass on
 this database (SLVT 5.7% of the cells, 4,663 of 82,323).

@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Floorplan of the final database of run base-eco: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
+![Floorplan of the final database of run base-rebuild: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
 
 ## Targets and results
 
@@ -35,30 +35,32 @@ script is needed.
 | Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 6.1% of the final cells (5,001 of 82,186) | own check `make targets` on the final database of base-eco | 53ea7ab |
-| Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.4 ps) | route-base | f4a478c |
-| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.6 ps (repair table) | base-fix | af5cf4c |
-| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,934 hold buffers) | base-fix | af5cf4c |
-| Global routing overflow | none | none (27.4% of derated tracks) | base-fix | af5cf4c |
-| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | gds-first, base-eco | 05893ef, 53ea7ab |
-| Detailed routing | no violation | 0 after eight passes (29,772 after the first), 3 h 40 min on 8 threads | gds-first | 05893ef |
-| Detailed routing of the fixed flow | no violation | 29,421 after the first pass (38 min on 12 threads); stopped by the kernel for memory in the second pass (open) | base-fix | af5cf4c |
-| Routed setup at SS, 1.156 ns | 0 | +35.1 ps | gds-first (sign-off) | 05893ef |
-| Routed setup at SS after the closing ECO, 1.156 ns | 0 | +35.1 ps | base-eco (sign-off) | 53ea7ab |
-| Routed hold at FF | 0 | -3.4 ps on 8 endpoints before the closing ECO; -0.5 ps on 1 after it, a scan-input shift path (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
-| Routed timing at 1.111 ns (R11) | reported | setup -9.9 ps (12 endpoints), hold -0.5 ps | eco-trial (start database, base-eco's final one) | 3f5bde6 |
-| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +10.1 ps after round 1 (27 cells swapped to LVT or SLVT, 0.03% of 82,186); equiv and frozen pass; hold -0.5 ps is the base's scan-input miss | eco-trial (`make eco-check-round1_setup_vt`) | 3f5bde6 |
-| 900 MHz ECO, whole sign-off (trial database) | SIGNOFF PASS | FAIL: 25 checks pass; slack and electrical are the base's misses; power and ir failed on the workload's period, since fixed, and then passed (105.9 mW, drop 0.88%) | eco-trial | 3f5bde6 |
-| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass (base); the Liberty models read up to 30 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-base | 2a10c43 |
-| Slew at SS | 320 ps | 374 ps on 7 pins before the closing ECO; 326.7 ps on 2 after it (miss) | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
-| Clock slew at TT | 60 ps | 64.0 ps on 2 clock pins before the closing ECO; 59.4 ps after it | gds-first / base-eco (sign-off) | 05893ef / 53ea7ab |
-| Port buffers | every port | scan_in[1], [2], [4] unbuffered (miss) | base-eco (sign-off) | 53ea7ab |
-| Utilization, final | goal, sized from 56% at freeze | 53.3% | gds-first (sign-off) | 05893ef |
-| Clock insertion delay / skew, core_clk at SS | goal, no bound | 347 ps / 94 ps | gds-first (sign-off) | 05893ef |
-| Power on the workload | reported | 103.5 mW (SRAMs 79.8) | gds-first (sign-off) | 05893ef |
-| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) | gds-first (sign-off) | 05893ef |
-| DRC / LVS | pass | pass (0 markers in judged rules) / pass | gds-first (sign-off) | 05893ef |
-| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift` on the final database of base-eco | 53ea7ab |
+| SLVT share of cells | at most 35% | 5.7% of the final cells (4,659 of 82,323; ECO revision 4,663) | own check `make targets`, base-rebuild / eco-900 | af5cf4c / d45508e |
+| Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.9 ps) | base-fix, base-rebuild | af5cf4c |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.6 ps (repair table) | base-fix, base-rebuild | af5cf4c |
+| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,934 hold buffers) | base-fix, base-rebuild | af5cf4c |
+| Global routing overflow | none | none (27.4% of derated tracks) | base-fix, base-rebuild | af5cf4c |
+| Detailed routing | no violation | 0 after six passes (29,421 after the first), 1 h 25 min on 12 threads, 38.5 GB | base-rebuild | af5cf4c |
+| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | base-rebuild, eco-900 (sign-off) | af5cf4c, d45508e |
+| Routed setup at SS, 1.156 ns | 0 | +35.6 ps | base-rebuild (sign-off) | af5cf4c |
+| Routed hold at FF, both modes | 0 | +7.1 ps; +17.2 ps at TT from scan_in[0] | base-rebuild (sign-off) | af5cf4c |
+| Slew / capacitance at SS | 320 ps / 23.0 fF | 281.2 ps / 14.6 fF, no pin over | base-rebuild (sign-off) | af5cf4c |
+| Port buffers | every port | every port | base-rebuild (sign-off) | af5cf4c |
+| Clock slew at TT | 60 ps, with 5 ps to spare | 74.6 ps on 19 of 14,414 clock pins (miss; 59.4 ps in run base-eco) | base-rebuild (sign-off) | af5cf4c |
+| Clock slew at TT, fix judged at global routing | 60 ps | estimate 125.8 ps on 2 pins and at most 57 ps elsewhere (from 75.0 ps on 30 pins), with SRAM clocks on leaves of their own and clock wires twice as wide on M3 to M7; not routed, off by default | clock-wide | 2e973f8 |
+| Clock insertion delay / skew, core_clk at SS | goal, no bound | 346 ps / 65 ps | base-rebuild (sign-off) | af5cf4c |
+| Utilization, final | goal, sized from 56% at freeze | 53.2% | base-rebuild (sign-off) | af5cf4c |
+| Power on the workload | reported | 100.5 mW at 1.156 ns (SRAMs 79.8); 102.8 mW at 1.111 ns | base-rebuild / eco-900 (sign-off) | af5cf4c / d45508e |
+| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) / 0.88% (6.1 mV) | base-rebuild / eco-900 (sign-off) | af5cf4c / d45508e |
+| DRC / LVS | pass | pass (0 markers in judged rules) / pass | base-rebuild, eco-900 (sign-off) | af5cf4c, d45508e |
+| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift`, base-rebuild and eco-900 | af5cf4c, d45508e |
+| Routed timing of the base at 1.111 ns (R11) | reported | setup -9.4 ps on 7 endpoints (-31.6 ps in all), hold passes | base-rebuild (`make timing-1111`) | af5cf4c |
+| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +10.4 ps after round 1 (13 cells swapped to LVT or SLVT, 0.016% of the cells); round 2 found nothing to repair | eco-900 | d45508e |
+| 900 MHz ECO, hold at FF, 1.111 ns | 0 | +7.1 ps | eco-900 (sign-off) | d45508e |
+| 900 MHz ECO, whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, equiv and frozen among them; clocks open on the base's clock slew at TT | eco-900 | d45508e |
+| Base, whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on clock slew at TT (a first run failed slack and electrical only on their stale pending rows, since removed) | base-rebuild | af5cf4c |
+| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass in each revision; the Liberty models read up to 29 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-rebuild | d45508e |
+| `make signoff` from an empty folder | about 6 hours | not run from a clean clone; stage times of run base-rebuild add up to about 3 h 40 min | base-rebuild | af5cf4c |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -80,47 +82,47 @@ self-test, the reset-cone and four-state checks, the flow through
 placement with its own check, `signoff run --early` on the placed
 database, and the own floorplan check with its self-test.
 
-Open: the design is judged on the final database of run base-eco, made
-by a closing ECO (`make base-eco`) that swapped 22 cells for twins of
-another threshold voltage on the routed database of run gds-first. Its
-whole sign-off passes every check but slack and electrical, which stand
-in `signoff/pending` with their figures: hold at FF -0.5 ps on one
-scan-input shift path, slew at SS 326.7 ps on 2 pins of one 80 um net,
-and three scan inputs with no port buffer. Clock slew at TT passes with
-0.6 ps to spare.
+Open: the base is not signed off, and neither is the 900 MHz revision.
+Run base-rebuild rebuilt the base from an empty build folder with the
+fixes of run base-fix in the flow (a buffer on every scan port, slew and
+capacitance repaired 20% under the limits, a hold margin of 14 ps at
+global routing), routed it with no violation in 1 h 25 min, and closed it
+with a closing ECO of 4 threshold-voltage swaps. Its whole sign-off gives
+SIGNOFF OPEN with 27 checks passing: setup +35.6 ps, hold +7.1 ps, worst
+slew 281 ps and every port buffered. The one open class is clock slew at TT, 74.6 ps
+on 19 of 14,414 clock pins against 60, in `signoff/pending` with its
+cause: the leaf nets of the tree run on M2 to M4, because the global
+router keeps the clock layers for non-leaf nets only, and each SRAM clock
+pin (25 fF) hangs at the end of a register leaf. Leaves of at most 20
+registers (run base-fix) and SLVT leaf drivers in the closing ECO did not
+mend it. A third fix, an own leaf buffer for each SRAM clock and clock
+wires of twice the width, was judged at global routing in run clock-wide:
+with M3 to M7 widened, 2 pins of one gated leaf still read 125.8 ps (the
+leaf's two far flops were routed on M2) and the rest at most 57 ps, from
+30 pins over 60. It is not routed, so it stands in the flow behind two
+settings that are off by default (`DMEM_SRAM_CLOCK_LEAVES` and
+`DMEM_CLOCK_WIDE_LAYERS` in `flow/config.mk`).
 
-Run base-fix put a fix for each of these into the flow: a buffer on
-every scan port after each stitching of the chains, slew and
-capacitance repaired 20% under the limits, clock leaves of at most 20
-registers within 40 um, and a hold margin of 14 ps at global routing,
-set from the 13.4 ps measured between the global-route estimate and
-sign-off. Its global routing has no overflow, setup +45.6 ps and hold
-+14.0 ps in the repair tables, with 1,934 hold buffers. Its detailed
-routing was stopped by the kernel for memory in the second pass, after
-1 h 45 min, when a whole sign-off run started beside it, so the fixes
-have not yet reached a routed database or sign-off. The router's first
-pass left 29,421 violations, two thirds on M2, and the second pass ran
-no faster on 12 threads than on 8.
+The 900 MHz revision (run eco-900) swapped 13 cells to faster threshold
+voltages in round 1, which took setup at 1.111 ns from -9.4 to +10.4 ps;
+round 2 found nothing to repair, so its routed path is still untried on
+a real edit. Its whole sign-off gives SIGNOFF OPEN with 28 checks passing,
+equivalence and the frozen checks among them, and only the base's clock
+slew open (`dmem_eco:clocks` in `signoff/pending`). The hand-off views of both
+revisions are built and read back with 49 of 49 items passing each (run
+views-rebuild). The Liberty models read up to 29 ps more input hold slack
+than flat timing at SS, since the tool writes its check arcs without
+derates and fills early and late delays from one table; the integration
+notes give the margins the chip must add, and this stays open.
 
-The 900 MHz revision has its first ECO round (`eco/`, `make eco`,
-`signoff/dmem_eco.toml`), tried on run base-eco's database: 27 cells
-swapped to faster threshold voltages take setup at 1.111 ns from -9.9
-to +10.1 ps, with equivalence and the frozen checks passing (run
-eco-trial). The routed round is written but has not run. The
-revision's whole sign-off on that trial database passes 25 checks and
-fails on the base's slack and electrical misses, and on power and ir,
-whose workload ran at the base period until the configuration was
-fixed. The hand-off views of the base
-revision are built and read back (run views-base). Its Liberty models
-read up to 30 ps more input hold slack than flat timing at SS, since the
-tool writes its check arcs without derates and fills early and late
-delays from one table; the integration notes give the margins the chip
-must add, and this stays open. `make signoff` has not been run from an empty
-folder, and by its stage times would take about 7 hours.
+`make signoff` has not been run from a clean clone. On this machine the
+stages of run base-rebuild add up to about 3 h 40 min for the whole
+target: 2 h 5 min to the routed database, 14 min for the closing ECO and
+GDS, 18 min for each whole sign-off, 10 min for the ECO rounds and about
+10 min for each revision's views. Release 1.0 is not made.
 
-The landing checks take about 37 minutes from an empty build folder, over
-the 20 minutes aimed at, mainly in synthesis and placement (about 32
-minutes on 8 threads), which the RTL checks now run beside.
+The landing checks take 17 minutes from an empty build folder on this
+machine (`make ci`, 12 steps), within the 20 minutes aimed at.
 
 ## Tools
 
@@ -140,7 +142,7 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
 | `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
 | `make base-eco-dry` | the closing ECO's swaps, with nothing written |
-| `make signoff` | everything to GDS with the closing ECO from a clean checkout, then `signoff run signoff/dmem.toml` and the own checks; about 6 h from empty on this machine by the stage times of runs route-first, gds-first and base-eco (detailed routing 3 h 40 min, the ECO with its final report and GDS 17 min, the sign-off command 34 to 45 min), outside CI |
+| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; about 3 h 40 min on this machine by the stage times of runs base-rebuild and eco-900, outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
 | `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen and slack checks against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks |
