@@ -131,10 +131,11 @@ base-fix did not help; SLVT leaf drivers in the closing ECO took 2 ps
 off at most. The row ``dmem:clocks`` in ``signoff/pending`` holds the
 figures.
 
-A fix for both causes is tried in the flow: each SRAM clock pin gets a
-leaf buffer of its own, driven by the parent of the nearest register
-leaf, and clock nets get twice the width on M3 to M7. Its record is in
-``runs/clock-wide/clock-wide.rst``.
+A fix for both causes was tried at global routing: each SRAM clock pin
+gets a leaf buffer of its own, driven by the parent of the nearest
+register leaf, and clock nets get twice the width. Its record is in
+``runs/clock-wide/clock-wide.rst``; the flow holds it behind two settings
+that are off by default.
 
 Picture
 -------
