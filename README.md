@@ -145,7 +145,7 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; about 3 h 40 min on this machine by the stage times of runs base-rebuild and eco-900, outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
-| `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen and slack checks against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks |
+| `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen, slack, clocks and bench checks and the goals against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks |
 | `make views REVISION=base` / `REVISION=eco` | the hand-off views of a revision (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/REVISION`, each read back by the tool that uses it |
 | `make picture` | the floorplan picture `doc/dmem.png` from the final database |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
