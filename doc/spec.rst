@@ -1372,7 +1372,8 @@ hazards           same-packet cases, full, partial and no cover, held slot-0
                   loads, forwarded and returned loads finishing together,
                   slot-1 store behind a slot-0 load at watermark 0
 conflicts         bank conflicts, DMA partial writes in the bank of a core load,
-                  more than two banks completing in one cycle
+                  more than two banks completing in one cycle, a bank queue and
+                  input register filled behind a load held by waiting results
 dma               DMA contention, responses held back, DMA order, DMA reads of
                   buffered stores, core and DMA on shared doublewords, DMA
                   reads of a bank whose core results wait for a ROB lane (R29)
@@ -1419,7 +1420,8 @@ parameters.
 
 The results on the frozen RTL are given below, from the landing checks
 (``signoff run --only lock,design,bench,coverage,mutants``) and from
-``make sim-depth``.
+``make sim-depth``. The mutant figures are from ``signoff run --only
+mutants`` after the queue-full case was added to the conflicts run.
 
 ================================  ===========  ==========================
 Figure                            Result       Limit
@@ -1431,24 +1433,65 @@ Accesses per cycle, depth 3 to 6  2.000 each   at least 2.0
 Store write after acceptance      13 cycles    830 cycles (section 6.2)
 Cycles at the buffer head         9            27 (section 6.2)
 Run time of all ten runs          3 to 5 s     under 40 s
-Mutants caught, all               28 of 30     at least 26 of 30
+Mutants caught, all               29 of 30     at least 26 of 30
 Mutants caught, control           19 of 20     at least 14 of 20
 Lines and branches covered        100, 99.3%   at least 90%
 ================================  ===========  ==========================
 
-Three mutants survive. Two are equivalent at the ports. One writes the
-free entry after the tail in a cycle in which no second store enters it,
-and that entry is always rewritten by a real store before anything reads
-it. The other forces the slot-0 store term of ``ready_store0``, which is
-used only where that term is already true. The third forces the bank
-queue's full guard open. It matters only with a bank's queue full, an
-operation held in its input register and its head blocked by full result
-slots, which the credit count allows but which no run reached: the
-queue and input register held at most three of five operations in any
-bank, in every run and in 6,000 random cases aimed at one bank. The
-forwarded-load case of drain_age relies on forwarded loads leaving their
-bank idle (a cancelled grant, section 6), which lets a DMA read show the age limit
-at the ports while the loads still run.
+The landing checks left three mutants of the sign-off command's draw
+alive. Their verdicts are listed below.
+
+======  ==============================================  =============================================
+Mutant  Change                                          Verdict
+======  ==============================================  =============================================
+13      ``!full`` stuck at 1 in ``push_taken`` of the   caught by the queue-full case of conflicts
+        bank 2 queue
+14      ``store0 & store1`` stuck at 1 in               proved equivalent at the ports, base case and
+        ``write_second``                                induction step (``make proof-mutants``)
+107     ``store0`` stuck at 1 in ``ready_store0``       proved equivalent at the ports, one step from
+                                                        any equal state (``make proof-mutants``)
+======  ==============================================  =============================================
+
+Mutant 13 opens the bank queue's full guard. It changes an output only
+when a bank's queue is full, an operation waits in its input register and
+the head is a load held by three waiting results. At depth 3 these are
+all four credits of the bank, which the credit count allows. Bank
+occupancy was measured by binding a probe of every bank's queue count and
+input register into the ten runs (the probe is not kept). Without the
+queue-full case no run held more than three operations in the queue and
+input register of any bank. With it the conflicts run holds four in bank 2
+for 6 cycles of its rotation sweep, and there the mutant overwrites the
+held load, whose return never comes, so the run fails.
+
+Mutant 14 writes the free entry after the tail in a cycle in which no
+second store enters it, and that entry is always rewritten by a real store
+before anything reads it. Its proof is a miter of two copies of the store
+buffer and request crossbar, wired as in ``dmem``, on shared free inputs
+with ``reset_n`` among them. One assertion requires equal outputs in every
+cycle together with the occupancy and shared-state invariants that make it
+inductive. sby checks the first two cycles (abc bmc3), and yosys-abc proves
+the induction step on the same model (``ind -F 2``), in about 12 minutes
+on one thread.
+
+Mutant 107 forces the slot-0 store term of ``ready_store0``, which is used
+only where that term is already true. Its proof cuts every flop of both
+copies of the store buffer into an input and an output, so that equal
+outputs and next states for all inputs make the copies equivalent from any
+equal state (sby, smtbmc).
+
+Both proofs treat each entry clock gate as an enable on the core clock,
+which is the gate's behaviour with ``scan_en`` low, and hold ``scan_en``
+low. The miter of mutant 14 starts both copies from zeros, as the sign-off
+command's own proofs do. ``make proof-mutants-selftest`` passes only when
+every check fails on a bad input: ``ready_store0`` tied low, and slot 1's
+store data written in place of slot 0's in the miter, which fails the
+base case and leaves the induction step undecided. The sign-off command still lists mutants
+14 and 107 as survivors, because its own proof of each gives up after
+about a minute.
+
+The forwarded-load case of drain_age relies on forwarded loads leaving
+their bank idle (a cancelled grant, section 6), which lets a DMA read show
+the age limit at the ports while the loads still run.
 
 The project's own checks cover what the sign-off command does not, and
 run from ``make signoff`` on the final database. Each was seen to fail on

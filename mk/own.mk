@@ -86,4 +86,45 @@ targets-selftest: ## the target check must fail on each bad case
 		echo "$$case: $$(grep -m1 "^$$item.* FAIL" $$report)"; \
 	done
 
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest targets targets-selftest
+# ------------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ------------------------------------------------------------------------------
+
+# Outside make ci: the induction step of write_second alone takes about 12
+# minutes on one thread.
+PROOF_DIR     := $(OWN_DIR)/proof_mutants
+PROOF_TIMEOUT ?= 3600
+PROOF_STEP     = read_aiger $(PROOF_DIR)/$(1)/model/design_aiger.aig; fold; strash; ind -F 2 -v
+
+# One sby task, which must end with the status word given
+define proof_task
+	@mkdir -p $(PROOF_DIR)
+	@timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_DIR)/$(2) tests/cases/$(1).sby $(2) > $(PROOF_DIR)/$(2).log 2>&1; \
+	status=$$(cut -d ' ' -f 1 $(PROOF_DIR)/$(2)/status 2> /dev/null); \
+	echo "$(1) $(2): $${status:-no status}, $$(grep -o 'Elapsed clock time.*' $(PROOF_DIR)/$(2).log | tail -n 1)"; \
+	[ "$$status" = "$(3)" ]
+endef
+
+# Induction step of a task's model in yosys-abc; 1 asks for a proof, 0 for
+# any verdict other than a proof
+define proof_step
+	@timeout $(PROOF_TIMEOUT) yosys-abc -c "$(call PROOF_STEP,$(1))" > $(PROOF_DIR)/$(1)_step.log 2>&1; \
+	verdict=$$(grep -o 'Networks are [A-Za-z ]*' $(PROOF_DIR)/$(1)_step.log | tail -n 1); \
+	echo "$(1) step: $${verdict:-no verdict}, $$(grep -o 'Time = *[0-9.]* sec' $(PROOF_DIR)/$(1)_step.log | tail -n 1)"; \
+	if [ "$(2)" = 1 ]; then [ "$$verdict" = "Networks are equivalent" ]; \
+	else [ -n "$$verdict" ] && [ "$$verdict" != "Networks are equivalent" ]; fi
+endef
+
+proof-mutants: ## proofs that sign-off mutants 14 and 107 change no output (about 13 min)
+	$(call proof_task,store_buffer_ready_store0,ready_store0,PASS)
+	$(call proof_task,store_buffer_second_write,second_write,PASS)
+	$(call proof_step,second_write,1)
+
+# Each bad input changes an output, so every check of the proofs must fail on it
+proof-mutants-selftest: ## the mutant proofs must fail on each bad input
+	$(call proof_task,store_buffer_ready_store0,ready_store0_low,FAIL)
+	$(call proof_task,store_buffer_second_write,first_data_swapped,FAIL)
+	$(call proof_step,first_data_swapped,0)
+
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest targets targets-selftest \
+        proof-mutants proof-mutants-selftest

@@ -901,6 +901,46 @@
     wait_core_idle();
   endtask
 
+  // Bank 2 with three results waiting, its head load held, and its queue
+  // and input register filling behind it. A bank-15 load stream holds a
+  // store at the buffer head while partial stores to banks 0 and 1 queue
+  // behind it, until the buffer reaches the drain watermark (8 from reset).
+  // Released together, they delay loads in banks 0 and 1, whose results
+  // then fill both return lanes ahead of bank 2 for five cycles. The start
+  // is swept over the rotation.
+  task automatic queue_full_cases();
+    for (int phase = 0; phase < 16; phase++) begin
+      wait_core_idle();
+      wait_core_cycles(24);
+      while (core_cycle % 16 != phase)
+        @(negedge core_clk);
+
+      // Held head store, then the stores behind it
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b0, 0), store_slot(make_dw(15, 201), random64(), 8'hFF));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b1, 0), store_slot(make_dw(14, 201), random64(), 8'hFF));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b0, 0), store_slot(make_dw(0, 201), random64(), 8'h0F));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b1, 0), store_slot(make_dw(1, 201), random64(), 8'h0F));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b0, 0), store_slot(make_dw(0, 202), random64(), 8'hF0));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b1, 0), store_slot(make_dw(1, 202), random64(), 8'hF0));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b0, 0), store_slot(make_dw(0, 203), random64(), 8'hFF));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b1, 0), store_slot(make_dw(2, 201), random64(), 8'hFF));
+      push(load_slot(make_dw(15, 200), 8'hFF, 1'b0, 0), no_slot());
+      push_bubbles(2);
+
+      // Loads behind the partial stores in banks 0 and 1
+      push(load_slot(make_dw(0, 200), 8'hFF, 1'b0, 0), load_slot(make_dw(1, 200), 8'hFF, 1'b1, 0));
+      push(load_slot(make_dw(0, 200), 8'hFF, 1'b1, 0), load_slot(make_dw(1, 200), 8'hFF, 1'b0, 0));
+
+      // Four loads to bank 2, then three more operations for its queue
+      for (int i = 0; i < 4; i++)
+        push(load_slot(make_dw(8 + i, 200), 8'hFF, 1'b0, 0), load_slot(make_dw(2, 200), 8'hFF, i % 2 == 1, 0));
+      push(load_slot(make_dw(12, 200), 8'hFF, 1'b1, 0), load_slot(make_dw(13, 200), 8'hFF, 1'b0, 0));
+      push(store_slot(make_dw(2, 203), random64(), 8'hFF), no_slot());
+      push(store_slot(make_dw(2, 205), random64(), 8'hFF), no_slot());
+    end
+    wait_core_idle();
+  endtask
+
   task automatic test_conflicts();
     settle();
     for (int bank = 0; bank < BANKS; bank++)
@@ -923,6 +963,7 @@
     credit_bursts();
     credit_overrun();
     third_slot_cases();
+    queue_full_cases();
 
     // Random traffic on three neighbouring banks at a time, many loads
     // covered by buffered stores

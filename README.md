@@ -29,7 +29,7 @@ script is needed.
 | Accesses per cycle, two-bank stream | at least 2.0 | 2.000 | bench `test=bank_pairs` (landing checks) | f4a478c |
 | Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | f4a478c |
 | Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | f4a478c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | landing checks | 1ce7d25 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; the two left alive are proved to change no output (`make proof-mutants`) | `signoff run --only mutants` with the queue-full case of the conflicts run | 1496835 with this change |
 | Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 1ce7d25 |
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
 | Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
@@ -80,7 +80,11 @@ stages. The landing checks pass: lock, design, bench, coverage and mutants
 on the RTL, every testbench run with its probes and the age-limit
 self-test, the reset-cone and four-state checks, the flow through
 placement with its own check, `signoff run --early` on the placed
-database, and the own floorplan check with its self-test.
+database, and the own floorplan check with its self-test. The benches
+catch every drawn mutant but two, and `make proof-mutants` proves that
+those two change no output (entry clock gates taken as enables, `scan_en`
+low, the `write_second` miter started from zeros). It takes about 13
+minutes, so it runs outside CI.
 
 Open: the base is not signed off, and neither is the 900 MHz revision.
 Run base-rebuild rebuilt the base from an empty build folder with the
@@ -128,8 +132,9 @@ machine (`make ci`, 12 steps), within the 20 minutes aimed at.
 
 The project needs these installed tools: `signoff` (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (`$FLOW_HOME`, platform asap7), Verilator, Icarus Verilog, and `rumur`
-for the Murphi models (Debian package, installed by `make model-tools`).
+Yosys (`$FLOW_HOME`, platform asap7), Verilator, Icarus Verilog, SymbiYosys
+with Yices and `yosys-abc` for the mutant proofs, and `rumur` for the Murphi
+models (Debian package, installed by `make model-tools`).
 
 ## Use
 
@@ -144,6 +149,7 @@ for the Murphi models (Debian package, installed by `make model-tools`).
 | `make base-eco-dry` | the closing ECO's swaps, with nothing written |
 | `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; about 3 h 40 min on this machine by the stage times of runs base-rebuild and eco-900, outside CI |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
+| `make proof-mutants` / `make proof-mutants-selftest` | proofs that the two mutants the benches leave alive change no output (about 13 minutes on one thread, outside CI); the self-test passes only when each check of the proofs fails on its bad input |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
 | `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen, slack, clocks and bench checks and the goals against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks |
 | `make views REVISION=base` / `REVISION=eco` | the hand-off views of a revision (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/REVISION`, each read back by the tool that uses it |
@@ -168,4 +174,4 @@ The CI entry is `.ci/run`, which installs its packages and calls `make ci`.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, ports and registers, design review, integration notes |
 | `runs/` | run records, report excerpts and the layout picture |
-| `tests/cases/` | bad inputs for the own checks |
+| `tests/cases/` | bad inputs for the own checks, and the miter and scripts of the mutant proofs |
