@@ -144,6 +144,11 @@ export CTS_CLUSTER_DIAMETER   = 40
 # flow keeps 0 until a routed run has signed it off.
 export DMEM_SRAM_CLOCK_LEAVES = 0
 
+# Clock sinks farther than this from their leaf buffer, in um, go onto leaf
+# buffers of their own (cts_post.tcl); 0 leaves the builder's leaves as they
+# are.
+export DMEM_CLOCK_LEAF_RADIUS = 0
+
 # ==============================================================================
 # Routing and finish
 # ==============================================================================

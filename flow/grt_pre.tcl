@@ -42,9 +42,22 @@ if {$::env(DMEM_CLOCK_WIDE_LAYERS) ne ""} {
         $rule setWidth [expr {$factor * [$layer getWidth]}]
         $rule setSpacing [$layer getSpacing]
     }
+    # Nets that drive only tree buffers already run on the clock layers, so
+    # the rule goes to leaf nets alone. On every clock net it filled M5 to M7
+    # over the reorder buffer's gated trees, and global routing gave up the
+    # rule net by net after 30 passes each (GRT-0273, run clock-wide).
     set wide_clock_nets 0
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
             $net setNonDefaultRule $clock_rule
             incr wide_clock_nets
         }

@@ -126,7 +126,7 @@ eco-check-%: $(ECO900_RESULTS)/%.odb
 # verdict, and the target fails when any of them or the command fails.
 eco-signoff: eco ## whole sign-off of the eco900 variant, then the own scripts on its database
 	@status=0; \
-	signoff run $(ECO900_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dmem_eco || status=1; \
+	signoff run $(ECO900_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dmem_eco || status=1; \
 	for target in scan-shift four-state targets; do \
 		$(SUBMAKE) --no-print-directory $$target OWN_DATABASE=$(ECO900_RESULTS)/6_final.odb \
 			OWN_DIR=$(abspath $(BUILD))/own/$(ECO900_VARIANT) || { echo "eco-signoff: $$target failed"; status=1; }; \

@@ -4,6 +4,10 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff/dmem
 
+# Extra flags of both whole runs, for example --record to write
+# runs/signoff.csv, or --release
+SIGNOFF_FLAGS ?=
+
 # ------------------------------------------------------------------------------
 # Every check of the sign-off command, then the own scripts
 # ------------------------------------------------------------------------------
@@ -14,7 +18,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/dmem
 # any of them fails.
 signoff: base-eco ## rebuild to GDS with the closing ECO, sign off the base and its own scripts, then the 900 MHz ECO and both revisions' views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in scan-shift four-state targets; do \
 		$(SUBMAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
