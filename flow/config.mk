@@ -139,15 +139,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 
-# SRAM clock pins on leaf buffers of their own (1) or on the nearest
-# register leaf (0). Run clock-wide judged 1 at global routing only, so the
-# flow keeps 0 until a routed run has signed it off.
-export DMEM_SRAM_CLOCK_LEAVES = 0
-
-# Clock sinks farther than this from their leaf buffer, in um, go onto leaf
-# buffers of their own (cts_post.tcl); 0 leaves the builder's leaves as they
-# are.
-export DMEM_CLOCK_LEAF_RADIUS = 0
+# Each SRAM clock pin (25 fF) gets a leaf buffer of its own. Hung on the
+# nearest register leaf, it took that leaf's far pins to 75 ps at TT against
+# a limit of 60 (run base-rebuild).
+export DMEM_SRAM_CLOCK_LEAVES = 1
 
 # ==============================================================================
 # Routing and finish
@@ -165,8 +160,14 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DMEM_FLOW)/grt_pre.tcl
 # HOLD_SLACK_MARGIN, so the scan shift paths are not padded twice.
 export DMEM_GRT_HOLD_MARGIN   = 14
 
-# Layers on which clock nets get twice the width (grt_pre.tcl), none by
-# default; run clock-wide judged M2 to M7 and M3 to M7 at global routing.
-export DMEM_CLOCK_WIDE_LAYERS =
+# Leaf clock nets get twice the width on M3 to M7 (grt_pre.tcl). M2 stays
+# narrow: widened too, it cost global routing 27 more passes against
+# overflow, and hold repair stalled (run clock-wide).
+export DMEM_CLOCK_WIDE_LAYERS = M3 M4 M5 M6 M7
+
+# Clock pins over 50 ps at the slow corner on the global routes, about 44 ps
+# at TT, go onto leaf buffers of their own (grt_post.tcl).
+export DMEM_CLOCK_LEAF_SLEW   = 50
+export POST_GLOBAL_ROUTE_TCL  = $(DMEM_FLOW)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL   = $(DMEM_FLOW)/final_pre.tcl
 
