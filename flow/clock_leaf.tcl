@@ -3,11 +3,11 @@
 # ==============================================================================
 
 # Each sink is a list {x y iterm}. Sinks within radius of the one listed
-# first go onto a new leaf buffer clkbuf_NAME_N at their centre, driven by
-# parent, and so on until none is left. Returns the number of buffers added.
-proc dmem_split_clock_sinks {parent sinks radius name} {
+# first go onto a new leaf buffer clkbuf_NAME_N of the given master at
+# their centre, driven by parent, and so on until none is left. Returns the
+# number of buffers added.
+proc dmem_split_clock_sinks {parent sinks radius name master} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
     set added 0
     while {[llength $sinks] > 0} {
         lassign [lindex $sinks 0] seed_x seed_y

@@ -42,7 +42,7 @@ if {$budget > 0} {
                 }
             }
             if {[llength $over] > 0} {
-                lappend edits [list [[$inst findITerm A] getNet] [lsort -real -decreasing -index 3 $over]]
+                lappend edits [list [[$inst findITerm A] getNet] [lsort -real -decreasing -index 3 $over] [$inst getMaster]]
             }
         }
         if {[llength $edits] == 0} {
@@ -53,8 +53,8 @@ if {$budget > 0} {
         set added 0
         set moved 0
         foreach edit $edits {
-            lassign $edit parent over
-            incr added [dmem_split_clock_sinks $parent $over $radius slew]
+            lassign $edit parent over master
+            incr added [dmem_split_clock_sinks $parent $over $radius slew $master]
             incr moved [llength $over]
         }
         detailed_placement
