@@ -62,7 +62,10 @@ if {$budget > 0} {
         utl::info FLW 971 "round $round: $moved clock pins over $budget ps moved to $added leaf buffers"
     }
 
-    # Hold and setup again, for the registers on the new leaves
+    # Hold and setup again, for the registers on the new leaves. Repair
+    # stops on the estimate of the edited nets (EST-0104) unless it is
+    # built from the placement first.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     repair_timing_helper
     global_route -start_incremental
