@@ -40,6 +40,7 @@ eco-900        sign-off      +10.4 (7)  0        +7.1    none       0 (4)       
 views-rebuild  views         n/a        n/a      n/a     n/a        n/a         49 read-backs each    d45508e
 clock-wide     global route  +47.0 (2)  0        +14.0   none       n/a         2 clock pins (8)      2e973f8
 clock-wide     global route  +50.3 (2)  0        n/a     none       n/a         stopped in hold (9)   2e973f8
+clock-leaf     global route  +46.8 (2)  0        +14.0   none       n/a         2 clock pins (10)     71f0709
 =============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -51,6 +52,7 @@ clock-wide     global route  +50.3 (2)  0        n/a     none       n/a         
 (7) At SS and 1.111 ns, sign-off's slack check on the round's database.
 (8) Variant A: clock pins over 60 ps at TT on global-route parasitics (30 for run base-rebuild's global routing).
 (9) Variant B: hold repair at global routing stopped after 50 minutes; clock pins not timed.
+(10) Variant aL, the wide rule on leaf nets only: clock pins over 60 ps at TT on global-route parasitics (60.1 ps at worst).
 
 Records:
 
@@ -96,5 +98,8 @@ Records:
   their read-back.
 - ``clock-wide/clock-wide.rst``: an own leaf for each SRAM clock and wide
   clock wires, judged at global routing by the clock slew at TT.
+- ``clock-leaf/clock-leaf.rst``: variants of the clock fix at global
+  routing, and the split of clock pins over budget after global routing
+  that the flow took.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.
