@@ -160,10 +160,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DMEM_FLOW)/grt_pre.tcl
 # HOLD_SLACK_MARGIN, so the scan shift paths are not padded twice.
 export DMEM_GRT_HOLD_MARGIN   = 14
 
-# Leaf clock nets get twice the width on M3 to M7 (grt_pre.tcl). M2 stays
-# narrow: widened too, it cost global routing 27 more passes against
-# overflow, and hold repair stalled (run clock-wide).
-export DMEM_CLOCK_WIDE_LAYERS = M3 M4 M5 M6 M7
+# Layers on which leaf clock nets get twice the width (grt_pre.tcl), none.
+# M1 to M6 allow rectangles only, and the wide wires of run clean-rebuild
+# left 9,945 such markers on clock nets after the router's second pass,
+# which took 52 minutes with 21,538 violations in all.
+export DMEM_CLOCK_WIDE_LAYERS =
 
 # Clock pins over 50 ps at the slow corner on the global routes, about 44 ps
 # at TT, go onto leaf buffers of their own (grt_post.tcl).

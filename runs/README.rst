@@ -41,6 +41,9 @@ views-rebuild  views         n/a        n/a      n/a     n/a        n/a         
 clock-wide     global route  +47.0 (2)  0        +14.0   none       n/a         2 clock pins (8)      2e973f8
 clock-wide     global route  +50.3 (2)  0        n/a     none       n/a         stopped in hold (9)   2e973f8
 clock-leaf     global route  +46.8 (2)  0        +14.0   none       n/a         2 clock pins (10)     71f0709
+clean-rebuild  global route  +45.4 (2)  0        +14.0   none       n/a         0 clock pins (11)     a90bd77
+clean-rebuild  detail route  n/a        n/a      n/a     n/a        21,538 (12) stopped in pass 2     a90bd77
+clock-leaf     global route  +45.7 (2)  0        +14.0   none       n/a         0 clock pins (13)     a90bd77
 =============  ============  =========  =======  ======  =========  ==========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -53,6 +56,9 @@ clock-leaf     global route  +46.8 (2)  0        +14.0   none       n/a         
 (8) Variant A: clock pins over 60 ps at TT on global-route parasitics (30 for run base-rebuild's global routing).
 (9) Variant B: hold repair at global routing stopped after 50 minutes; clock pins not timed.
 (10) Variant aL, the wide rule on leaf nets only: clock pins over 60 ps at TT on global-route parasitics (60.1 ps at worst).
+(11) With the clock step after global routing: clock pins over 50 ps at TT on global-route parasitics (42.8 ps at worst).
+(12) Router violations after its second pass (64,713 after the first); most new markers are Rect Only on the wide clock wires.
+(13) No wide rule, with the clock step after global routing: clock pins over 55 ps at TT (50.9 ps at worst, 43.9 ps on a register).
 
 Records:
 
@@ -101,5 +107,8 @@ Records:
 - ``clock-leaf/clock-leaf.rst``: variants of the clock fix at global
   routing, and the split of clock pins over budget after global routing
   that the flow took.
+- ``clean-rebuild/clean-rebuild.rst``: make signoff from a clean clone
+  with the wide clock rule, stopped in the router's third pass, and the
+  rectangles-only markers of the wide wires.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

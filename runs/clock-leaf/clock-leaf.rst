@@ -107,3 +107,25 @@ Overflow                           none            none
 
 Whether the routed database keeps these figures is judged by sign-off in
 run clean-rebuild.
+
+Without the wide rule
+---------------------
+
+Run clean-rebuild then showed that the wide wires break the kit's
+rectangles-only rule on M3 to M5 in detailed routing. The same tree was
+therefore routed globally once more with the SRAM leaves and the step
+above, but no wide rule.
+
+::
+
+    [INFO RSZ-0032] Inserted 1446 hold buffers.
+    [INFO FLW-0971] round 1: 70 clock pins over 50 ps moved to 19 leaf buffers
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    [INFO FLW-0972] worst clock pin slew 49.8 ps at the slow corner
+
+The judge read no clock pin over 55 ps at TT. The worst pin is the clock
+pin of a clock gate on the root's delay net (50.9 ps), and the worst
+register clock pin reads 43.9 ps. Setup read +45.7 ps in the repair
+table, hold +14.0 ps, with no overflow and 27.4% of the derated tracks
+used. The flow takes this setting, with the wide rule off. It has not
+been routed.

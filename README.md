@@ -29,8 +29,8 @@ script is needed.
 | Accesses per cycle, two-bank stream | at least 2.0 | 2.000 | bench `test=bank_pairs` (landing checks) | f4a478c |
 | Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | f4a478c |
 | Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | f4a478c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; the two left alive are proved to change no output (`make proof-mutants`) | `signoff run --only mutants` with the queue-full case of the conflicts run | 1496835 with this change |
-| Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 1ce7d25 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; the two left alive are proved to change no output (`make proof-mutants`) | landing checks, with the queue-full case of the conflicts run | a90bd77 |
+| Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | a90bd77 |
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
 | Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
@@ -47,7 +47,7 @@ script is needed.
 | Slew / capacitance at SS | 320 ps / 23.0 fF | 281.2 ps / 14.6 fF, no pin over | base-rebuild (sign-off) | af5cf4c |
 | Port buffers | every port | every port | base-rebuild (sign-off) | af5cf4c |
 | Clock slew at TT | 60 ps, with 5 ps to spare | 74.6 ps on 19 of 14,414 clock pins (miss; 59.4 ps in run base-eco) | base-rebuild (sign-off) | af5cf4c |
-| Clock slew at TT, fix judged at global routing | 60 ps | estimate 125.8 ps on 2 pins and at most 57 ps elsewhere (from 75.0 ps on 30 pins), with SRAM clocks on leaves of their own and clock wires twice as wide on M3 to M7; not routed, off by default | clock-wide | 2e973f8 |
+| Clock slew at TT, flow fix judged at global routing | 60 ps, with 5 ps to spare | estimate 50.9 ps at worst (43.9 ps on a register), no pin over 55, from 96.1 ps with 30 pins over 60; SRAM clocks on leaves of their own and the 70 pins over 50 ps at SS moved to 19 new leaf buffers after global routing; not routed | clock-leaf | a90bd77 |
 | Clock insertion delay / skew, core_clk at SS | goal, no bound | 346 ps / 65 ps | base-rebuild (sign-off) | af5cf4c |
 | Utilization, final | goal, sized from 56% at freeze | 53.2% | base-rebuild (sign-off) | af5cf4c |
 | Power on the workload | reported | 100.5 mW at 1.156 ns (SRAMs 79.8); 102.8 mW at 1.111 ns | base-rebuild / eco-900 (sign-off) | af5cf4c / d45508e |
@@ -60,7 +60,7 @@ script is needed.
 | 900 MHz ECO, whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, equiv and frozen among them; clocks open on the base's clock slew at TT | eco-900 | d45508e |
 | Base, whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on clock slew at TT (a first run failed slack and electrical only on their stale pending rows, since removed) | base-rebuild | af5cf4c |
 | Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass in each revision; the Liberty models read up to 29 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-rebuild | d45508e |
-| `make signoff` from an empty folder | about 6 hours | not run from a clean clone; stage times of run base-rebuild add up to about 3 h 40 min | base-rebuild | af5cf4c |
+| `make signoff` from an empty folder | about 6 hours | tried from a clean clone with wide clock wires and stopped in the router's third pass (64,713 and 21,538 violations after the first two, 2 h 9 min of routing); with the flow's present settings not run | clean-rebuild | a90bd77 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -74,7 +74,7 @@ reference model (ten runs, every one passes) and an assertion of the
 store buffer's head age limit, both Murphi models (`make
 model`, every run passes), constraints for both modes, and the flow from
 synthesis to GDS as scripts: the designed floorplan, power grid, scan swap
-and stitching, a clock tree with the SRAM clocks hung on register leaves
+and stitching, a clock tree with the SRAM clocks on leaf buffers of their own
 and the chains stitched again by clock leaf, and routing and finish
 stages. The landing checks pass: lock, design, bench, coverage and mutants
 on the RTL, every testbench run with its probes and the age-limit
@@ -99,13 +99,16 @@ cause: the leaf nets of the tree run on M2 to M4, because the global
 router keeps the clock layers for non-leaf nets only, and each SRAM clock
 pin (25 fF) hangs at the end of a register leaf. Leaves of at most 20
 registers (run base-fix) and SLVT leaf drivers in the closing ECO did not
-mend it. A third fix, an own leaf buffer for each SRAM clock and clock
-wires of twice the width, was judged at global routing in run clock-wide:
-with M3 to M7 widened, 2 pins of one gated leaf still read 125.8 ps (the
-leaf's two far flops were routed on M2) and the rest at most 57 ps, from
-30 pins over 60. It is not routed, so it stands in the flow behind two
-settings that are off by default (`DMEM_SRAM_CLOCK_LEAVES` and
-`DMEM_CLOCK_WIDE_LAYERS` in `flow/config.mk`).
+mend it. The flow now gives each SRAM clock a leaf buffer of its own,
+and after global routing it times every clock pin on the global routes
+and moves the pins over 50 ps at SS onto new leaf buffers beside their
+leaf (`flow/grt_post.tcl`). On the global routes no clock pin then reads
+over 55 ps at TT (run clock-leaf). Leaf clock wires of twice the width
+were tried first, and a rebuild from a clean clone with them (run
+clean-rebuild) stopped in detailed routing: the wide wires break the
+kit's rectangles-only rule on M3 to M5, and the router's second pass
+still left 21,538 violations. The wide rule is off in the flow now, and
+the flow as it stands has not been routed.
 
 The 900 MHz revision (run eco-900) swapped 13 cells to faster threshold
 voltages in round 1, which took setup at 1.111 ns from -9.4 to +10.4 ps;
@@ -119,8 +122,8 @@ than flat timing at SS, since the tool writes its check arcs without
 derates and fills early and late delays from one table; the integration
 notes give the margins the chip must add, and this stays open.
 
-`make signoff` has not been run from a clean clone. On this machine the
-stages of run base-rebuild add up to about 3 h 40 min for the whole
+`make signoff` has not yet run to its end from a clean clone. On this
+machine the stages of run base-rebuild add up to about 3 h 40 min for the whole
 target: 2 h 5 min to the routed database, 14 min for the closing ECO and
 GDS, 18 min for each whole sign-off, 10 min for the ECO rounds and about
 10 min for each revision's views. Release 1.0 is not made.
