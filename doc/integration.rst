@@ -130,10 +130,10 @@ test enable of every clock gate. In ``scan_mode`` each reset synchronizer
 passes its port straight through, so the chip controls the resets
 directly, and both resets must be held high while shifting. The chains
 are stitched again after the clock tree, so their length is that of the
-final database. After the tree of run route-fix, chains 0 to 6 held 2,023
-to 2,025 flops and chain 7 held 247. Each ``scan_out`` port is driven
-through a buffer and the chains invert, so the tester learns each chain's
-parity from a flush.
+final database. In the final database of run clean-signoff, chains 0 to
+6 hold 2,023 to 2,025 flops and chain 7 holds 247, in both revisions.
+Each ``scan_out`` port is driven through a buffer and the chains invert,
+so the tester learns each chain's parity from a flush.
 
 
 7. Power
@@ -142,7 +142,7 @@ parity from a flush.
 The block uses one supply pair, ``VDD`` and ``VSS``, whose pins are straps
 on M9. M8 and M9 carry no signals. The supply pins of the abstract are
 listed below. The abstracts of the two revisions are identical byte for
-byte (run views-rebuild).
+byte (run clean-signoff).
 
 =======  ======  =====  =======================  =============  ================================
 Pin      Use     Layer  Straps                   Width          Place
@@ -163,21 +163,21 @@ rail, measured from its M9 pins, with each of the sixteen SRAMs at 2.5 mW
 chip the drop of the chip grid up to the block pins adds to the block's
 own, and both must fit in the 3% per rail of the specification. The
 figures below are those of the whole sign-off of each revision (runs
-base-rebuild and eco-900), with every M9 pin shape held at the ideal
+clean-signoff), with every M9 pin shape held at the ideal
 supply, and the remainder that they leave to the chip grid, taken from
 the unrounded drop and rounded down.
 
 ==============================================  ================  ==========================
 Figure                                          Base              ECO
 ==============================================  ================  ==========================
-Power on the workload, TT, 1.156 ns             100.5 mW          102.8 mW at 1.111 ns
+Power on the workload, TT, 1.156 ns             100.6 mW          102.9 mW at 1.111 ns
 of which SRAMs                                  79.8 mW           81.3 mW
-of which clock network                          6.0 mW            6.3 mW
+of which clock network                          6.2 mW            6.4 mW
 of which leakage at TT                          2.2 mW            2.2 mW
-Static drop on ``VDD``                          0.86% (6.02 mV)   0.88% (6.13 mV)
-Static drop on ``VSS``                          0.80% (5.62 mV)   0.82% (5.72 mV)
-Left to the chip grid within 3%, ``VDD``        2.14%             2.12%
-Left to the chip grid within 3%, ``VSS``        2.19%             2.18%
+Static drop on ``VDD``                          0.86% (6.02 mV)   0.88% (6.14 mV)
+Static drop on ``VSS``                          0.85% (5.98 mV)   0.88% (6.18 mV)
+Left to the chip grid within 3%, ``VDD``        2.13%             2.12%
+Left to the chip grid within 3%, ``VSS``        2.14%             2.11%
 ==============================================  ================  ==========================
 
 The SRAM power and so the drop rest on the kit's abstract SRAM model,
@@ -212,7 +212,7 @@ and return signal except the store and load data. The block routes signals
 on M1 to M7 over its whole outline and holds its
 power straps on M8 and M9, so chip signals are not routed over it.
 
-The abstract of each revision (run views-rebuild) has the signal pins
+The abstract of each revision (run clean-signoff) has the signal pins
 counted below by side and layer, one shape each. Together with ``VDD``
 and ``VSS`` they are the 619 ports of the block.
 
@@ -293,7 +293,7 @@ arrival, so that in a flat chip run the budget follows the clock that the
 chip brings to that register. In ``shift`` OpenSTA passes no rising edge
 through a clock gate whose test enable is held at 1, so it leaves 7,130
 endpoints untimed, on the registers behind the 81 clock gates and on the
-scan inputs and ``scan_out[6]`` that they feed (run views-rebuild). The
+scan inputs and ``scan_out[6]`` that they feed (run clean-signoff). The
 chip must time shift with a timer that times through the gates, as the
 block's sign-off does.
 
@@ -335,32 +335,32 @@ Timing model      OpenSTA, one instance in a top of      a pin for each port bit
 The insertion delay of each clock is the mean arrival of its rising edge
 at the register clock pins, midway between the early and the late arrival
 with 5% OCV, with clock gates and SRAM clock pins left out. It is given
-below for the base revision from the whole sign-off (run base-rebuild)
-and from the flat read-back of the views (run views-rebuild), with the
+below for the base revision from the whole sign-off and from the flat
+read-back of the views (both of run clean-signoff), with the
 earliest and latest register of the latter.
 
 ==========  ======  ================  ===========================  =================
 Clock       Corner  Sign-off (ps)     Views: mean, range (ps)      ECO
 ==========  ======  ================  ===========================  =================
-core_clk    SS      345.8             345.8, 318.1 to 382.9        345.8, 318.1 to 382.9
-core_clk    TT      253.9             not made                     not made
-core_clk    FF      203.0             203.0, 183.8 to 231.9        203.0, 183.8 to 231.9
-csr_clk     SS      126.1             126.1, 123.7 to 128.7        126.1, 123.7 to 128.7
-csr_clk     TT      90.9              not made                     not made
-csr_clk     FF      70.5              70.5, 68.5 to 72.4           70.5, 68.5 to 72.4
+core_clk    SS      345.4             345.4, 317.5 to 376.8        345.4, 317.5 to 376.8
+core_clk    TT      253.3             not made                     not made
+core_clk    FF      202.3             202.3, 183.6 to 226.3        202.3, 183.6 to 226.3
+csr_clk     SS      126.8             126.8, 123.9 to 129.9        126.8, 123.9 to 129.9
+csr_clk     TT      91.3              not made                     not made
+csr_clk     FF      70.9              70.9, 68.6 to 73.2           70.9, 68.6 to 73.2
 ==========  ======  ================  ===========================  =================
 
-The ECO revision's column is the flat read-back of its views (run
-views-rebuild), made on the final database of run eco-900. The whole
-sign-off of that database (run eco-900) gives the same mean arrivals as
-the base's at every corner.
+The ECO revision's column is the flat read-back of its views, made on
+the final database of the 900 MHz rounds (run clean-signoff). The whole
+sign-off of that database gives the same mean arrivals as the base's at
+every corner.
 
 10.2 Port windows
 -----------------
 
 The windows below hold for every port of each group at the base revision.
 They are measured on the flat netlist with its SPEF and 5% OCV (run
-views-rebuild), against the clock edge at the block's clock pin, with no
+clean-signoff), against the clock edge at the block's clock pin, with no
 clock uncertainty, the BUFx2 driver on each input and 4 fF on each output.
 An input must be stable from its setup time before that edge until its
 hold time after it. An output changes between its shortest and longest
@@ -370,29 +370,29 @@ input to arrive after the edge.
 ====================  ==========================  ============  ============
 Ports                 Window                      SS (ps)       FF (ps)
 ====================  ==========================  ============  ============
-``req*`` inputs       setup, hold                 163.9, 207.3  89.4, 146.7
-``dma_*`` inputs      setup, hold                 193.0, 201.1  84.9, 144.3
-``csr_*`` inputs      setup, hold                 524.5, 24.8   265.0, 26.4
-``scan_in[6:0]``      setup, hold                 -68.1, 228.2  -45.2, 149.7
-``scan_in[7]``        setup, hold                 29.6, 26.1    4.6, 25.6
-``issue_stall``       clock to output, min, max   425.4, 496.8  251.6, 291.1
-``ret*`` outputs      clock to output, min, max   363.2, 520.6  218.8, 314.2
-``dma_*`` outputs     clock to output, min, max   357.2, 456.6  215.1, 267.8
-``csr_*`` outputs     clock to output, min, max   188.1, 244.2  104.3, 132.9
-``scan_out[6:0]``     clock to output, min, max   489.9, 628.0  304.0, 376.7
-``scan_out[7]``       clock to output, min, max   296.6, 354.4  165.2, 188.8
+``req*`` inputs       setup, hold                 163.6, 200.6  90.5, 145.6
+``dma_*`` inputs      setup, hold                 189.2, 200.9  89.4, 142.7
+``csr_*`` inputs      setup, hold                 528.7, 25.4   267.6, 26.5
+``scan_in[6:0]``      setup, hold                 -66.7, 221.9  -44.5, 141.7
+``scan_in[7]``        setup, hold                 20.1, 31.7    1.5, 28.7
+``issue_stall``       clock to output, min, max   417.5, 487.9  247.9, 287.1
+``ret*`` outputs      clock to output, min, max   361.3, 520.0  216.6, 310.5
+``dma_*`` outputs     clock to output, min, max   357.4, 459.4  214.8, 270.1
+``csr_*`` outputs     clock to output, min, max   188.9, 254.9  105.3, 136.8
+``scan_out[6:0]``     clock to output, min, max   496.4, 644.3  292.3, 382.2
+``scan_out[7]``       clock to output, min, max   262.3, 303.5  145.7, 168.0
 ====================  ==========================  ============  ============
 
 ``core_rst_n`` and ``csr_rst_n`` are bounded to one period of their clock
 from the pin to the reset synchronizer, with no hold check, as section 3
 describes. ``scan_en`` and ``scan_mode`` are static in ``func``. The
-ECO revision's windows are the same (run views-rebuild).
+ECO revision's windows are the same (run clean-signoff).
 
 10.3 Timing model against flat timing
 -------------------------------------
 
 The timing models were set against the flat netlist with its SPEF at
-each corner, port by port (run views-rebuild). Both views were timed with
+each corner, port by port (run clean-signoff). Both views were timed with
 the windows' conditions of section 10.2, with 5% OCV on every cell and
 net as a chip applies it, and with the clocks propagated. The models are
 written without derates, so the model's own arcs got that OCV in the
@@ -413,10 +413,10 @@ chip must add them as margin when it times the block with the models.
 ====================================  ===========  ===========
 Margin against the model              SS (ps)      FF (ps)
 ====================================  ===========  ===========
-Input hold                            29           18
+Input hold                            30           19
 Input setup                           28           18
-Output hold (min clock to output)     21           11
-Output setup (max clock to output)    4            3
+Output hold (min clock to output)     22           11
+Output setup (max clock to output)    3            3
 ====================================  ===========  ===========
 
 The reset inputs are not carried by the models. Each model gives
@@ -426,7 +426,7 @@ edge at those flops, since the tool applies no ``-ignore_clock_latency``.
 The path from the pin to a NAND gate that no clock captures is left
 out. The chip must therefore hold the bound of section 10.2 itself,
 with the delay from the pin to the synchronizer that the flat netlist
-gives (``core_rst_n`` 126.7 ps at SS and 76.8 ps at FF, ``csr_rst_n``
-31.5 ps and 16.9 ps). Timing the block flat, with ``dmem.v``, the SPEF
+gives (``core_rst_n`` 131.6 ps at SS and 81.1 ps at FF, ``csr_rst_n``
+31.4 ps and 16.9 ps). Timing the block flat, with ``dmem.v``, the SPEF
 and the propagated clock, needs none of these margins. The ECO
 revision's models give the same largest differences and reset delays.

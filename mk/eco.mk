@@ -59,6 +59,9 @@ $(ECO900_RESULTS)/start.odb: $(ECO900_RESULTS)/start.sha1
 # .spef. DMEM_ECO_DRY_RUN=1 stops it before it writes anything. A round
 # that moves no wire links its SPEF to its input's, and mv refuses to move
 # a link onto another link of the same file, so the old one goes first.
+# A round with no edit copies its input with the input's date, which is
+# older than the round's stamp, so the result is touched: otherwise every
+# later make would run the round and the final report again.
 ECO900_RUN = $(ECO900_ENV) $(call ORFS_AT,$(ECO900_VARIANT)) run
 
 define eco900_round
@@ -73,6 +76,7 @@ $(ECO900_RESULTS)/$(2).odb: $(ECO900_RESULTS)/$(1).odb $(ECO900_RESULTS)/$(2).sh
 	mv $(ECO900_RESULTS)/$(2).new.spef $(ECO900_RESULTS)/$(2).spef
 	mv $(ECO900_RESULTS)/$(2).new.sdc $(ECO900_RESULTS)/$(2).sdc
 	mv $(ECO900_RESULTS)/$(2).new.odb $$@
+	touch $$@
 
 eco-dry-$(2): $(ECO900_RESULTS)/$(1).odb
 	DMEM_ECO_INPUT=$(ECO900_RESULTS)/$(1).odb DMEM_ECO_SPEF=$(ECO900_RESULTS)/$(1).spef DMEM_ECO_DRY_RUN=1 \

@@ -26,29 +26,26 @@ Stage times
 The stages run on 8 threads, the detailed router on 12. Clock times are
 the write times of each stage's result.
 
-==============================  ==========  ========  =========================================
-Stage                           Time        At        Note
-==============================  ==========  ========  =========================================
-Synthesis                       2 min 8 s   12:39     76,390 cells
+==============================  ============  ========  =====================================================
+Stage                           Time          At        Note
+==============================  ============  ========  =====================================================
+Synthesis                       2 min 8 s     12:39     76,390 cells
 Floorplan                       53 s
-Placement                       5 min 52 s  12:46     global placement 3 min 47 s
-Clock tree                      2 min 34 s  12:49
-Global routing                  16 min 20 s 13:05     no overflow; clock step and repair
-Detailed routing                56 min 22 s 14:01     0 violations after 9 passes, 37.5 GB peak
-Fill and final report           4 min       14:06
-Closing ECO, report and GDS     4 min       14:10     1 threshold-voltage swap
-Whole sign-off ``dmem``         19 min 30 s 14:30     SIGNOFF PASS
-Own scripts                     3 min                 scan shift, four-state, SLVT share
-900 MHz rounds, report, GDS     9 min       14:39     34 cells swapped
-Whole sign-off ``dmem_eco``     21 min      15:00     SIGNOFF PASS (1)
-Views of each revision          about 13 min each     49 of 49 read-backs each
-==============================  ==========  ========  =========================================
-
-(1) Started after the base's own scripts, at about 14:40.
+Placement                       5 min 52 s    12:46     global placement 3 min 47 s
+Clock tree                      2 min 34 s    12:49
+Global routing                  16 min 20 s   13:05     no overflow; clock step and repair
+Detailed routing                56 min 22 s   14:01     0 violations after 9 passes, 37.5 GB peak
+Fill and final report           4 min         14:06
+Closing ECO, report and GDS     4 min         14:10     1 threshold-voltage swap
+Whole sign-off ``dmem``         19 min 30 s   14:30     SIGNOFF PASS
+Own scripts, rounds, GDS        9 min         14:39     scan shift, four-state, SLVT share; 34 cells swapped
+Whole sign-off ``dmem_eco``     21 min        15:00     SIGNOFF PASS, then the own scripts again
+Views of both revisions         22 min        15:23     49 of 49 read-backs each
+==============================  ============  ========  =====================================================
 
 The base's verdict came 1 h 53 min after the start and the 900 MHz
-revision's 2 h 23 min after it; with the views the whole target took
-about 2 h 50 min, within the 6 hours set for it.
+revision's 2 h 23 min after it. The target ended with exit status 0
+after 2 h 45 min 50 s, within the 6 hours set for it.
 
 Global and detailed routing
 ---------------------------
@@ -142,8 +139,11 @@ round2 (routed)    +8.31       0           +6.12      none: no edit             
 Sign-off           +8.3        0           +6.1       34 resized, 0 added or moved  pass (3)
 =================  ==========  ==========  =========  ============================  ==============
 
-(1) ``make eco-check-round1_setup_vt`` on the round's database: equiv,
-frozen, slack, placement, clocks, bench and goals.
+(1) ``make eco-check-round1_setup_vt`` on the round's database, run in
+the project's checkout on this run's build folder with the ECO goal's new
+divisor (below): equiv, frozen, slack, placement, clocks, bench and goals
+pass, ``SIGNOFF PARTIAL dmem_eco: 7 passed``, with 0.0416% of the cells
+touched.
 (2) The round found nothing under its margins and copied its input, so
 its database is byte for byte that of round 1.
 (3) Whole sign-off of the variant's final database.
@@ -189,8 +189,8 @@ Sign-off of the 900 MHz revision
 Equiv, frozen (ports, pins, pin order, outline, clock tree, logic, V7 to
 M9), slack in both modes at every corner (setup +8.3 ps at SS, hold
 +6.1 ps at FF), clocks (43.5 ps at TT, the base's tree), electrical,
-drc, lvs, power (102.9 mW on the workload at 1.111 ns) and ir (0.88%,
-6.2 mV) pass, with the goals: period 1.111 ns and 34 cells touched. The
+drc, lvs, power (102.9 mW on the workload at 1.111 ns) and ir (0.88% on
+both rails, 6.14 mV on VDD and 6.18 mV on VSS) pass, with the goals: period 1.111 ns and 34 cells touched. The
 configuration of commit d2c9830 still divided by run base-rebuild's
 82,323 cells and gave 0.0413%; it now divides by this base's 81,749
 (0.0416%). The own scan shift, four-state and SLVT checks pass on this
@@ -204,3 +204,51 @@ GDS, LEF abstract, Liberty at each corner, netlist, SPEF at each corner
 and SDC for each mode, and read each back::
 
     views base: 49 read-back items pass, 0 fail
+    views eco: 49 read-back items pass, 0 fail
+
+The two abstracts are identical byte for byte, and the two revisions'
+port windows and insertion delays agree; only the setup slack at the
+ports differs, by the 45 ps of the shorter period. The Liberty models
+read up to 29.2 ps more input hold slack than flat timing at SS
+(``req1_wdata[44]``) and 18.6 ps at FF, the tool's limit that the
+integration notes give as margin; ``doc/integration.rst`` carries this
+run's figures.
+
+Layout
+------
+
+``dmem_floorplan.png`` is drawn from the closing ECO's final database by
+``scripts/floorplan_png.py`` at 1600 pixels (``doc/dmem.png`` is the same
+at 800): the sixteen SRAMs in four columns, the two bank channels, the
+cells' utilization and the M7 to M9 straps.
+
+Release runs
+------------
+
+After the run, ``runs/signoff.csv`` and the ECO goal's divisor were
+committed as 544bf46, and both configurations were run with
+``--release`` in the project's checkout, whose build folder pointed at
+this run's, at ``-j 7`` each side by side (about 26 minutes)::
+
+    SIGNOFF PASS dmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dmem_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lock (the project's copies against the locked limits) and record (the
+main figures within 2% of ``runs/signoff.csv``) pass in both.
+
+``make timing-1111`` on the base's final database gives the routed
+timing at 1.111 ns that the 900 MHz rounds start from::
+
+    fail setup/func/SS: -0.013506 ns (at least 0), intake.check_packet[179]$_DFF_P_/QN to reorder.entry[6].data_reg[59]$_DFF_P_/D; 20 of 30089 endpoints miss, by 0.1251 ns in all
+
+Hold at FF stays +6.1 ps, and every other slack item passes.
+
+Make
+----
+
+Round 2's no-edit path copies its input database with Tcl ``file copy``,
+which keeps the input's date (14:33:52.000 against its stamp's
+14:33:52.899). A later ``make eco-check-round2_hold_slew_routed`` in the
+project's checkout therefore ran round 2 again, with the same result;
+the round's result is now touched after it is written, so that only a
+change of content reruns it.

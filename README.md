@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Floorplan of the final database of run base-rebuild: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
+![Floorplan of the final database of run clean-signoff: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
 
 ## Targets and results
 
@@ -35,32 +35,32 @@ script is needed.
 | Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 5.7% of the final cells (4,659 of 82,323; ECO revision 4,663) | own check `make targets`, base-rebuild / eco-900 | af5cf4c / d45508e |
+| SLVT share of cells | at most 35% | 5.7% of the final cells (4,663 of 81,749; ECO revision 4,678) | own check `make targets`, clean-signoff | d2c9830 |
 | Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.9 ps) | base-fix, base-rebuild | af5cf4c |
-| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.6 ps (repair table) | base-fix, base-rebuild | af5cf4c |
-| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,934 hold buffers) | base-fix, base-rebuild | af5cf4c |
-| Global routing overflow | none | none (27.4% of derated tracks) | base-fix, base-rebuild | af5cf4c |
-| Detailed routing | no violation | 0 after six passes (29,421 after the first), 1 h 25 min on 12 threads, 38.5 GB | base-rebuild | af5cf4c |
-| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass | base-rebuild, eco-900 (sign-off) | af5cf4c, d45508e |
-| Routed setup at SS, 1.156 ns | 0 | +35.6 ps | base-rebuild (sign-off) | af5cf4c |
-| Routed hold at FF, both modes | 0 | +7.1 ps; +17.2 ps at TT from scan_in[0] | base-rebuild (sign-off) | af5cf4c |
-| Slew / capacitance at SS | 320 ps / 23.0 fF | 281.2 ps / 14.6 fF, no pin over | base-rebuild (sign-off) | af5cf4c |
-| Port buffers | every port | every port | base-rebuild (sign-off) | af5cf4c |
-| Clock slew at TT | 60 ps, with 5 ps to spare | 74.6 ps on 19 of 14,414 clock pins (miss; 59.4 ps in run base-eco) | base-rebuild (sign-off) | af5cf4c |
-| Clock slew at TT, flow fix judged at global routing | 60 ps, with 5 ps to spare | estimate 50.9 ps at worst (43.9 ps on a register), no pin over 55, from 96.1 ps with 30 pins over 60; SRAM clocks on leaves of their own and the 70 pins over 50 ps at SS moved to 19 new leaf buffers after global routing; not routed | clock-leaf | a90bd77 |
-| Clock insertion delay / skew, core_clk at SS | goal, no bound | 346 ps / 65 ps | base-rebuild (sign-off) | af5cf4c |
-| Utilization, final | goal, sized from 56% at freeze | 53.2% | base-rebuild (sign-off) | af5cf4c |
-| Power on the workload | reported | 100.5 mW at 1.156 ns (SRAMs 79.8); 102.8 mW at 1.111 ns | base-rebuild / eco-900 (sign-off) | af5cf4c / d45508e |
-| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) / 0.88% (6.1 mV) | base-rebuild / eco-900 (sign-off) | af5cf4c / d45508e |
-| DRC / LVS | pass | pass (0 markers in judged rules) / pass | base-rebuild, eco-900 (sign-off) | af5cf4c, d45508e |
-| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error | own check `make scan-shift`, base-rebuild and eco-900 | af5cf4c, d45508e |
-| Routed timing of the base at 1.111 ns (R11) | reported | setup -9.4 ps on 7 endpoints (-31.6 ps in all), hold passes | base-rebuild (`make timing-1111`) | af5cf4c |
-| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +10.4 ps after round 1 (13 cells swapped to LVT or SLVT, 0.016% of the cells); round 2 found nothing to repair | eco-900 | d45508e |
-| 900 MHz ECO, hold at FF, 1.111 ns | 0 | +7.1 ps | eco-900 (sign-off) | d45508e |
-| 900 MHz ECO, whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, equiv and frozen among them; clocks open on the base's clock slew at TT | eco-900 | d45508e |
-| Base, whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on clock slew at TT (a first run failed slack and electrical only on their stale pending rows, since removed) | base-rebuild | af5cf4c |
-| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass in each revision; the Liberty models read up to 29 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | views-rebuild | d45508e |
-| `make signoff` from an empty folder | about 6 hours | tried from a clean clone with wide clock wires and stopped in the router's third pass (64,713 and 21,538 violations after the first two, 2 h 9 min of routing); with the flow's present settings not run | clean-rebuild | a90bd77 |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.65 ps (repair table) | clean-signoff | d2c9830 |
+| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,446 hold buffers, and 15 after the clock step) | clean-signoff | d2c9830 |
+| Global routing overflow | none | none (27.35% of derated tracks) | clean-signoff | d2c9830 |
+| Detailed routing | no violation | 0 after nine passes (29,312 after the first), 56 min on 12 threads, 37.5 GB | clean-signoff | d2c9830 |
+| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass in both revisions | clean-signoff (sign-off) | d2c9830 |
+| Routed setup at SS, 1.156 ns | 0 | +31.5 ps | clean-signoff (sign-off) | d2c9830 |
+| Routed hold at FF, both modes | 0 | +6.1 ps; +16.6 ps at TT | clean-signoff (sign-off) | d2c9830 |
+| Slew / capacitance at SS | 320 ps / 23.0 fF | 286.1 ps / 14.8 fF, no pin over (16.5 fF at FF) | clean-signoff (sign-off) | d2c9830 |
+| Port buffers | every port | every port | clean-signoff (sign-off) | d2c9830 |
+| Clock slew at TT | 60 ps, with 5 ps to spare | 43.5 ps at worst (`reorder.entry[1].control_reg[11]/CLK`), 0 of 14,414 clock pins over 60; 74.6 ps before the clock fix (run base-rebuild) | clean-signoff (sign-off) | d2c9830 |
+| Clock insertion delay / skew, core_clk at SS | goal, no bound | 345 ps / 59 ps; port skew 16.8 ps (limit 57.8) | clean-signoff (sign-off) | d2c9830 |
+| Utilization, final | goal, sized from 56% at freeze | 53.1% (81,749 cells, 12,094 um2) | clean-signoff (sign-off) | d2c9830 |
+| Power on the workload | reported | 100.6 mW at 1.156 ns (SRAMs 79.8); 102.9 mW at 1.111 ns | clean-signoff (sign-off) | d2c9830 |
+| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) / 0.88% (6.2 mV) | clean-signoff (sign-off), base / ECO | d2c9830 |
+| DRC / LVS | pass | pass (0 markers in judged rules) / pass, both revisions | clean-signoff (sign-off) | d2c9830 |
+| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error, both revisions | own check `make scan-shift`, clean-signoff | d2c9830 |
+| Routed timing of the base at 1.111 ns (R11) | reported | setup -13.5 ps on 20 of 30,089 endpoints (-125.1 ps in all), from `intake.check_packet[179]` to bit 59 of the reorder entries; hold +6.1 ps | clean-signoff (`make timing-1111`, and round 1's start) | d2c9830 |
+| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +8.3 ps after round 1 (40 swaps on 34 cells to LVT or SLVT, 0.042% of 81,749 cells); round 2 found nothing to repair | clean-signoff | d2c9830 |
+| 900 MHz ECO, hold at FF, 1.111 ns | 0 | +6.1 ps | clean-signoff (sign-off) | d2c9830 |
+| 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, equiv and frozen among them | clean-signoff | d2c9830 |
+| Base, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | clean-signoff | d2c9830 |
+| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass in each revision; the Liberty models read up to 29.2 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | clean-signoff | d2c9830 |
+| `make signoff` from an empty folder | about 6 hours | 2 h 46 min from a clean clone, nothing else running: base verdict after 1 h 53 min, ECO verdict after 2 h 23 min, then both revisions' views | clean-signoff | d2c9830 |
+| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | clean-signoff (release runs) | 544bf46 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -68,15 +68,16 @@ script is needed.
 RTL freeze: the RTL is frozen at commit f4a478c. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-The design is not signed off. Closed: the specification with its review
+Closed: the specification with its review
 table (R1 to R31), RTL of every unit at full size, the testbench with its
 reference model (ten runs, every one passes) and an assertion of the
 store buffer's head age limit, both Murphi models (`make
 model`, every run passes), constraints for both modes, and the flow from
 synthesis to GDS as scripts: the designed floorplan, power grid, scan swap
 and stitching, a clock tree with the SRAM clocks on leaf buffers of their own
-and the chains stitched again by clock leaf, and routing and finish
-stages. The landing checks pass: lock, design, bench, coverage and mutants
+and the chains stitched again by clock leaf, a clock step after global
+routing, routing and finish stages, the closing ECO and the 900 MHz
+rounds. The landing checks pass: lock, design, bench, coverage and mutants
 on the RTL, every testbench run with its probes and the age-limit
 self-test, the reset-cone and four-state checks, the flow through
 placement with its own check, `signoff run --early` on the placed
@@ -86,47 +87,44 @@ those two change no output (entry clock gates taken as enables, `scan_en`
 low, the `write_second` miter started from zeros). It takes about 13
 minutes, so it runs outside CI.
 
-Open: the base is not signed off, and neither is the 900 MHz revision.
-Run base-rebuild rebuilt the base from an empty build folder with the
-fixes of run base-fix in the flow (a buffer on every scan port, slew and
-capacitance repaired 20% under the limits, a hold margin of 14 ps at
-global routing), routed it with no violation in 1 h 25 min, and closed it
-with a closing ECO of 4 threshold-voltage swaps. Its whole sign-off gives
-SIGNOFF OPEN with 27 checks passing: setup +35.6 ps, hold +7.1 ps, worst
-slew 281 ps and every port buffered. The one open class is clock slew at TT, 74.6 ps
-on 19 of 14,414 clock pins against 60, in `signoff/pending` with its
-cause: the leaf nets of the tree run on M2 to M4, because the global
-router keeps the clock layers for non-leaf nets only, and each SRAM clock
-pin (25 fF) hangs at the end of a register leaf. Leaves of at most 20
-registers (run base-fix) and SLVT leaf drivers in the closing ECO did not
-mend it. The flow now gives each SRAM clock a leaf buffer of its own,
-and after global routing it times every clock pin on the global routes
-and moves the pins over 50 ps at SS onto new leaf buffers beside their
-leaf (`flow/grt_post.tcl`). On the global routes no clock pin then reads
-over 55 ps at TT (run clock-leaf). Leaf clock wires of twice the width
-were tried first, and a rebuild from a clean clone with them (run
-clean-rebuild) stopped in detailed routing: the wide wires break the
-kit's rectangles-only rule on M3 to M5, and the router's second pass
-still left 21,538 violations. The wide rule is off in the flow now, and
-the flow as it stands has not been routed.
+Signed off: both revisions give SIGNOFF PASS. Run clean-signoff ran
+`make signoff SIGNOFF_FLAGS=--record` once in a clean clone of commit
+d2c9830 with an empty build folder and nothing else running, and it took
+2 h 46 min on this machine. The base routed to no violation in 56 minutes
+(29,312 after the first pass), its closing ECO swapped one buffer, and its
+whole sign-off gives SIGNOFF PASS with 27 checks passing: setup +31.5 ps
+at SS, hold +6.1 ps at FF, worst clock pin 43.5 ps at TT (limit 60) and
+port skew 16.8 ps. The clock slew that ran open in run base-rebuild
+(74.6 ps on 19 pins) is closed by the SRAM clock leaves and by the step
+after global routing that moves the 70 clock pins over 50 ps at SS onto
+19 new leaf buffers (`flow/grt_post.tcl`, run clock-leaf). The own scan
+shift, four-state and SLVT checks pass on both revisions. `signoff/pending`
+holds no item.
 
-The 900 MHz revision (run eco-900) swapped 13 cells to faster threshold
-voltages in round 1, which took setup at 1.111 ns from -9.4 to +10.4 ps;
-round 2 found nothing to repair, so its routed path is still untried on
-a real edit. Its whole sign-off gives SIGNOFF OPEN with 28 checks passing,
-equivalence and the frozen checks among them, and only the base's clock
-slew open (`dmem_eco:clocks` in `signoff/pending`). The hand-off views of both
-revisions are built and read back with 49 of 49 items passing each (run
-views-rebuild). The Liberty models read up to 29 ps more input hold slack
-than flat timing at SS, since the tool writes its check arcs without
-derates and fills early and late delays from one table; the integration
-notes give the margins the chip must add, and this stays open.
+The 900 MHz revision starts at setup -13.5 ps on 20 endpoints at 1.111 ns.
+Round 1 swapped 34 cells to faster threshold voltages (0.042% of the
+81,749 cells) and took setup to +8.3 ps with hold at +6.1 ps; round 2
+found nothing to repair, so its routed path (incremental detailed routing
+with the DRT-1231 remedy) is still untried on a real edit. Its whole
+sign-off gives SIGNOFF PASS with 28 checks passing, equivalence and the
+frozen checks among them. The hand-off views of both revisions are built
+and read back with 49 of 49 items passing each. The Liberty models read
+up to 29.2 ps more input hold slack than flat timing at SS, since the tool
+writes its check arcs without derates and fills early and late delays
+from one table; the integration notes give the margins the chip must add,
+and this stays open.
 
-`make signoff` has not yet run to its end from a clean clone. On this
-machine the stages of run base-rebuild add up to about 3 h 40 min for the whole
-target: 2 h 5 min to the routed database, 14 min for the closing ECO and
-GDS, 18 min for each whole sign-off, 10 min for the ECO rounds and about
-10 min for each revision's views. Release 1.0 is not made.
+Release 1.0 is commit 544bf46, built by run clean-signoff at commit
+d2c9830; 544bf46 adds the run's record and the ECO goal's new cell count,
+and changes no design, constraint or flow file. In the
+project's checkout, on that run's build folder, `signoff run
+signoff/dmem.toml --release` gives `SIGNOFF PASS dmem: 29 passed` and
+`signoff run signoff/dmem_eco.toml --release` gives `SIGNOFF PASS
+dmem_eco: 30 passed`, with lock and record among the passed checks
+(antenna, rebuilt, levels and faults have nothing to judge, and the base
+freezes nothing). The base revision (865 MHz) and the 900 MHz revision
+are handed off with the views of `make views`, described in
+`doc/integration.rst`.
 
 The landing checks take 17 minutes from an empty build folder on this
 machine (`make ci`, 12 steps), within the 20 minutes aimed at.
@@ -150,7 +148,7 @@ models (Debian package, installed by `make model-tools`).
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
 | `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
 | `make base-eco-dry` | the closing ECO's swaps, with nothing written |
-| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; about 3 h 40 min on this machine by the stage times of runs base-rebuild and eco-900, outside CI |
+| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine (run clean-signoff), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make proof-mutants` / `make proof-mutants-selftest` | proofs that the two mutants the benches leave alive change no output (about 13 minutes on one thread, outside CI); the self-test passes only when each check of the proofs fails on its bad input |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
