@@ -145,7 +145,9 @@ divisor (below): equiv, frozen, slack, placement, clocks, bench and goals
 pass, ``SIGNOFF PARTIAL dmem_eco: 7 passed``, with 0.0416% of the cells
 touched.
 (2) The round found nothing under its margins and copied its input, so
-its database is byte for byte that of round 1.
+its database is byte for byte that of round 1. ``make
+eco-check-round2_hold_slew_routed`` on it gives the same 7 passing
+checks as round 1 (``SIGNOFF PARTIAL``).
 (3) Whole sign-off of the variant's final database.
 
 At 1.111 ns the start missed setup on 20 endpoints. Most run from

@@ -126,8 +126,10 @@ freezes nothing). The base revision (865 MHz) and the 900 MHz revision
 are handed off with the views of `make views`, described in
 `doc/integration.rst`.
 
-The landing checks take 17 minutes from an empty build folder on this
-machine (`make ci`, 12 steps), within the 20 minutes aimed at.
+The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all
+12 steps in 16 min 20 s from a clean clone of commit 2316bf0 with an
+empty build folder and an empty home folder on this machine, within the
+20 minutes aimed at.
 
 ## Tools
 
