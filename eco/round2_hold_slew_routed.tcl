@@ -62,7 +62,7 @@ global_connect
 # Clock nets are left to the tree, which is frozen. Setup repair runs only
 # where the swaps of the round before left a miss, and removes no buffer.
 repair_design -slew_margin $::env(DMEM_ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(DMEM_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(DMEM_ECO_ROUTED_HOLD_MARGIN) -verbose
 if {[llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]] > 0} {
     repair_timing -setup -setup_margin $::env(DMEM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
@@ -200,10 +200,14 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {[llength $pins] == 0 || $attempt == 3} { error "ECO: detailed routing stopped: $message" }
+    # The router prints the instance name with its brackets escaped, as the
+    # database may hold it; the name is looked up as printed, then without
+    # the escapes.
     foreach {match pin} $pins {
-        set pin [string map {\\ ""} $pin]
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set printed [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $printed]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $printed]] }
         if {$inst eq "NULL"} { error "ECO: the router names $pin, which is no pin of the block" }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net eq "NULL"} { continue }

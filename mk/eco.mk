@@ -6,7 +6,7 @@
 # make base-eco builds it, and nothing here rebuilds the base. Each round in
 # eco/ reads the database of the round before it and writes its own into the
 # eco900 variant; the flow's final report and GDS then run on the last one.
-ECO900_VARIANT      := eco900
+ECO900_VARIANT      ?= eco900
 ECO900_RESULTS      := $(abspath $(BUILD))/flow/results/asap7/dmem/$(ECO900_VARIANT)
 ECO900_START        := $(abspath $(BUILD))/flow/results/asap7/dmem/base_eco/6_final
 ECO900_ROUNDS       ?= $(basename $(notdir $(sort $(wildcard eco/round*.tcl))))
@@ -14,16 +14,20 @@ ECO900_CHAIN        := start $(ECO900_ROUNDS)
 ECO900_LAST         := $(lastword $(ECO900_CHAIN))
 
 # Period in ps, setup slack that a round aims at, hold slack that a swap or
-# repair must leave, and for a routed round the slew margin in percent of
-# the limit and the width in um beside each new cell from which fill cells
-# are taken out
+# repair must leave, and for a routed round its own hold margin, the slew
+# margin in percent of the limit and the width in um beside each new cell
+# from which fill cells are taken out. ECO900_VARIANT names the variant that
+# the rounds write, so that a trial with other margins has folders of its
+# own and leaves the revision's untouched.
 ECO900_PERIOD_PS    := 1111
 ECO900_SETUP_MARGIN ?= 10
 ECO900_HOLD_MARGIN  ?= 5
+ECO900_ROUTED_HOLD_MARGIN ?= $(ECO900_HOLD_MARGIN)
 ECO900_SLEW_MARGIN  ?= 10
 ECO900_FILL_WINDOW  ?= 2.0
 ECO900_ENV = CORE_CLK_PERIOD_PS=$(ECO900_PERIOD_PS) DMEM_ECO_SETUP_MARGIN=$(ECO900_SETUP_MARGIN) \
-	DMEM_ECO_HOLD_MARGIN=$(ECO900_HOLD_MARGIN) DMEM_ECO_SLEW_MARGIN=$(ECO900_SLEW_MARGIN) \
+	DMEM_ECO_HOLD_MARGIN=$(ECO900_HOLD_MARGIN) DMEM_ECO_ROUTED_HOLD_MARGIN=$(ECO900_ROUTED_HOLD_MARGIN) \
+	DMEM_ECO_SLEW_MARGIN=$(ECO900_SLEW_MARGIN) \
 	DMEM_ECO_FILL_WINDOW=$(ECO900_FILL_WINDOW)
 
 # ------------------------------------------------------------------------------

@@ -9,9 +9,14 @@ VIEWS_VARIANT_base = base_eco
 VIEWS_VARIANT_eco  = eco900
 VIEWS_PERIOD_base  = 1156
 VIEWS_PERIOD_eco   = 1111
+VIEWS_SIGNOFF_base = dmem
+VIEWS_SIGNOFF_eco  = dmem_eco
 
 VIEWS_VARIANT = $(VIEWS_VARIANT_$(REVISION))
 VIEWS_PERIOD  = $(VIEWS_PERIOD_$(REVISION))
+# The whole sign-off of the revision, whose slack figures the flat read-back
+# of each mode must match
+VIEWS_SIGNOFF = $(abspath $(BUILD))/signoff/$(VIEWS_SIGNOFF_$(REVISION))/report.json
 VIEWS_SOURCE  = $(FLOW_WORK)/results/asap7/dmem/$(VIEWS_VARIANT)
 VIEWS_DIR     = $(abspath $(BUILD))/views/$(REVISION)
 VIEWS_LOGS    = $(VIEWS_DIR)/logs
@@ -24,7 +29,7 @@ VIEWS_MODES   = func shift
 VIEWS_THREADS ?= 2
 VIEWS_LOCK    ?=
 
-VIEWS_ENV = DMEM_VIEWS_KIT=$(VIEWS_DIR)/kit.tcl DMEM_VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_ENV = DMEM_VIEWS_KIT=$(VIEWS_DIR)/kit.tcl DMEM_VIEWS_DIR=$(VIEWS_DIR) DMEM_VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
 	DMEM_VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb CORE_CLK_PERIOD_PS=$(VIEWS_PERIOD)
 VIEWS_OPENROAD = $(VIEWS_LOCK) openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 VIEWS_STA      = $(VIEWS_LOCK) sta -exit -no_init -no_splash -threads $(VIEWS_THREADS)
@@ -97,8 +102,25 @@ $(VIEWS_DIR)/dmem_func.sdc $(VIEWS_MODEL_SDC) &: $(VIEWS_PHYSICAL) flow/views/mo
 $(VIEWS_DIR)/dmem_shift.sdc: $(VIEWS_PHYSICAL) flow/views/mode_sdc.tcl $(VIEWS_CONSTRAINTS)
 	$(call views_run,$(VIEWS_OPENROAD) flow/views/mode_sdc.tcl,sdc_shift,DMEM_VIEWS_MODE=shift)
 
-$(VIEWS_DIR)/dmem_%.lib: $(VIEWS_DIR)/dmem_model_%.sdc $(VIEWS_DIR)/dmem_%.spef flow/views/liberty.tcl
+# The model as write_timing_model writes it, its port timing against the
+# flat netlist, and the delivered model with the excess slack of each port
+# folded into its arcs (liberty_margins.py). The read-back below then holds
+# the delivered model to the flat netlist.
+$(VIEWS_DIR)/model/dmem_%_written.lib: $(VIEWS_DIR)/dmem_model_%.sdc $(VIEWS_DIR)/dmem_%.spef flow/views/liberty.tcl
 	$(call views_run,$(VIEWS_OPENROAD) flow/views/liberty.tcl,liberty_$*,DMEM_VIEWS_CORNER=$*)
+
+$(VIEWS_DIR)/model/ports_written_%.tsv: $(VIEWS_DIR)/model/dmem_%_written.lib $(VIEWS_CHECKS)/flat_%_ports.txt \
+		flow/views/readback_model.tcl $(VIEWS_SCRIPTS)
+	$(call views_run,$(VIEWS_STA) flow/views/readback_model.tcl,readback_model_written_$*,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) \
+		DMEM_VIEWS_CORNER=$* DMEM_VIEWS_STAGE=written)
+
+# Kept after the delivered model is made, for the records
+VIEWS_WRITTEN = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/model/dmem_$(corner)_written.lib $(VIEWS_DIR)/model/ports_written_$(corner).tsv)
+.SECONDARY: $(VIEWS_WRITTEN)
+
+$(VIEWS_DIR)/dmem_%.lib: $(VIEWS_DIR)/model/dmem_%_written.lib $(VIEWS_DIR)/model/ports_written_%.tsv flow/views/liberty_margins.py
+	$(call views_run,$(VIEWS_PYTHON) flow/views/liberty_margins.py $(VIEWS_DIR)/model/dmem_$*_written.lib \
+		$(VIEWS_DIR)/model/ports_written_$*.tsv $@ $(VIEWS_DIR)/model/margins_$*.tsv,margins_$*)
 
 # ------------------------------------------------------------------------------
 # Read-back
@@ -122,8 +144,10 @@ $(VIEWS_CHECKS)/gds.txt: $(VIEWS_DIR)/dmem.gds $(VIEWS_DIR)/dmem.lef flow/views/
 $(VIEWS_CHECKS)/lef.txt: $(VIEWS_PHYSICAL) flow/views/readback_lef.tcl $(VIEWS_SCRIPTS)
 	$(call views_run,$(VIEWS_OPENROAD) flow/views/readback_lef.tcl,readback_lef,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS))
 
-# flat_CORNER_VIEW.txt, where VIEW is a mode or the port timing
-$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS_PHYSICAL) $(VIEWS_SDC) flow/views/readback_flat.tcl $(VIEWS_SCRIPTS)
+# flat_CORNER_VIEW.txt, where VIEW is a mode or the port timing. A missing
+# sign-off report fails the modes' comparison item, and the step runs again
+# once the report is there.
+$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS_PHYSICAL) $(VIEWS_SDC) flow/views/readback_flat.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_SIGNOFF))
 	$(call views_run,$(VIEWS_STA) flow/views/readback_flat.tcl,readback_flat_$*,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) \
 		DMEM_VIEWS_CORNER=$(word 1,$(subst _, ,$*)) DMEM_VIEWS_TIMING=$(word 2,$(subst _, ,$*)))
 
@@ -138,3 +162,35 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_REPORTS)
 views: $(VIEWS_ALL) $(VIEWS_DIR)/readback.txt ## hand-off views of REVISION (base or eco) and their read-back, in build/views/REVISION
 
 .PHONY: views
+
+# ------------------------------------------------------------------------------
+# Self-test of the read-back
+# ------------------------------------------------------------------------------
+
+# Each case must fail the item that its 'Fails' line names, at the slow
+# corner: a planted model (tests/cases/views_model_*.py, made from the
+# delivered one) in the model read-back, and a constraint (views_shift_*.tcl,
+# sourced after the written shift constraints) in the flat read-back.
+VIEWS_SELFTEST = $(VIEWS_DIR)/selftest
+
+views-selftest: $(VIEWS_ALL) $(VIEWS_FLAT) ## the view read-back must fail on each bad case, for REVISION
+	@mkdir -p $(VIEWS_SELFTEST)
+	@for case in tests/cases/views_model_*.py tests/cases/views_shift_*.tcl; do \
+		item=$$(sed -n 's/^# Fails: //p' $$case); \
+		[ -n "$$item" ] || { echo "$$case: no 'Fails' line"; exit 1; }; \
+		name=$$(basename $$case); folder=$(VIEWS_SELFTEST)/$${name%.*}; mkdir -p $$folder; \
+		case $$case in \
+		*.py) $(VIEWS_PYTHON) $$case $(VIEWS_DIR)/dmem_slow.lib $$folder/dmem_slow.lib || { echo "$$case: no planted model"; exit 1; }; \
+			report=$$folder/model_slow.txt; \
+			command="DMEM_VIEWS_CASE_LIB=$$folder/dmem_slow.lib $(VIEWS_STA) flow/views/readback_model.tcl";; \
+		*) report=$$folder/flat_slow_shift.txt; \
+			command="DMEM_VIEWS_CASE=$(abspath .)/$$case DMEM_VIEWS_TIMING=shift $(VIEWS_STA) flow/views/readback_flat.tcl";; \
+		esac; \
+		rm -f $$report; \
+		if eval $(VIEWS_ENV) DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) DMEM_VIEWS_CORNER=slow DMEM_VIEWS_CASE_DIR=$$folder \
+			$$command > $$folder/readback.log 2>&1; then echo "$$case: the read-back passed a bad input"; exit 1; fi; \
+		grep -q "^FAIL $$item:" $$report || { echo "$$case: no failing '$$item' in $$report"; exit 1; }; \
+		echo "$$case: $$(grep -m1 "^FAIL $$item:" $$report | cut -c1-200)"; \
+	done
+
+.PHONY: views-selftest

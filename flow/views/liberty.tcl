@@ -17,5 +17,8 @@ read_spef $views/dmem_$corner.spef
 read_sdc $views/dmem_model_$corner.sdc
 
 # The arcs come out without the derates of the constraints, which the tool
-# does not apply. The chip derates them as it derates any other cell.
-write_timing_model -library_name dmem_$corner -cell_name dmem $views/dmem_$corner.lib
+# does not apply. The chip derates them as it derates any other cell. This
+# is the model as written; liberty_margins.py then holds it to the flat
+# netlist's slack.
+file mkdir $views/model
+write_timing_model -library_name dmem_$corner -cell_name dmem $views/model/dmem_${corner}_written.lib

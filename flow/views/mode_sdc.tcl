@@ -32,7 +32,108 @@ foreach corner {slow fast} {
 # result as plain commands with that register's clock pin as reference.
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. .. constraints $mode.sdc]
+
+# ==============================================================================
+# Clock gates in shift
+# ==============================================================================
+
+# The kit's clock gate describes its rising clock edge only in its
+# unconditional CLK to GCLK arc; the arc whose condition is ENA + SE (the
+# gate open) is a falling arc alone. OpenSTA disables an unconditional arc
+# as soon as a conditional arc between the same pins has a condition that
+# case analysis makes true, so with scan_en held at 1 on the gates' SE no
+# rising edge passes a gate, and the registers behind the 81 gates and the
+# scan ports they feed are left untimed. The block's sign-off times them,
+# since its timer keeps that arc.
+#
+# The written view therefore holds scan_en at 1 where the mode needs it, on
+# every other load of its buffer tree, and leaves SE of the clock gates
+# undecided, so that OpenSTA keeps the gate's unconditional arc and times
+# the clock through it. The gates' SE checks are then the only paths from
+# scan_en, which does not change while the mode holds it, and they are
+# false paths. Each hold is on the highest pin of the tree whose fanout
+# reaches no gate, so that the file stays short.
+proc views_gate_pin {pin} {
+    return [string match ICG* [[[$pin instance] cell] name]]
+}
+
+proc views_buffer_pin {pin} {
+    return [regexp {^(BUF|INV|HB)} [[[$pin instance] cell] name]]
+}
+
+proc views_net_loads {net} {
+    return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc views_buffer_output {pin} {
+    return [get_nets -quiet -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]
+}
+
+# 1 when the fanout of a net through buffers and inverters reaches a gate
+proc views_reaches_gate {net} {
+    foreach pin [views_net_loads $net] {
+        if {[views_gate_pin $pin]} {
+            return 1
+        }
+        if {[views_buffer_pin $pin] && [views_reaches_gate [views_buffer_output $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {$mode eq "shift"} {
+    set held {}
+    set gates {}
+    set nets [list [get_nets scan_en]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [views_net_loads $net] {
+                if {[views_gate_pin $pin]} {
+                    lappend gates $pin
+                } elseif {[views_buffer_pin $pin] && [views_reaches_gate [views_buffer_output $pin]]} {
+                    lappend next [views_buffer_output $pin]
+                } else {
+                    set value [sta::pin_sim_logic_value $pin]
+                    if {$value ni {0 1}} {
+                        error "scan_en reaches [get_full_name $pin] with the value $value in shift"
+                    }
+                    lappend held [list $pin $value]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {![llength $gates]} {
+        error "no clock gate found on the scan_en tree"
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach item $held {
+        lassign $item pin value
+        set_case_analysis $value $pin
+    }
+    set_false_path -to $gates
+    puts "shift: scan_en held on [llength $held] pins of its tree, SE of [llength $gates] clock gates left undecided with false paths"
+}
+
 write_sdc -no_timestamp -digits 4 $views/dmem_$mode.sdc
+
+# The reason for the holds of shift heads the written file.
+if {$mode eq "shift"} {
+    set channel [open $views/dmem_$mode.sdc]
+    set text [read $channel]
+    close $channel
+    set channel [open $views/dmem_$mode.sdc w]
+    puts $channel "# Scan shift of dmem. scan_en is held at 1 on the scan flops through the
+# loads of its buffer tree, not on its port: the kit's clock gate describes its
+# rising clock edge only in an unconditional arc, which OpenSTA disables when
+# case analysis makes the condition ENA + SE of the gate's falling arc true.
+# SE of the clock gates is therefore left undecided and its paths are false,
+# since scan_en does not change while shift holds it."
+    puts -nonewline $channel $text
+    close $channel
+}
 
 # ==============================================================================
 # Constraints for the timing model

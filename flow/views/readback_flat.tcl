@@ -9,7 +9,13 @@ set checks $::env(DMEM_VIEWS_CHECKS)
 set corner $::env(DMEM_VIEWS_CORNER)
 set view   $::env(DMEM_VIEWS_TIMING)
 
-open_report $checks/flat_${corner}_$view.txt
+# A self-test sources a bad case after the mode's constraints and writes
+# its report to a folder of its own.
+if {[info exists ::env(DMEM_VIEWS_CASE)]} {
+    open_report $::env(DMEM_VIEWS_CASE_DIR)/flat_${corner}_$view.txt
+} else {
+    open_report $checks/flat_${corner}_$view.txt
+}
 
 # ==============================================================================
 # Netlist and parasitics of one corner
@@ -66,57 +72,15 @@ check [expr {![llength $loaded] && ![llength $unresolved] && !$partial}] "spef/a
     "$none drivers without parasitics, [llength $loaded] of them with a load [lrange $loaded 0 9],\
     [llength $unresolved] not found [lrange $unresolved 0 9], $partial partially annotated"
 
-# The driver of a pin or port, traced back through buffers and inverters
-# (hold buffers included): the pin of a cell of another kind, or "" at a port
-proc source_pin {endpoint} {
-    if {[string first / $endpoint] >= 0} {
-        set pin [get_pins -quiet $endpoint]
-        set net [get_nets -quiet -of_objects $pin]
-    } else {
-        set net [get_nets -quiet $endpoint]
-    }
-    for {set level 0} {$level < 32 && [llength $net] == 1} {incr level} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            return ""
-        }
-        if {![regexp {^(BUF|INV|HB)} [[[$driver instance] cell] name]]} {
-            return $driver
-        }
-        set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]]
-    }
-    return ""
-}
-
-# The clock gate that clocks a register through the clock buffers after it,
-# or "" when none does
-proc clock_gate_of {instance} {
-    set source [source_pin [get_full_name $instance]/CLK]
-    if {$source ne "" && [string match ICG* [[[$source instance] cell] name]]} {
-        return [get_full_name [$source instance]]
-    }
-    return ""
-}
-
-# An endpoint that OpenSTA leaves untimed because of a clock gate: on a
-# register behind one, or fed by such a register
-proc gated_endpoint {endpoint} {
-    if {[string first / $endpoint] >= 0} {
-        set pin [get_pins -quiet $endpoint]
-        if {[llength $pin] == 1 && [clock_gate_of [$pin instance]] ne ""} {
-            return 1
-        }
-    }
-    set source [source_pin $endpoint]
-    return [expr {$source ne "" && [clock_gate_of [$source instance]] ne ""}]
-}
-
 # ==============================================================================
 # Mode constraints, or the port timing
 # ==============================================================================
 
 if {$view ne "ports"} {
     read_sdc $views/dmem_$view.sdc
+    if {[info exists ::env(DMEM_VIEWS_CASE)]} {
+        source $::env(DMEM_VIEWS_CASE)
+    }
 
     sta::with_output_to_variable setup_problems {
         check_setup -multiple_clock -no_clock -loops -generated_clocks
@@ -125,36 +89,57 @@ if {$view ne "ports"} {
         [expr {[string trim $setup_problems] eq "" ? "no unclocked register, register on two clocks, loop or generated clock fault" \
             : [join [lrange [split [string trim $setup_problems] \n] 0 5] {; }]}]
 
-    # OpenSTA passes no rising edge through a clock gate whose test enable
-    # is held at 1, as in shift, so the registers behind the gates neither
-    # launch nor capture there. Every other unconstrained endpoint fails.
+    # Every endpoint is timed in both modes, the registers behind the clock
+    # gates in shift among them.
     sta::with_output_to_variable unconstrained {
         check_setup -verbose -unconstrained_endpoints
     }
-    set gated 0
-    set other {}
+    set endpoints {}
     foreach line [split $unconstrained \n] {
-        if {![regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
-            continue
-        }
-        if {[gated_endpoint $endpoint]} {
-            incr gated
-        } else {
-            lappend other $endpoint
+        if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+            lappend endpoints $endpoint
         }
     }
     set reported [expr {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count] ? $count : 0}]
-    check [expr {![llength $other] && $gated == $reported}] "sdc/$view/endpoints" \
-        "$reported unconstrained endpoints, $gated of them on or fed by registers behind a clock gate whose test enable is held at 1,\
-        [llength $other] others [lrange $other 0 9]"
-    puts $report "FIGURE gated_untimed $view $corner $gated"
+    check [expr {!$reported && ![llength $endpoints]}] "sdc/$view/endpoints" \
+        "$reported unconstrained endpoints [lrange $endpoints 0 9]"
+    puts $report "FIGURE unconstrained $view $corner $reported"
 
+    # Worst slack of the mode against the whole sign-off of the same
+    # database, which times the block flat with its own reading of the kit
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]
     check [expr {$setup < 1e29 && $hold < 1e29}] "sdc/$view/timed" \
         [format "worst setup slack %.1f ps, worst hold slack %.1f ps at the %s corner" \
             [expr {$setup * 1e12}] [expr {$hold * 1e12}] $corner]
     puts $report [format "FIGURE slack %s %s setup %.1f hold %.1f" $view $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+
+    package require json
+    set signoff_report $::env(DMEM_VIEWS_SIGNOFF)
+    set scene [dict get {slow SS fast FF} $corner]
+    set figures {}
+    if {![catch {open $signoff_report} channel]} {
+        set text [read $channel]
+        close $channel
+        if {[catch {::json::json2dict $text} parsed] == 0 && [dict exists $parsed figures]} {
+            set figures [dict get $parsed figures]
+        }
+    }
+    set setup_key setup_slack_${view}_${scene}_ns
+    set hold_key  hold_slack_${view}_${scene}_ns
+    if {![dict exists $figures $setup_key] || ![dict exists $figures $hold_key]} {
+        check 0 "sdc/$view/signoff" "no $setup_key and $hold_key in $signoff_report"
+    } else {
+        set signoff_setup [expr {[dict get $figures $setup_key] * 1000.0}]
+        set signoff_hold  [expr {[dict get $figures $hold_key] * 1000.0}]
+        set setup_ps [expr {$setup * 1e12}]
+        set hold_ps  [expr {$hold * 1e12}]
+        check [expr {abs($setup_ps - $signoff_setup) <= 2.0 && abs($hold_ps - $signoff_hold) <= 2.0}] "sdc/$view/signoff" \
+            [format "worst setup %.2f ps against sign-off's %.2f ps, worst hold %.2f ps against %.2f ps at %s, within 2 ps each" \
+                $setup_ps $signoff_setup $hold_ps $signoff_hold $scene]
+        puts $report [format "FIGURE signoff %s %s setup %.2f %.2f hold %.2f %.2f" $view $corner \
+            $setup_ps $signoff_setup $hold_ps $signoff_hold]
+    }
 
     # Insertion delay: the arrival of the rising edge at the register clock
     # pins, midway between early and late, with clock gates and SRAM clock
@@ -197,13 +182,14 @@ if {$view ne "ports"} {
         set net [get_nets -quiet $name]
         set connected [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net \
             -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]] : 0}]
-        set setup ""
-        set hold  ""
-        if {$connected} {
-            set setup [picoseconds [get_property $port slack_max]]
-            set hold  [picoseconds [get_property $port slack_min]]
+        # The port's worst slack of each kind, then that of each edge of the
+        # data at the port, rising and falling
+        set values {}
+        foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend values [expr {$connected ? [picoseconds [get_property $port $property]] : ""}]
         }
-        puts $table "$name\t$direction\t$setup\t$hold"
+        set setup [lindex $values 0]
+        puts $table [join [concat [list $name $direction] $values] \t]
         if {$setup ne ""} {
             incr timed
         }

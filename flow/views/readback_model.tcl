@@ -8,7 +8,29 @@ set views  $::env(DMEM_VIEWS_DIR)
 set checks $::env(DMEM_VIEWS_CHECKS)
 set corner $::env(DMEM_VIEWS_CORNER)
 
-open_report $checks/model_$corner.txt
+# The delivered model by default. The model as write_timing_model wrote it
+# is read the same way, with DMEM_VIEWS_STAGE=written, for the comparison
+# from which its margins are computed; only the delivered model is held to
+# the flat netlist's slack.
+set stage   [expr {[info exists ::env(DMEM_VIEWS_STAGE)] ? $::env(DMEM_VIEWS_STAGE) : "delivered"}]
+if {$stage eq "delivered"} {
+    set library $views/dmem_$corner.lib
+    set output  $checks/model_$corner.txt
+    set compare $checks/ports_$corner.tsv
+} else {
+    set library $views/model/dmem_${corner}_$stage.lib
+    set output  $views/model/${stage}_$corner.txt
+    set compare $views/model/ports_${stage}_$corner.tsv
+}
+# A self-test reads a planted model and writes its report and table to a
+# folder of its own.
+if {[info exists ::env(DMEM_VIEWS_CASE_LIB)]} {
+    set library $::env(DMEM_VIEWS_CASE_LIB)
+    set output  $::env(DMEM_VIEWS_CASE_DIR)/model_$corner.txt
+    set compare $::env(DMEM_VIEWS_CASE_DIR)/ports_$corner.tsv
+}
+
+open_report $output
 
 # ==============================================================================
 # Model in a one-instance top
@@ -17,7 +39,7 @@ open_report $checks/model_$corner.txt
 foreach file $kit([string toupper $corner]_LIB_FILES) {
     read_liberty $file
 }
-read_liberty $views/dmem_$corner.lib
+read_liberty $library
 
 set model [get_lib_cells -quiet dmem_$corner/dmem]
 check [expr {[llength $model] == 1}] "liberty/cell" "cell dmem in library dmem_$corner"
@@ -72,19 +94,27 @@ check [expr {![llength $absent]}] "liberty/pins" \
 source [file join [file dirname [info script]] ports.sdc]
 set_propagated_clock [all_clocks]
 
+# The flat netlist's slack of each port, worst and by edge of the data at
+# the port: setup, hold, setup_rise, setup_fall, hold_rise, hold_fall
+set kinds {setup hold setup_rise setup_fall hold_rise hold_fall}
 set flat {}
 set table [open $checks/ports_flat_$corner.tsv]
 while {[gets $table line] >= 0} {
-    lassign [split $line \t] name direction setup hold
-    dict set flat $name [list $direction $setup $hold]
+    set fields [split $line \t]
+    if {[llength $fields] != 8} {
+        error "ports_flat_$corner.tsv: unparsed line: $line"
+    }
+    dict set flat [lindex $fields 0] [lrange $fields 2 end]
 }
 close $table
 
 set core_period [expr {[info exists ::env(CORE_CLK_PERIOD_PS)] ? $::env(CORE_CLK_PERIOD_PS) : 1156}]
-set compared [open $checks/ports_$corner.tsv w]
-puts $compared "port\tdirection\tgroup\tflat_setup_ps\tmodel_setup_ps\tflat_hold_ps\tmodel_hold_ps"
+set compared [open $compare w]
+puts $compared [join [concat {port direction group} [lmap kind $kinds {list flat_$kind}] [lmap kind $kinds {list model_$kind}]] \t]
 set unmatched {}
+set optimistic {}
 set groups {}
+set pessimism {}
 foreach bit $bits {
     lassign $bit name direction
     set group [port_group $name $direction]
@@ -92,15 +122,64 @@ foreach bit $bits {
         continue
     }
     set port [get_ports $name]
-    set model_setup [picoseconds [get_property $port slack_max]]
-    set model_hold  [picoseconds [get_property $port slack_min]]
-    lassign [dict get $flat $name] flat_direction flat_setup flat_hold
-    puts $compared "$name\t$direction\t$group\t$flat_setup\t$model_setup\t$flat_hold\t$model_hold"
+    set model_values {}
+    foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend model_values [picoseconds [get_property $port $property]]
+    }
+    if {![dict exists $flat $name]} {
+        error "ports_flat_$corner.tsv has no line for $name"
+    }
+    set flat_values [dict get $flat $name]
+    puts $compared [join [concat [list $name $direction $group] $flat_values $model_values] \t]
+    lassign $flat_values flat_setup flat_hold
+    lassign $model_values model_setup model_hold
 
     # A port timed in one view and not in the other is a missing arc.
     if {($flat_setup eq "") != ($model_setup eq "") || ($flat_hold eq "") != ($model_hold eq "")} {
         lappend unmatched $name
     }
+
+    # The model may read less slack than the flat netlist, never more: for
+    # the port's worst slack of each kind and for each edge that both time.
+    # An edge that only the model times is held to the port's worst flat
+    # slack of that kind.
+    foreach kind $kinds flat_value $flat_values model_value $model_values {
+        if {$model_value eq ""} {
+            continue
+        }
+        set bound $flat_value
+        if {$bound eq ""} {
+            set bound [lindex $flat_values [expr {[string match setup* $kind] ? 0 : 1}]]
+        }
+        if {$bound eq ""} {
+            continue
+        }
+        if {$model_value > $bound} {
+            lappend optimistic [format "%s %s %+.2f ps" $name $kind [expr {$model_value - $bound}]]
+        }
+    }
+
+    # Pessimism of the port's worst slack of each kind, flat minus model
+    if {$direction eq "input"} {
+        set setup_kind [expr {$group in {core_rst_n csr_rst_n} ? "reset_recovery" : "input_setup"}]
+        set hold_kind  input_hold
+    } else {
+        set setup_kind output_setup_max_clock_to_output
+        set hold_kind  output_hold_min_clock_to_output
+    }
+    foreach {kind flat_value model_value} [list $setup_kind $flat_setup $model_setup $hold_kind $flat_hold $model_hold] {
+        if {$flat_value eq "" || $model_value eq ""} {
+            continue
+        }
+        set difference [expr {$flat_value - $model_value}]
+        if {![dict exists $pessimism $kind] || $difference > [lindex [dict get $pessimism $kind] 0]} {
+            dict set pessimism $kind [list $difference $name]
+        }
+        if {![dict exists $pessimism $kind/least] || $difference < [lindex [dict get $pessimism $kind/least] 0]} {
+            dict set pessimism $kind/least [list $difference $name]
+        }
+    }
+
     foreach {kind flat_value model_value} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
         if {$flat_value eq "" || $model_value eq ""} {
             continue
@@ -120,6 +199,20 @@ foreach bit $bits {
     }
 }
 close $compared
+
+if {$stage eq "delivered"} {
+    check [expr {![llength $optimistic]}] "liberty/bound" \
+        "[llength $optimistic] port slacks of the model above the flat netlist's [lrange $optimistic 0 9]"
+}
+foreach kind [lsort [dict keys $pessimism]] {
+    if {[string match */least $kind]} {
+        continue
+    }
+    lassign [dict get $pessimism $kind] largest largest_port
+    lassign [dict get $pessimism $kind/least] least least_port
+    puts $report [format "FIGURE pessimism %-33s %-5s largest %7.2f at %-20s least %7.2f at %s" \
+        $kind $corner $largest $largest_port $least $least_port]
+}
 
 check [expr {![llength $unmatched]}] "liberty/arcs" \
     "[llength $unmatched] ports timed in only one of the flat netlist and the model [lrange $unmatched 0 9]"
