@@ -109,18 +109,37 @@ $(VIEWS_DIR)/dmem_shift.sdc: $(VIEWS_PHYSICAL) flow/views/mode_sdc.tcl $(VIEWS_C
 $(VIEWS_DIR)/model/dmem_%_written.lib: $(VIEWS_DIR)/dmem_model_%.sdc $(VIEWS_DIR)/dmem_%.spef flow/views/liberty.tcl
 	$(call views_run,$(VIEWS_OPENROAD) flow/views/liberty.tcl,liberty_$*,DMEM_VIEWS_CORNER=$*)
 
-$(VIEWS_DIR)/model/ports_written_%.tsv: $(VIEWS_DIR)/model/dmem_%_written.lib $(VIEWS_CHECKS)/flat_%_ports.txt \
-		flow/views/readback_model.tcl $(VIEWS_SCRIPTS)
-	$(call views_run,$(VIEWS_STA) flow/views/readback_model.tcl,readback_model_written_$*,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) \
-		DMEM_VIEWS_CORNER=$* DMEM_VIEWS_STAGE=written)
+# Port conditions under which the model is held to the flat netlist
+# (ports.sdc): the nominal ones of the windows, and strong and weak drivers
+# and loads. A file of the nominal conditions has no suffix, another has
+# -CONDITION.
+VIEWS_PORT_CONDITIONS = nominal strong weak
+views_suffix = $(if $(filter nominal,$(1)),,-$(1))
+views_ports  = ports$(call views_suffix,$(1))
+
+# model/ports_written_CORNER[-CONDITION].tsv: the written model against the
+# flat netlist under one set of port conditions
+define views_written_rule
+$$(VIEWS_DIR)/model/ports_written_$(1)$$(call views_suffix,$(2)).tsv: $$(VIEWS_DIR)/model/dmem_$(1)_written.lib \
+		$$(VIEWS_CHECKS)/flat_$(1)_$$(call views_ports,$(2)).txt flow/views/readback_model.tcl $$(VIEWS_SCRIPTS)
+	$$(call views_run,$$(VIEWS_STA) flow/views/readback_model.tcl,readback_model_written_$(1)$$(call views_suffix,$(2)),\
+		DMEM_VIEWS_CHECKS=$$(VIEWS_CHECKS) DMEM_VIEWS_CORNER=$(1) DMEM_VIEWS_STAGE=written DMEM_VIEWS_PORTS=$(2))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(foreach condition,$(VIEWS_PORT_CONDITIONS),\
+	$(eval $(call views_written_rule,$(corner),$(condition)))))
+
+views_written_tables = $(foreach condition,$(VIEWS_PORT_CONDITIONS),$(VIEWS_DIR)/model/ports_written_$(1)$(call views_suffix,$(condition)).tsv)
 
 # Kept after the delivered model is made, for the records
-VIEWS_WRITTEN = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/model/dmem_$(corner)_written.lib $(VIEWS_DIR)/model/ports_written_$(corner).tsv)
+VIEWS_WRITTEN = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/model/dmem_$(corner)_written.lib $(call views_written_tables,$(corner)))
 .SECONDARY: $(VIEWS_WRITTEN)
 
-$(VIEWS_DIR)/dmem_%.lib: $(VIEWS_DIR)/model/dmem_%_written.lib $(VIEWS_DIR)/model/ports_written_%.tsv flow/views/liberty_margins.py
-	$(call views_run,$(VIEWS_PYTHON) flow/views/liberty_margins.py $(VIEWS_DIR)/model/dmem_$*_written.lib \
-		$(VIEWS_DIR)/model/ports_written_$*.tsv $@ $(VIEWS_DIR)/model/margins_$*.tsv,margins_$*)
+define views_model_rule
+$$(VIEWS_DIR)/dmem_$(1).lib: $$(VIEWS_DIR)/model/dmem_$(1)_written.lib $$(call views_written_tables,$(1)) flow/views/liberty_margins.py
+	$$(call views_run,$$(VIEWS_PYTHON) flow/views/liberty_margins.py $$(VIEWS_DIR)/model/dmem_$(1)_written.lib \
+		$$@ $$(VIEWS_DIR)/model/margins_$(1).tsv $$(call views_written_tables,$(1)),margins_$(1))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(corner))))
 
 # ------------------------------------------------------------------------------
 # Read-back
@@ -129,8 +148,8 @@ $(VIEWS_DIR)/dmem_%.lib: $(VIEWS_DIR)/model/dmem_%_written.lib $(VIEWS_DIR)/mode
 # Each view is read by the tool that uses it, and each run writes a report of
 # PASS and FAIL items; a failed item fails the run.
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-VIEWS_FLAT    = $(foreach corner,$(VIEWS_CORNERS),$(foreach view,$(VIEWS_MODES) ports,$(VIEWS_CHECKS)/flat_$(corner)_$(view).txt))
-VIEWS_MODEL   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/model_$(corner).txt)
+VIEWS_FLAT    = $(foreach corner,$(VIEWS_CORNERS),$(foreach view,$(VIEWS_MODES) $(foreach condition,$(VIEWS_PORT_CONDITIONS),$(call views_ports,$(condition))),$(VIEWS_CHECKS)/flat_$(corner)_$(view).txt))
+VIEWS_MODEL   = $(foreach corner,$(VIEWS_CORNERS),$(foreach condition,$(VIEWS_PORT_CONDITIONS),$(VIEWS_CHECKS)/model_$(corner)$(call views_suffix,$(condition)).txt))
 VIEWS_REPORTS = $(VIEWS_CHECKS)/gds.txt $(VIEWS_CHECKS)/lef.txt $(VIEWS_FLAT) $(VIEWS_MODEL)
 
 # The kit's SRAM has no layout, so its cell in the GDS is empty (the platform
@@ -151,8 +170,15 @@ $(VIEWS_CHECKS)/flat_%.txt: $(VIEWS_PHYSICAL) $(VIEWS_SDC) flow/views/readback_f
 	$(call views_run,$(VIEWS_STA) flow/views/readback_flat.tcl,readback_flat_$*,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) \
 		DMEM_VIEWS_CORNER=$(word 1,$(subst _, ,$*)) DMEM_VIEWS_TIMING=$(word 2,$(subst _, ,$*)))
 
-$(VIEWS_CHECKS)/model_%.txt: $(VIEWS_DIR)/dmem_%.lib $(VIEWS_CHECKS)/flat_%_ports.txt flow/views/readback_model.tcl $(VIEWS_SCRIPTS)
-	$(call views_run,$(VIEWS_STA) flow/views/readback_model.tcl,readback_model_$*,DMEM_VIEWS_CHECKS=$(VIEWS_CHECKS) DMEM_VIEWS_CORNER=$*)
+# model_CORNER[-CONDITION].txt: the delivered model against the flat netlist
+define views_readback_model_rule
+$$(VIEWS_CHECKS)/model_$(1)$$(call views_suffix,$(2)).txt: $$(VIEWS_DIR)/dmem_$(1).lib $$(VIEWS_CHECKS)/flat_$(1)_$$(call views_ports,$(2)).txt \
+		flow/views/readback_model.tcl $$(VIEWS_SCRIPTS)
+	$$(call views_run,$$(VIEWS_STA) flow/views/readback_model.tcl,readback_model_$(1)$$(call views_suffix,$(2)),\
+		DMEM_VIEWS_CHECKS=$$(VIEWS_CHECKS) DMEM_VIEWS_CORNER=$(1) DMEM_VIEWS_PORTS=$(2))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(foreach condition,$(VIEWS_PORT_CONDITIONS),\
+	$(eval $(call views_readback_model_rule,$(corner),$(condition)))))
 
 $(VIEWS_DIR)/readback.txt: $(VIEWS_REPORTS)
 	cat $^ > $@

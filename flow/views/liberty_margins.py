@@ -11,8 +11,10 @@ tree and the internal path at nominal delay, which no derate of the chip
 reaches; one clock-to-output table serves both the earliest and the latest
 delay; and a long output net inside the block becomes a lumped capacitance.
 The comparison of the model as written with the flat netlist (the model
-read-back of the same run, port by port and edge by edge) gives each port's
-excess slack. This script adds that excess and a small guard to the model:
+read-back of the same run, port by port and edge by edge, under each set of
+port conditions that it times) gives each port's excess slack; the largest
+over the conditions counts. This script adds that excess and a small guard
+to the model:
 
 - setup and hold at an input, and the reset's recovery arc: the constraint
   of that edge grows by the excess, which lowers the slack one for one;
@@ -30,7 +32,7 @@ A port that the written model already times at or below the flat slack is
 left as it is. The result says in its comment which script wrote it and
 from which comparison.
 
-    liberty_margins.py WRITTEN.lib COMPARISON.tsv OUTPUT.lib MARGINS.tsv
+    liberty_margins.py WRITTEN.lib OUTPUT.lib MARGINS.tsv COMPARISON.tsv...
 """
 
 import argparse
@@ -146,12 +148,25 @@ def shifted_group(block, tables, offsets, delays=False):
     return out
 
 
-def fold_pin(name, block, ports, applied):
-    """The pin group with its margins folded in."""
-    if name not in ports:
+def fold_pin(name, block, comparisons, applied):
+    """The pin group with its margins folded in: for each kind and edge the
+    largest excess over the comparisons."""
+    if name not in comparisons[0][1]:
         return block
-    direction, values = ports[name]
-    margins = {(kind, edge): excess(values, kind, edge) for kind in ("setup", "hold") for edge in EDGES}
+    direction = comparisons[0][1][name][0]
+    margins = {}
+    sources = {}
+    for kind in ("setup", "hold"):
+        for edge in EDGES:
+            margins[(kind, edge)] = 0.0
+            sources[(kind, edge)] = ""
+            for label, ports in comparisons:
+                if name not in ports:
+                    fail(f"{label} has no line for {name}")
+                value = excess(ports[name][1], kind, edge)
+                if value > margins[(kind, edge)]:
+                    margins[(kind, edge)] = value
+                    sources[(kind, edge)] = label
 
     out = [block[0]]
     index = 1
@@ -178,7 +193,7 @@ def fold_pin(name, block, ports, applied):
             for edge in EDGES:
                 if offsets[edge]:
                     applied.append((name, f"input_{kind}" if kind == "hold" or name not in ("core_rst_n", "csr_rst_n")
-                                    else "reset_recovery", edge, related, offsets[edge]))
+                                    else "reset_recovery", edge, related, offsets[edge], sources[(kind, edge)]))
             continue
         if timing_type in ("rising_edge", "falling_edge"):
             if direction != "output":
@@ -188,7 +203,8 @@ def fold_pin(name, block, ports, applied):
             out.extend(shifted_group(group, {"cell_rise": "rise", "cell_fall": "fall"}, late, True))
             for edge in EDGES:
                 if late[edge]:
-                    applied.append((name, "output_setup_max_clock_to_output", edge, related, late[edge]))
+                    applied.append((name, "output_setup_max_clock_to_output", edge, related, late[edge],
+                                    sources[("setup", edge)]))
             if any(early.values()):
                 # OpenSTA gives two arcs of the same pins, type and condition
                 # the tables of the first; an SDF condition that always holds
@@ -197,7 +213,8 @@ def fold_pin(name, block, ports, applied):
                 out.extend(second[:1] + ['        sdf_cond : "1\'b1";'] + second[1:])
                 for edge in EDGES:
                     if early[edge]:
-                        applied.append((name, "output_hold_min_clock_to_output", edge, related, early[edge]))
+                        applied.append((name, "output_hold_min_clock_to_output", edge, related, early[edge],
+                                        sources[("hold", edge)]))
             continue
         fail(f"pin {name}: timing type {timing_type} is not handled")
     out.append(block[-1])
@@ -207,22 +224,28 @@ def fold_pin(name, block, ports, applied):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("written")
-    parser.add_argument("comparison")
     parser.add_argument("output")
     parser.add_argument("margins")
+    parser.add_argument("comparisons", nargs="+")
     args = parser.parse_args()
 
-    ports = read_comparison(args.comparison)
+    comparisons = [(path.split("/")[-1], read_comparison(path)) for path in args.comparisons]
+    ports = comparisons[0][1]
+    for label, other in comparisons[1:]:
+        if set(other) != set(ports):
+            fail(f"{label} and {comparisons[0][0]} hold different ports")
     with open(args.written) as handle:
         lines = handle.read().split("\n")
 
     out = [
         "/* Timing model of dmem: written by OpenROAD write_timing_model, then held",
         "   to the flat netlist's slack by flow/views/liberty_margins.py from the",
-        f"   port comparison {args.comparison.split('/')[-1]} of the same run: each",
-        f"   port's excess slack plus {GUARD_PS} ps is added to its check arcs and to its",
-        "   latest clock-to-output arc, and a second clock-to-output arc of each",
-        "   output carries the earliest delay. Generated file, not to be edited. */",
+        "   port comparisons of the same run, "
+        + ", ".join(label for label, _ in comparisons) + ":",
+        f"   each port's largest excess slack plus {GUARD_PS} ps is added to its check arcs",
+        "   and to its latest clock-to-output arc, and a second clock-to-output arc",
+        "   of each output carries the earliest delay. Generated file, not to be",
+        "   edited. */",
     ]
     applied = []
     seen = set()
@@ -238,7 +261,7 @@ def main():
         if match:
             end = block_end(lines, index)
             seen.add(match.group(1))
-            out.extend(fold_pin(match.group(1), lines[index:end + 1], ports, applied))
+            out.extend(fold_pin(match.group(1), lines[index:end + 1], comparisons, applied))
             index = end + 1
             continue
         out.append(line)
@@ -251,9 +274,9 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(out))
     with open(args.margins, "w") as handle:
-        handle.write("port\tkind\tedge\trelated_pin\tmargin_ps\n")
-        for name, kind, edge, related, value in applied:
-            handle.write(f"{name}\t{kind}\t{edge}\t{related}\t{value:.3f}\n")
+        handle.write("port\tkind\tedge\trelated_pin\tmargin_ps\tset_by\n")
+        for name, kind, edge, related, value, source in applied:
+            handle.write(f"{name}\t{kind}\t{edge}\t{related}\t{value:.3f}\t{source}\n")
     print(f"liberty_margins: {len(applied)} tables moved on {len({a[0] for a in applied})} pins, "
           f"written {args.output}")
 

@@ -52,8 +52,27 @@ foreach port [all_inputs] {
     }
 }
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
-set_load 4.0 [all_outputs]
+# The timing model is held to the flat netlist under three sets of port
+# conditions, DMEM_VIEWS_PORTS: nominal, the windows' conditions of the
+# integration notes (a BUFx2 on each input, 4 fF on each output); strong,
+# fast input edges from a BUFx12f and 32 fF on each output; and weak, slow
+# input edges from a BUFx2 with 20 fF of wire on each input and 1 fF on each
+# output.
+set conditions {
+    nominal {BUFx2_ASAP7_75t_L   0.0  4.0}
+    strong  {BUFx12f_ASAP7_75t_L 0.0 32.0}
+    weak    {BUFx2_ASAP7_75t_L  20.0  1.0}
+}
+set condition [expr {[info exists ::env(DMEM_VIEWS_PORTS)] ? $::env(DMEM_VIEWS_PORTS) : "nominal"}]
+if {![dict exists $conditions $condition]} {
+    error "unknown port conditions $condition"
+}
+lassign [dict get $conditions $condition] driver input_wire output_load
+set_driving_cell -lib_cell $driver -pin Y $data_inputs
+if {$input_wire > 0} {
+    set_load $input_wire $data_inputs
+}
+set_load $output_load [all_outputs]
 
 # ==============================================================================
 # Port delays

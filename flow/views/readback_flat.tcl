@@ -76,7 +76,7 @@ check [expr {![llength $loaded] && ![llength $unresolved] && !$partial}] "spef/a
 # Mode constraints, or the port timing
 # ==============================================================================
 
-if {$view ne "ports"} {
+if {![string match ports* $view]} {
     read_sdc $views/dmem_$view.sdc
     if {[info exists ::env(DMEM_VIEWS_CASE)]} {
         source $::env(DMEM_VIEWS_CASE)
@@ -166,11 +166,15 @@ if {$view ne "ports"} {
     }
 } else {
 
-    # Port timing against the clock port edge
+    # Port timing against the clock port edge, under the port conditions
+    # that the view names: ports (nominal), ports-strong or ports-weak
+    set condition [expr {$view eq "ports" ? "nominal" : [string range $view 6 end]}]
+    set suffix    [expr {$condition eq "nominal" ? "" : "-$condition"}]
+    set ::env(DMEM_VIEWS_PORTS) $condition
     source [file join [file dirname [info script]] ports.sdc]
     set_propagated_clock [all_clocks]
 
-    set table [open $checks/ports_flat_$corner.tsv w]
+    set table [open $checks/ports_flat_$corner$suffix.tsv w]
     set timed 0
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
@@ -195,7 +199,8 @@ if {$view ne "ports"} {
         }
     }
     close $table
-    check [expr {$timed > 0}] "ports/flat" "$timed ports timed, in [file tail $checks/ports_flat_$corner.tsv]"
+    check [expr {$timed > 0}] "ports/flat[expr {$suffix eq "" ? "" : "/$condition"}]" \
+        "$timed ports timed, in [file tail $checks/ports_flat_$corner$suffix.tsv]"
 }
 
 close_report

@@ -12,22 +12,28 @@ set corner $::env(DMEM_VIEWS_CORNER)
 # is read the same way, with DMEM_VIEWS_STAGE=written, for the comparison
 # from which its margins are computed; only the delivered model is held to
 # the flat netlist's slack.
-set stage   [expr {[info exists ::env(DMEM_VIEWS_STAGE)] ? $::env(DMEM_VIEWS_STAGE) : "delivered"}]
+# Each run times the ports under one set of port conditions of ports.sdc,
+# DMEM_VIEWS_PORTS, and its files carry the condition's name but for the
+# nominal one.
+set stage     [expr {[info exists ::env(DMEM_VIEWS_STAGE)] ? $::env(DMEM_VIEWS_STAGE) : "delivered"}]
+set condition [expr {[info exists ::env(DMEM_VIEWS_PORTS)] ? $::env(DMEM_VIEWS_PORTS) : "nominal"}]
+set suffix    [expr {$condition eq "nominal" ? "" : "-$condition"}]
+set tag       [expr {$condition eq "nominal" ? "" : "/$condition"}]
 if {$stage eq "delivered"} {
     set library $views/dmem_$corner.lib
-    set output  $checks/model_$corner.txt
-    set compare $checks/ports_$corner.tsv
+    set output  $checks/model_$corner$suffix.txt
+    set compare $checks/ports_$corner$suffix.tsv
 } else {
     set library $views/model/dmem_${corner}_$stage.lib
-    set output  $views/model/${stage}_$corner.txt
-    set compare $views/model/ports_${stage}_$corner.tsv
+    set output  $views/model/${stage}_$corner$suffix.txt
+    set compare $views/model/ports_${stage}_$corner$suffix.tsv
 }
 # A self-test reads a planted model and writes its report and table to a
 # folder of its own.
 if {[info exists ::env(DMEM_VIEWS_CASE_LIB)]} {
     set library $::env(DMEM_VIEWS_CASE_LIB)
-    set output  $::env(DMEM_VIEWS_CASE_DIR)/model_$corner.txt
-    set compare $::env(DMEM_VIEWS_CASE_DIR)/ports_$corner.tsv
+    set output  $::env(DMEM_VIEWS_CASE_DIR)/model_$corner$suffix.txt
+    set compare $::env(DMEM_VIEWS_CASE_DIR)/ports_$corner$suffix.tsv
 }
 
 open_report $output
@@ -42,7 +48,7 @@ foreach file $kit([string toupper $corner]_LIB_FILES) {
 read_liberty $library
 
 set model [get_lib_cells -quiet dmem_$corner/dmem]
-check [expr {[llength $model] == 1}] "liberty/cell" "cell dmem in library dmem_$corner"
+check [expr {[llength $model] == 1}] "liberty/cell$tag" "cell dmem in library dmem_$corner"
 
 # The top has the block's own port names, so ports.sdc serves it unchanged.
 set wrapper [open $checks/model_top.v w]
@@ -64,7 +70,7 @@ close $wrapper
 
 read_verilog $checks/model_top.v
 set linked [expr {![catch {link_design dmem_model_top} message] && [llength [get_cells -quiet block]] == 1}]
-check $linked "liberty/link" "one dmem instance linked to the $corner model"
+check $linked "liberty/link$tag" "one dmem instance linked to the $corner model"
 if {!$linked} {
     close_report
 }
@@ -81,7 +87,7 @@ foreach bit $bits {
         lappend absent $name
     }
 }
-check [expr {![llength $absent]}] "liberty/pins" \
+check [expr {![llength $absent]}] "liberty/pins$tag" \
     "[llength $bits] netlist port bits, [llength $absent] without a pin of the model [lrange $absent 0 9]"
 
 # ==============================================================================
@@ -98,11 +104,11 @@ set_propagated_clock [all_clocks]
 # the port: setup, hold, setup_rise, setup_fall, hold_rise, hold_fall
 set kinds {setup hold setup_rise setup_fall hold_rise hold_fall}
 set flat {}
-set table [open $checks/ports_flat_$corner.tsv]
+set table [open $checks/ports_flat_$corner$suffix.tsv]
 while {[gets $table line] >= 0} {
     set fields [split $line \t]
     if {[llength $fields] != 8} {
-        error "ports_flat_$corner.tsv: unparsed line: $line"
+        error "ports_flat_$corner$suffix.tsv: unparsed line: $line"
     }
     dict set flat [lindex $fields 0] [lrange $fields 2 end]
 }
@@ -127,7 +133,7 @@ foreach bit $bits {
         lappend model_values [picoseconds [get_property $port $property]]
     }
     if {![dict exists $flat $name]} {
-        error "ports_flat_$corner.tsv has no line for $name"
+        error "ports_flat_$corner$suffix.tsv has no line for $name"
     }
     set flat_values [dict get $flat $name]
     puts $compared [join [concat [list $name $direction $group] $flat_values $model_values] \t]
@@ -201,7 +207,7 @@ foreach bit $bits {
 close $compared
 
 if {$stage eq "delivered"} {
-    check [expr {![llength $optimistic]}] "liberty/bound" \
+    check [expr {![llength $optimistic]}] "liberty/bound$tag" \
         "[llength $optimistic] port slacks of the model above the flat netlist's [lrange $optimistic 0 9]"
 }
 foreach kind [lsort [dict keys $pessimism]] {
@@ -210,41 +216,45 @@ foreach kind [lsort [dict keys $pessimism]] {
     }
     lassign [dict get $pessimism $kind] largest largest_port
     lassign [dict get $pessimism $kind/least] least least_port
-    puts $report [format "FIGURE pessimism %-33s %-5s largest %7.2f at %-20s least %7.2f at %s" \
-        $kind $corner $largest $largest_port $least $least_port]
+    puts $report [format "FIGURE pessimism %-7s %-33s %-5s largest %7.2f at %-20s least %7.2f at %s" \
+        $condition $kind $corner $largest $largest_port $least $least_port]
 }
 
-check [expr {![llength $unmatched]}] "liberty/arcs" \
+check [expr {![llength $unmatched]}] "liberty/arcs$tag" \
     "[llength $unmatched] ports timed in only one of the flat netlist and the model [lrange $unmatched 0 9]"
 
-# Worst slack of each group in both views, and the spread of the
-# difference (model minus flat) over the group's ports.
-foreach key [lsort [dict keys $groups]] {
-    lassign $key group kind
-    lassign [dict get $groups $key] flat_worst model_worst low high worst_port count
-    puts $report [format "FIGURE compare %-12s %-5s %-5s ports %3d flat %9.1f model %9.1f difference %6.1f to %6.1f largest at %s" \
-        [string map {" " _} $group] $kind $corner $count $flat_worst $model_worst $low $high $worst_port]
-}
-
-# The window at the pins, from the worst slack of each group: an input's
-# setup and hold time and an output's longest and shortest clock-to-output
-# delay, each against the clock edge at the block's clock port.
-foreach key [lsort [dict keys $groups]] {
-    lassign $key group kind
-    lassign [dict get $groups $key] flat_worst model_worst
-    set period [expr {[regexp {^csr|\[7\]$} $group] ? 10000 : $core_period}]
-    set output [regexp {outputs$|^issue_stall$|^scan_out} $group]
-    if {$kind eq "setup"} {
-        set label [expr {$output ? "clock_to_output_max" : "setup_time"}]
-        set flat_value  [expr {$period - $flat_worst}]
-        set model_value [expr {$period - $model_worst}]
-    } else {
-        set label [expr {$output ? "clock_to_output_min" : "hold_time"}]
-        set flat_value  [expr {$output ? $flat_worst : -$flat_worst}]
-        set model_value [expr {$output ? $model_worst : -$model_worst}]
+# The groups and the windows at the pins are given under the nominal port
+# conditions only, those of the integration notes.
+if {$condition eq "nominal"} {
+    # Worst slack of each group in both views, and the spread of the
+    # difference (model minus flat) over the group's ports.
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key group kind
+        lassign [dict get $groups $key] flat_worst model_worst low high worst_port count
+        puts $report [format "FIGURE compare %-12s %-5s %-5s ports %3d flat %9.1f model %9.1f difference %6.1f to %6.1f largest at %s" \
+            [string map {" " _} $group] $kind $corner $count $flat_worst $model_worst $low $high $worst_port]
     }
-    puts $report [format "FIGURE window %-12s %-19s %-5s flat %8.1f model %8.1f" \
-        [string map {" " _} $group] $label $corner $flat_value $model_value]
+
+    # The window at the pins, from the worst slack of each group: an input's
+    # setup and hold time and an output's longest and shortest clock-to-output
+    # delay, each against the clock edge at the block's clock port.
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key group kind
+        lassign [dict get $groups $key] flat_worst model_worst
+        set period [expr {[regexp {^csr|\[7\]$} $group] ? 10000 : $core_period}]
+        set output [regexp {outputs$|^issue_stall$|^scan_out} $group]
+        if {$kind eq "setup"} {
+            set label [expr {$output ? "clock_to_output_max" : "setup_time"}]
+            set flat_value  [expr {$period - $flat_worst}]
+            set model_value [expr {$period - $model_worst}]
+        } else {
+            set label [expr {$output ? "clock_to_output_min" : "hold_time"}]
+            set flat_value  [expr {$output ? $flat_worst : -$flat_worst}]
+            set model_value [expr {$output ? $model_worst : -$model_worst}]
+        }
+        puts $report [format "FIGURE window %-12s %-19s %-5s flat %8.1f model %8.1f" \
+            [string map {" " _} $group] $label $corner $flat_value $model_value]
+    }
 }
 
 close_report

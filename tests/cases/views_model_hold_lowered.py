@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # Fails: liberty/bound
-# The hold constraint of the rising edge at req0_valid is lowered by 3 ps
-# in the delivered model, so that its hold slack reads 2.5 ps above the
-# flat netlist's. Usage: views_model_hold_lowered.py DELIVERED.lib PLANTED.lib
+# The hold constraint of the rising edge at req0_valid is lowered by 50 ps
+# in the delivered model, more than any port's margin, so that its hold
+# slack reads above the flat netlist's.
+# Usage: views_model_hold_lowered.py DELIVERED.lib PLANTED.lib
 import re
 import sys
 
@@ -16,5 +17,5 @@ table = text.index("rise_constraint(scalar) {", group)
 match = re.compile(r'values\("([-0-9.]+)"\)').search(text, table)
 if match is None or match.start() > text.index("}", table):
     sys.exit("no hold constraint of req0_valid")
-lowered = f'values("{float(match.group(1)) - 3.0:.5f}")'
+lowered = f'values("{float(match.group(1)) - 50.0:.5f}")'
 open(sys.argv[2], "w").write(text[:match.start()] + lowered + text[match.end():])
