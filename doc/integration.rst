@@ -247,10 +247,12 @@ Netlist           ``dmem.v``                      OpenROAD ``write_verilog``, wi
                                                   and decaps
 Parasitics        ``dmem_slow.spef``,             OpenRCX with the kit's extraction rules
                   ``dmem_fast.spef``
-Timing model      ``dmem_slow.lib``,              OpenROAD ``write_timing_model``, one run per corner
-                  ``dmem_fast.lib``
+Timing model      ``dmem_slow.lib``,              OpenROAD ``write_timing_model``, one run per corner,
+                  ``dmem_fast.lib``               then ``flow/views/liberty_margins.py``, which holds
+                                                  each port to the flat netlist's slack
 Constraints       ``dmem_func.sdc``,              OpenROAD ``write_sdc`` after the mode's SDC is read
-                  ``dmem_shift.sdc``              on the propagated tree
+                  ``dmem_shift.sdc``              on the propagated tree; in shift, scan_en is held on
+                                                  the loads of its tree instead of its port
 ================  ==============================  ===================================================
 
 The kit's extraction rules hold one process corner, so both SPEF files
@@ -278,24 +280,46 @@ The arcs count from the clock pin and contain the clock tree. The clock
 tree path arcs on the clock pins let the timer take the tree off again
 for an ideal clock, so the chip must time the block with its clocks
 propagated. The tool writes every arc without derates, even when the
-constraints hold them, so the models contain neither the 5% OCV of
-sign-off nor the 10% on the SRAM's typical view. The chip must derate
-the model's delay arcs with its own OCV, as it derates every other cell,
-and must add the margins of section 10.3 to the checks at the block's
-pins, which no derate reaches. No model is made for ``shift``. The chip
-times shift with the netlist, the SPEF and ``dmem_shift.sdc``.
+constraints hold them, and it leaves the model optimistic against flat
+timing in three ways (section 10.3). The model as the tool writes it is
+therefore timed port by port against the flat netlist with its SPEF and
+5% OCV, and ``flow/views/liberty_margins.py`` adds each port's excess
+slack and a guard of 0.5 ps to that port's arcs: to the setup and hold
+constraints of each input edge, to the reset's recovery constraint, and to
+the clock-to-output table of each output edge. Each output gets a second
+clock-to-output arc of the same clock edge that carries its earliest
+delay; a timer takes the larger of two parallel arcs for the late path
+and the smaller for the early one. That second arc holds the SDF
+condition ``1'b1``, which always holds, because OpenSTA gives two arcs of
+the same pins, type and condition the tables of the first. The delivered
+model names the script in its comment. The chip derates the model's delay
+arcs with its own OCV, as it derates every other cell, and adds no margin
+of its own (section 10.3). No model is made for ``shift``. The chip times
+shift with the netlist, the SPEF and ``dmem_shift.sdc``.
 
 The constraints are written by the timer after the project's mode SDC has
 been read on the routed database with the parasitics of both corners. The
 files hold plain commands and source no other file. A port budget keeps
 its reference to the clock pin of the register nearest the mean clock
 arrival, so that in a flat chip run the budget follows the clock that the
-chip brings to that register. In ``shift`` OpenSTA passes no rising edge
-through a clock gate whose test enable is held at 1, so it leaves 7,130
-endpoints untimed, on the registers behind the 81 clock gates and on the
-scan inputs and ``scan_out[6]`` that they feed (run clean-signoff). The
-chip must time shift with a timer that times through the gates, as the
-block's sign-off does.
+chip brings to that register.
+
+In ``shift`` the block's constraints hold ``scan_en`` at 1 on its port.
+The kit's clock gate describes its rising clock edge only in its
+unconditional CLK to GCLK arc; its conditional arc for an open gate,
+``ENA + SE``, is a falling arc alone. OpenSTA disables an unconditional arc
+when case analysis makes the condition of another arc between the same
+pins true, so with ``SE`` at 1 no rising edge passes a gate, and 7,130
+endpoints behind the 81 gates went untimed with the file as first written
+(run clean-signoff). The block's sign-off keeps that arc and times them.
+The written ``dmem_shift.sdc`` therefore holds ``scan_en`` at 1 on the
+loads of its buffer tree, on the highest pin of each branch that reaches
+no clock gate and on each scan flop's ``SE`` where a branch does, and
+leaves ``SE`` of the 81 gates undecided, with false paths to them, since
+``scan_en`` does not change while shift holds it. A comment at the head of
+the file says so. OpenSTA then times every endpoint in shift, and each
+mode's worst setup and hold agree with the whole sign-off's (section
+10.3).
 
 The kit's SRAM has a LEF abstract and no layout, so the GDS holds an empty
 ``fakeram_256x64`` cell, placed sixteen times. The chip's GDS merge must
@@ -317,12 +341,14 @@ Abstract          OpenROAD, with the kit's technology    class BLOCK, one pin wi
 Netlist, SPEF     OpenSTA, each corner                   links with the corner's libraries, every driver
                                                          annotated
 Constraints       OpenSTA with netlist and SPEF, each    read with no error, ``check_setup`` finds no
-                  corner and mode                        unclocked register or loop, and no unconstrained
-                                                         endpoint but those behind the clock gates in
-                                                         ``shift``, setup and hold timed
+                  corner and mode                        unclocked register or loop and no unconstrained
+                                                         endpoint, setup and hold timed, and the worst
+                                                         setup and hold within 2 ps of the whole sign-off's
+                                                         for that mode and corner
 Timing model      OpenSTA, one instance in a top of      a pin for each port bit, an arc for each port that
-                  the block's ports, each corner         the flat netlist times, port timing set against
-                                                         the flat netlist (section 10)
+                  the block's ports, each corner         the flat netlist times, and no port with more
+                                                         setup or hold slack than the flat netlist, by port
+                                                         and by edge (section 10.3)
 ================  =====================================  =====================================================
 
 
@@ -391,42 +417,82 @@ ECO revision's windows are the same (run clean-signoff).
 10.3 Timing model against flat timing
 -------------------------------------
 
-The timing models were set against the flat netlist with its SPEF at
-each corner, port by port (run clean-signoff). Both views were timed with
-the windows' conditions of section 10.2, with 5% OCV on every cell and
-net as a chip applies it, and with the clocks propagated. The models are
-written without derates, so the model's own arcs got that OCV in the
-same way as the cells around it.
+Each timing model is set against the flat netlist with its SPEF at its
+corner, port by port and edge by edge, under three sets of port
+conditions (``flow/views/ports.sdc``): nominal, the windows' conditions
+of section 10.2 (a BUFx2 on each input, 4 fF on each output); strong, a
+BUFx12f on each input and 32 fF on each output; and weak, a BUFx2 with
+20 fF of wire on each input and 1 fF on each output. Both views are timed
+with 5% OCV on every cell and net, as a chip applies it, and with the
+clocks propagated; the model's own arcs get that OCV as the cells around
+it do.
 
-The model still promises more slack than the flat netlist has, for
-three reasons in ``write_timing_model`` that the views cannot change, so
-this optimism is unresolved. Setup and hold arcs at the inputs hold the
-clock tree and the path inside the block at nominal delay, and no derate
-of the chip reaches a check arc, so they lack about 5% of the insertion
-delay and the internal path. A clock-to-output arc is one table, filled
-from the late path, which also serves as the earliest clock-to-output
-delay. An output pin that is driven over a long net inside the block
-gets the net as a lumped capacitance in the model, without its RC delay.
-The largest differences of each kind, rounded up, are listed below. The
-chip must add them as margin when it times the block with the models.
+The model as ``write_timing_model`` writes it promises more slack than
+the flat netlist, for three reasons that no setting of the tool reaches.
+Its setup and hold arcs at the inputs hold the clock tree and the path
+inside the block at nominal delay, and no derate of the chip reaches a
+check arc. Its clock-to-output arc is one table, filled from the late
+path, which also serves as the earliest delay. An output pin driven over
+a long net inside the block gets the net as a lumped capacitance, without
+its RC delay. Its check arcs are also single values, whatever the input
+transition. The largest excess slack of the written model over the flat
+netlist, over the ports of each kind (run release-1.1, base revision; the
+ECO revision's are the same):
 
-====================================  ===========  ===========
-Margin against the model              SS (ps)      FF (ps)
-====================================  ===========  ===========
-Input hold                            30           19
-Input setup                           28           18
-Output hold (min clock to output)     22           11
-Output setup (max clock to output)    3            3
-====================================  ===========  ===========
+====================================  ====================  ====================
+Written model, excess slack (ps)      SS: nom, str, weak    FF: nom, str, weak
+====================================  ====================  ====================
+Input setup                           27.6, 26.7, 55.8      17.1, 16.6, 27.1
+Input hold                            29.2, 37.1, 11.6      18.6, 20.5, 8.9
+Output setup (max clock to output)    3.0, 14.6, 0.9        2.8, 19.5, 0.7
+Output hold (min clock to output)     21.1, 19.1, 20.9      11.0, 9.7, 11.1
+Reset recovery (pin to synchronizer)  289.2, 283.5, 320.5   187.9, 186.0, 197.6
+====================================  ====================  ====================
 
-The reset inputs are not carried by the models. Each model gives
-``core_rst_n`` and ``csr_rst_n`` a setup arc, which is the recovery check
-of the two first flops of the reset synchronizer counted from the clock
-edge at those flops, since the tool applies no ``-ignore_clock_latency``.
-The path from the pin to a NAND gate that no clock captures is left
-out. The chip must therefore hold the bound of section 10.2 itself,
-with the delay from the pin to the synchronizer that the flat netlist
-gives (``core_rst_n`` 131.6 ps at SS and 81.1 ps at FF, ``csr_rst_n``
-31.4 ps and 16.9 ps). Timing the block flat, with ``dmem.v``, the SPEF
-and the propagated clock, needs none of these margins. The ECO
-revision's models give the same largest differences and reset delays.
+The delivered model carries, on each port and edge, the largest of its
+three excesses plus a guard of 0.5 ps (section 9, run by
+``flow/views/liberty_margins.py`` from the comparison tables of the same
+run, ``model/ports_written_*.tsv``, with the margins in
+``model/margins_*.tsv``). The read-back then times the delivered model the
+same way and fails when any port of either model reads more setup or hold
+slack than the flat netlist, by port and by edge, under any of the three
+conditions (items ``liberty/bound``); ``make views-selftest`` shows it
+failing on a model with one hold constraint lowered and on one without
+the second clock-to-output arc. The chip adds no margin of its own.
+
+What the delivered model gives away, flat slack minus model slack, the
+largest over the ports of each kind (run release-1.1; both revisions):
+
+====================================  ====================  ====================
+Delivered model, pessimism (ps)       SS: nom, str, weak    FF: nom, str, weak
+====================================  ====================  ====================
+Input setup                           33.0, 38.9, 0.5       13.1, 15.5, 0.5
+Input hold                            10.0, 0.5, 30.4       4.2, 1.8, 14.1
+Output setup (max clock to output)    12.9, 1.3, 15.0       19.3, 1.5, 21.6
+Output hold (min clock to output)     2.1, 12.4, 0.5        2.4, 18.6, 0.5
+Reset recovery                        31.8, 37.5, 0.5       10.2, 12.1, 0.5
+====================================  ====================  ====================
+
+Input setup and the reset's recovery arc are above the 30 ps aimed at, at
+SS with nominal and strong drivers (up to 38.9 ps and 37.5 ps). Their
+checks are single values in the model, one for every input transition,
+so the margin that the slow edges of the weak conditions need (up to
+55.8 ps of excess for input setup) stays in the check for the fast edges
+of the others, where the flat netlist has more slack. The same holds the
+other way round for input hold (30.4 ps under weak drivers, from the
+margin that fast edges need) and for the clock-to-output tables, whose
+one margin covers the outputs from 1 fF to 32 fF. A check table indexed
+by the input transition, and clock-to-output margins that vary over the
+load index, would remove most of it; the models do not have them yet.
+
+The reset inputs carry no window of their own. Each model gives
+``core_rst_n`` and ``csr_rst_n`` a setup arc on their clock, which the
+tool writes from the recovery check of the synchronizer's first flops,
+without the path from the pin to the NAND gate that no clock captures.
+The margin folded into it makes the arc at least the flat netlist's delay
+from the pin to the synchronizer (``core_rst_n`` 131.6 ps at SS and
+81.1 ps at FF, ``csr_rst_n`` 31.4 ps and 16.9 ps, nominal conditions), so
+a chip that times its reset into the pin against the clock at the block's
+clock pin, as any synchronous input, holds the bound of section 10.2 with
+no extra constraint. Timing the block flat, with ``dmem.v``, the SPEF and
+the propagated clock, needs none of this.

@@ -56,11 +56,14 @@ script is needed.
 | Routed timing of the base at 1.111 ns (R11) | reported | setup -13.5 ps on 20 of 30,089 endpoints (-125.1 ps in all), from `intake.check_packet[179]` to bit 59 of the reorder entries; hold +6.1 ps | clean-signoff (`make timing-1111`, and round 1's start) | d2c9830 |
 | 900 MHz ECO, setup at SS, 1.111 ns | 0 | +8.3 ps after round 1 (40 swaps on 34 cells to LVT or SLVT, 0.042% of 81,749 cells); round 2 found nothing to repair | clean-signoff | d2c9830 |
 | 900 MHz ECO, hold at FF, 1.111 ns | 0 | +6.1 ps | clean-signoff (sign-off) | d2c9830 |
-| 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, equiv and frozen among them | clean-signoff | d2c9830 |
-| Base, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | clean-signoff | d2c9830 |
-| Hand-off views read back | every view read by its tool | 49 of 49 read-back items pass in each revision; the Liberty models read up to 29.2 ps more input hold slack than flat timing at SS, a margin the integration notes give the chip (open, in the tool) | clean-signoff | d2c9830 |
-| `make signoff` from an empty folder | about 6 hours | 2 h 46 min from a clean clone, nothing else running: base verdict after 1 h 53 min, ECO verdict after 2 h 23 min, then both revisions' views | clean-signoff | d2c9830 |
-| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | clean-signoff (release runs) | 544bf46 |
+| 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, equiv and frozen among them; every figure as in run clean-signoff | release-1.1 | bef5b81 |
+| Base, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; every figure as in run clean-signoff | release-1.1 | bef5b81 |
+| Hand-off views read back | every view read by its tool | 87 of 87 read-back items pass in each revision | release-1.1 | bef5b81 |
+| Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model above the flat netlist's setup or hold slack, by port and edge, at SS and FF, under three sets of port conditions; largest pessimism 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), above 30 ps since the model's checks are single values over input transition; the rest 30.4 ps or less; no margin for the chip to add | release-1.1 | bef5b81 |
+| Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints at SS and FF; setup 4,915.87 and hold 21.08 ps at SS against sign-off's 4,916.05 and 21.08, 5,348.59 and 6.12 ps at FF against 5,347.67 and 6.12 | release-1.1 | bef5b81 |
+| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%); the DRT-1231 remedy failed on escaped names (fixed in 51cd29a), then worked; the router was stopped in its second pass and later killed for memory beside the release run; not routed, not checked | round2-trial | bef5b81 |
+| `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1 | bef5b81 |
+| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | release-1.1 (release runs) | bef5b81 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -87,49 +90,69 @@ those two change no output (entry clock gates taken as enables, `scan_en`
 low, the `write_second` miter started from zeros). It takes about 13
 minutes, so it runs outside CI.
 
-Signed off: both revisions give SIGNOFF PASS. Run clean-signoff ran
+Signed off: both revisions give SIGNOFF PASS. Run release-1.1 ran
 `make signoff SIGNOFF_FLAGS=--record` once in a clean clone of commit
-d2c9830 with an empty build folder and nothing else running, and it took
-2 h 46 min on this machine. The base routed to no violation in 56 minutes
-(29,312 after the first pass), its closing ECO swapped one buffer, and its
-whole sign-off gives SIGNOFF PASS with 27 checks passing: setup +31.5 ps
-at SS, hold +6.1 ps at FF, worst clock pin 43.5 ps at TT (limit 60) and
-port skew 16.8 ps. The clock slew that ran open in run base-rebuild
-(74.6 ps on 19 pins) is closed by the SRAM clock leaves and by the step
-after global routing that moves the 70 clock pins over 50 ps at SS onto
-19 new leaf buffers (`flow/grt_post.tcl`, run clock-leaf). The own scan
-shift, four-state and SLVT checks pass on both revisions. `signoff/pending`
-holds no item.
+bef5b81 with an empty build folder, and it took 3 h 27 min on this
+machine with other jobs beside it. Its base and 900 MHz databases repeat
+run clean-signoff's (the same router violations after each of the nine
+passes, and every sign-off figure the same). The base routed to no
+violation (29,312 after the first pass), its closing ECO swapped one
+buffer, and its whole sign-off gives SIGNOFF PASS with 27 checks passing:
+setup +31.5 ps at SS, hold +6.1 ps at FF, worst clock pin 43.5 ps at TT
+(limit 60) and port skew 16.8 ps. The own scan shift, four-state and SLVT
+checks pass on both revisions. `signoff/pending` holds no item.
 
 The 900 MHz revision starts at setup -13.5 ps on 20 endpoints at 1.111 ns.
 Round 1 swapped 34 cells to faster threshold voltages (0.042% of the
 81,749 cells) and took setup to +8.3 ps with hold at +6.1 ps; round 2
-found nothing to repair, so its routed path (incremental detailed routing
-with the DRT-1231 remedy) is still untried on a real edit. Its whole
-sign-off gives SIGNOFF PASS with 28 checks passing, equivalence and the
-frozen checks among them. The hand-off views of both revisions are built
-and read back with 49 of 49 items passing each. The Liberty models read
-up to 29.2 ps more input hold slack than flat timing at SS, since the tool
-writes its check arcs without derates and fills early and late delays
-from one table; the integration notes give the margins the chip must add,
-and this stays open.
+found nothing to repair. Its whole sign-off gives SIGNOFF PASS with 28
+checks passing, equivalence and the frozen checks among them.
 
-Release 1.0 is commit 544bf46, built by run clean-signoff at commit
-d2c9830; 544bf46 adds the run's record and the ECO goal's new cell count,
-and changes no design, constraint or flow file. In the
-project's checkout, on that run's build folder, `signoff run
-signoff/dmem.toml --release` gives `SIGNOFF PASS dmem: 29 passed` and
-`signoff run signoff/dmem_eco.toml --release` gives `SIGNOFF PASS
-dmem_eco: 30 passed`, with lock and record among the passed checks
-(antenna, rebuilt, levels and faults have nothing to judge, and the base
-freezes nothing). The base revision (865 MHz) and the 900 MHz revision
-are handed off with the views of `make views`, described in
-`doc/integration.rst`.
+Open: round 2's routed path (incremental detailed routing with the
+DRT-1231 remedy) has run on a real edit only in part (run round2-trial).
+With its margins raised on a variant of its own it edits 44 cells; its
+remedy failed on the router's escaped instance names, was fixed
+(51cd29a), and then took the named net's wires off and let the router
+pass the spot. The router, which needs about 40 GB, was stopped in its
+second pass and later killed for memory beside the release run, so the
+edit is not routed and sign-off's checks have not judged it.
+
+Views: each revision's hand-off views are read back with 87 of 87 items
+passing (run release-1.1). The Liberty models are held to flat timing:
+`flow/views/liberty_margins.py` folds each port's largest excess slack
+over three sets of port conditions, plus 0.5 ps, into the model that
+`write_timing_model` writes, with a second clock-to-output arc for the
+earliest delay, and the read-back fails any port that reads more slack
+in the model than in the flat netlist. The pessimism left is 30.4 ps or
+less for every kind but input setup and reset recovery, 38.9 ps and
+37.5 ps at SS, because the tool writes each check as one value for every
+input transition (integration notes, section 10.3); the chip adds no
+margin. The shift constraints hold `scan_en` on the loads of its tree
+instead of its port and leave the clock gates' test enable undecided,
+since OpenSTA otherwise passes no rising edge through the kit's clock
+gate; OpenSTA then times every endpoint in shift, within 2 ps of the
+whole sign-off's worst slack (section 9).
+
+Release 1.1 is commit bef5b81, built by run release-1.1 at that commit;
+the commits after it add the run's record and the documents and change
+no design, constraint, flow or view file. In the project's checkout, on
+that run's build folder, `signoff run signoff/dmem.toml --release` gives
+`SIGNOFF PASS dmem: 29 passed` and `signoff run signoff/dmem_eco.toml
+--release` gives `SIGNOFF PASS dmem_eco: 30 passed`, with lock and record
+among the passed checks (antenna, rebuilt, levels and faults have nothing
+to judge, and the base freezes nothing). Release 1.0 is commit 544bf46,
+built by run clean-signoff at commit d2c9830, with the same databases and
+sign-off figures, and with the views as they were then (49 read-back
+items each, models that needed the chip's margins, and 7,130 endpoints
+untimed by OpenSTA in shift). The base revision (865 MHz) and
+the 900 MHz revision are handed off with the views of `make views`,
+described in `doc/integration.rst`.
 
 The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all
-12 steps in 16 min 20 s from a clean clone of commit 2316bf0 with an
-empty build folder and an empty home folder on this machine, within the
-20 minutes aimed at.
+12 steps in 19 min 17 s from a clean clone of commit bef5b81 with an
+empty build folder and an empty home folder on this machine, beside the
+release run's detailed routing; alone they took 16 min 20 s (commit
+2316bf0).
 
 ## Tools
 
@@ -150,12 +173,13 @@ models (Debian package, installed by `make model-tools`).
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
 | `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
 | `make base-eco-dry` | the closing ECO's swaps, with nothing written |
-| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine (run clean-signoff), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
+| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine alone (run clean-signoff), 3 h 27 min with other jobs beside it (run release-1.1), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make proof-mutants` / `make proof-mutants-selftest` | proofs that the two mutants the benches leave alive change no output (about 13 minutes on one thread, outside CI); the self-test passes only when each check of the proofs fails on its bad input |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
-| `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen, slack, clocks and bench checks and the goals against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks |
-| `make views REVISION=base` / `REVISION=eco` | the hand-off views of a revision (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/REVISION`, each read back by the tool that uses it |
+| `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen, slack, clocks and bench checks and the goals against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks. `ECO900_VARIANT=NAME` writes the rounds into a variant of their own, and `ECO900_ROUTED_HOLD_MARGIN` and `ECO900_SLEW_MARGIN` set round 2's margins, for a trial that leaves the revision untouched |
+| `make views REVISION=base` / `REVISION=eco` | the hand-off views of a revision (GDS, LEF abstract, Liberty per corner held to flat timing, netlist, SPEF per corner, SDC per mode) in `build/views/REVISION`, each read back by the tool that uses it; needs the revision's whole sign-off in `build/signoff/`, whose slack each mode's constraints must match |
+| `make views-selftest REVISION=base` | the view read-back on three bad cases of `tests/cases/views_*`; passes only when each fails its item |
 | `make picture` | the floorplan picture `doc/dmem.png` from the final database |
 | `make place-timing-1111` | placed timing at the 900 MHz period |
 | `make timing-1111` | sign-off's slack check on the final database at the 900 MHz period, in `build/signoff/dmem-1111` |
