@@ -50,7 +50,7 @@ clean-signoff  ECO round 1   +8.3 (7)   0        +6.1    n/a        n/a         
 clean-signoff  ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        d2c9830
 clean-signoff  views         n/a        n/a      n/a     n/a        n/a          49 read-backs each    d2c9830
 views-margins  views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
-round2-trial   ECO round 2   +8.31 (7)  0        +10.02  n/a        1,512 (15)   stopped, pass 1       51cd29a
+round2-trial   ECO round 2   +8.31 (7)  0        +10.02  n/a        1,278 (15)   stopped (DRT-1231)    bef5b81
 release-1.1    sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        bef5b81
 release-1.1    ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        bef5b81
 release-1.1    views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
@@ -70,7 +70,7 @@ release-1.1    views         n/a        n/a      n/a     n/a        n/a         
 (12) Router violations after its second pass (64,713 after the first); most new markers are Rect Only on the wide clock wires.
 (13) No wide rule, with the clock step after global routing: clock pins over 55 ps at TT (50.9 ps at worst, 43.9 ps on a register).
 (14) make signoff from a clean clone: clock pins over 50 ps at SS after the clock step on global-route parasitics (49.8 ps at worst); routed, 43.5 ps at TT at worst.
-(15) Round 2 with its margins raised, on a variant of its own: setup and hold after repair, before routing; router violations after the first pass of its second attempt.
+(15) Round 2 with its margins raised, on a variant of its own: setup and hold after repair, before routing; router violations after the second pass of its second attempt.
 
 Records:
 

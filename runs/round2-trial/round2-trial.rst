@@ -18,7 +18,7 @@ The released revision's variant, ``eco900``, and its settings are not
 touched: round 1 keeps its hold margin of 5 ps (``ECO900_HOLD_MARGIN``),
 and round 2 takes its own (``ECO900_ROUTED_HOLD_MARGIN``, by default the
 same 5 ps). Result: round 2 edits 44 cells and its remedy for DRT-1231
-works once, but the router was never let finish. It is **not** routed to
+worked twice, but the router never finished. It is **not** routed to
 zero violations, and the sign-off checks on its database did not run.
 
 Choice of margins
@@ -75,15 +75,34 @@ the release run's detailed routing had written its database: the kernel
 killed the router for memory at 23:39:57 (38.6 GB resident), 13 minutes
 in, when the release run's whole sign-off started beside it.
 
+Fourth try, 01:07 UTC on 2026-12-23, commit bef5b81, 14 threads, alone on
+the machine: the first attempt stopped at the same pin as before and the
+remedy took the wires off ``bank\[14\].channel.input_data\[47\]``. The
+second attempt's passes left 1,512 violations (11 min 34 s) and 1,278
+(11 min 40 s), 43.0 GB at peak, and in its third pass the router stopped
+at another pin::
+
+    [ERROR DRT-1231] Pin bank\[8\].channel.queue.slot\[0\].entry_data\[23\]$_DFF_P_/D does not have access point
+    ECO: attempt 2: DRT-1231 at bank\[8\].channel.queue.slot\[0\].entry_data\[23\]$_DFF_P_/D, wires of bank\[8\].channel.input_data\[23\] taken off
+
+The third and last attempt started over from its first pass and was at
+50% of it (1,659 violations) when it was stopped at 01:57, before the
+session's end.
+
 Not done
 --------
 
+- The remedy works pin by pin: each DRT-1231 costs a whole new routing
+  attempt from the first pass, and a different queue-slot flop's D pin
+  (beside the inner SRAM columns) stopped the second attempt. With three
+  attempts allowed, the round may well stop with an error on a larger
+  edit. Taking off the wires of every net with a pin near the edited
+  cells before the first attempt, or more attempts, are the next things
+  to try; neither was run.
+
 - Round 2's routed path has not reached zero violations, and
   ``signoff run signoff/dmem_eco.toml --only equiv,frozen,slack,electrical,drc,lvs -D variant=eco900_trial``
-  has not run on it. The router needs about 40 GB and more than one pass
-  of 20 minutes over the whole die for an edit of 84 nets, so it has to
-  run with nothing else on the machine, about 1 h 30 min by the times
-  above.
-- The remedy took the wires off the named pin's net, and the second
-  attempt then passed the spot where the first had stopped; whether it
-  ends clean is not known.
+  has not run on it. The router needs about 43 GB and 11 to 21 minutes a
+  pass over the whole die for an edit of 84 nets, so it has to run with
+  nothing else on the machine, for more than the 50 minutes of the fourth
+  try.

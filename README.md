@@ -61,7 +61,7 @@ script is needed.
 | Hand-off views read back | every view read by its tool | 87 of 87 read-back items pass in each revision | release-1.1 | bef5b81 |
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model above the flat netlist's setup or hold slack, by port and edge, at SS and FF, under three sets of port conditions; largest pessimism 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), above 30 ps since the model's checks are single values over input transition; the rest 30.4 ps or less; no margin for the chip to add | release-1.1 | bef5b81 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints at SS and FF; setup 4,915.87 and hold 21.08 ps at SS against sign-off's 4,916.05 and 21.08, 5,348.59 and 6.12 ps at FF against 5,347.67 and 6.12 | release-1.1 | bef5b81 |
-| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%); the DRT-1231 remedy failed on escaped names (fixed in 51cd29a), then worked; the router was stopped in its second pass and later killed for memory beside the release run; not routed, not checked | round2-trial | bef5b81 |
+| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%); the DRT-1231 remedy failed on escaped names (fixed in 51cd29a), then worked twice, but each DRT-1231 restarts routing and a second pin stopped the second attempt after passes of 1,512 and 1,278 violations; the third attempt was stopped at the session's end; not routed, not checked | round2-trial | bef5b81 |
 | `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1 | bef5b81 |
 | Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | release-1.1 (release runs) | bef5b81 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
@@ -112,10 +112,12 @@ Open: round 2's routed path (incremental detailed routing with the
 DRT-1231 remedy) has run on a real edit only in part (run round2-trial).
 With its margins raised on a variant of its own it edits 44 cells; its
 remedy failed on the router's escaped instance names, was fixed
-(51cd29a), and then took the named net's wires off and let the router
-pass the spot. The router, which needs about 40 GB, was stopped in its
-second pass and later killed for memory beside the release run, so the
-edit is not routed and sign-off's checks have not judged it.
+(51cd29a), and then took the named net's wires off twice. Each DRT-1231
+starts routing again from its first pass (11 to 21 minutes a pass, about
+43 GB), and another queue-slot flop's pin stopped the second attempt
+after passes of 1,512 and 1,278 violations; the third attempt was
+stopped at the session's end. The edit is not routed and sign-off's
+checks have not judged it.
 
 Views: each revision's hand-off views are read back with 87 of 87 items
 passing (run release-1.1). The Liberty models are held to flat timing:
