@@ -184,38 +184,52 @@ foreach {name net} $touched {
 global_route -end_incremental
 
 # The router can stop with DRT-1231 (a pin without an access point) on nets
-# that were not touched, since it moves neighbouring wires too. The wires
-# of each net that it names are then taken off and it runs again. Its log
-# goes to a file for the duration, so that the pins can be read back.
-set router_log $::env(DMEM_ECO_OUTPUT).drt.log
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# that were not touched, since it routes the whole die again around the kept
+# wires. Taking off the wires of each net that it named and routing again
+# was tried on a real edit (run round2-trial): it passed each named pin, but
+# another queue-slot flop's D pin stopped the next attempt two passes later,
+# and each attempt starts from pass 0 again. So at the first DRT-1231 every
+# signal and clock wire is taken off, the global routes of this round kept,
+# and the die is routed from them as the flow routes it, with the flow's
+# bound on the router's passes. The router's log goes to a file while it
+# runs, so that the pins and its last violation count can be read back; a
+# route that ends with violations, or whose count cannot be read, stops the
+# round.
+proc eco_route {router_log arguments} {
     utl::redirectFileBegin $router_log
-    set failed [catch {detailed_route -output_drc $::env(DMEM_ECO_DRC) -verbose 1} message]
+    set failed [catch {detailed_route {*}$arguments} message]
     utl::redirectFileEnd
     set channel [open $router_log]
     set text [read $channel]
     close $channel
     puts $text
-    if {!$failed} { break }
-
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0 || $attempt == 3} { error "ECO: detailed routing stopped: $message" }
-    # The router prints the instance name with its brackets escaped, as the
-    # database may hold it; the name is looked up as printed, then without
-    # the escapes.
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set printed [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $printed]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $printed]] }
-        if {$inst eq "NULL"} { error "ECO: the router names $pin, which is no pin of the block" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net eq "NULL"} { continue }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        eco_say "attempt $attempt: DRT-1231 at $pin, wires of [$net getName] taken off"
-    }
+    return [list $failed $message $text]
 }
+
+set router_log $::env(DMEM_ECO_OUTPUT).drt.log
+set route_arguments [list -output_drc $::env(DMEM_ECO_DRC) -verbose 1]
+lassign [eco_route $router_log $route_arguments] failed message text
+if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} { error "ECO: detailed routing stopped: $message" }
+    foreach {match pin} $pins { eco_say "incremental routing stopped: DRT-1231 at $pin" }
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    eco_say "wires of all $destroyed routed signal and clock nets taken off; routing the die from the global routes"
+    lassign [eco_route $router_log [concat $route_arguments -droute_end_iter 20]] failed message text
+    if {$failed} { error "ECO: detailed routing from the global routes stopped: $message" }
+}
+set counts [regexp -all -inline {Number of violations = (\d+)\.} $text]
+if {[llength $counts] == 0} { error "ECO: the router's log gives no violation count" }
+eco_say "detailed routing: [expr {[llength $counts] / 2}] passes, [lindex $counts end] violations left"
+if {[lindex $counts end] != 0} { error "ECO: detailed routing left [lindex $counts end] violations" }
 
 filler_placement -prefix ECO900_FILL_ $::env(FILL_CELLS)
 check_placement
