@@ -183,53 +183,51 @@ foreach {name net} $touched {
 
 global_route -end_incremental
 
-# The router can stop with DRT-1231 (a pin without an access point) on nets
-# that were not touched, since it routes the whole die again around the kept
-# wires. Taking off the wires of each net that it named and routing again
-# was tried on a real edit (run round2-trial): it passed each named pin, but
-# another queue-slot flop's D pin stopped the next attempt two passes later,
-# and each attempt starts from pass 0 again. So at the first DRT-1231 every
-# signal and clock wire is taken off, the global routes of this round kept,
-# and the die is routed from them as the flow routes it, with the flow's
-# bound on the router's passes. The router's log goes to a file while it
-# runs, so that the pins and its last violation count can be read back; a
-# route that ends with violations, or whose count cannot be read, stops the
-# round.
-proc eco_route {router_log arguments} {
-    utl::redirectFileBegin $router_log
-    set failed [catch {detailed_route {*}$arguments} message]
-    utl::redirectFileEnd
-    set channel [open $router_log]
-    set text [read $channel]
-    close $channel
-    puts $text
-    return [list $failed $message $text]
+# The die is routed again from the global routes of this round, as the
+# flow routes it: with no fill and no wire, bounded by the flow's 20 passes.
+# Incremental detailed routing around the kept wires was tried on a real
+# edit (run round2-trial): it stopped with DRT-1231 (a pin without an access
+# point) on queue-slot flops that the edit did not touch, taking off the
+# named nets' wires met a new such pin each attempt, and a second router run
+# in the same session started from the 617 violations that the stopped one
+# had counted and still counted 617 after its 20 passes. The router's log
+# goes to a file while it runs, so that its last violation count can be read
+# back; a route that ends with violations, or whose count cannot be read,
+# stops the round, and its database is written beside the result for a look.
+set fill_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+    }
 }
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+eco_say "the other $fill_removed fill cells and the wires of $destroyed signal and clock nets taken off"
 
 set router_log $::env(DMEM_ECO_OUTPUT).drt.log
-set route_arguments [list -output_drc $::env(DMEM_ECO_DRC) -verbose 1]
-lassign [eco_route $router_log $route_arguments] failed message text
-if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} { error "ECO: detailed routing stopped: $message" }
-    foreach {match pin} $pins { eco_say "incremental routing stopped: DRT-1231 at $pin" }
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    eco_say "wires of all $destroyed routed signal and clock nets taken off; routing the die from the global routes"
-    lassign [eco_route $router_log [concat $route_arguments -droute_end_iter 20]] failed message text
-    if {$failed} { error "ECO: detailed routing from the global routes stopped: $message" }
-}
+utl::redirectFileBegin $router_log
+set failed [catch {detailed_route -output_drc $::env(DMEM_ECO_DRC) -droute_end_iter 20 -verbose 1} message]
+utl::redirectFileEnd
+set channel [open $router_log]
+set text [read $channel]
+close $channel
+puts $text
+if {$failed} { error "ECO: detailed routing stopped: $message" }
 set counts [regexp -all -inline {Number of violations = (\d+)\.} $text]
 if {[llength $counts] == 0} { error "ECO: the router's log gives no violation count" }
 eco_say "detailed routing: [expr {[llength $counts] / 2}] passes, [lindex $counts end] violations left"
-if {[lindex $counts end] != 0} { error "ECO: detailed routing left [lindex $counts end] violations" }
+if {[lindex $counts end] != 0} {
+    write_db $::env(DMEM_ECO_OUTPUT).unclean.odb
+    error "ECO: detailed routing left [lindex $counts end] violations, database in $::env(DMEM_ECO_OUTPUT).unclean.odb"
+}
 
 filler_placement -prefix ECO900_FILL_ $::env(FILL_CELLS)
 check_placement
