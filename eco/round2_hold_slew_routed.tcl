@@ -100,46 +100,20 @@ if {$changed == 0} {
     exit
 }
 
-# Fill cells are taken out only beside the new and resized cells, one row
-# up and down and DMEM_ECO_FILL_WINDOW um to each side, so that few start
-# cells are removed; the rest of the fill stays where it was.
-set window [expr {int($::env(DMEM_ECO_FILL_WINDOW) * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill_rows [dict create]
+# All fill cells are taken out before legalisation, since the die is
+# routed again with no fill, as the flow routes it, and filled after
+# routing. The placer reads its grid at legalisation: with the fill taken
+# out after it, filler_placement saw only the holes left beside the new
+# cells and placed 749 fill cells where 137,033 had stood (run
+# round2-trial).
+set fill_removed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        dict lappend fill_rows [lindex [$inst getLocation] 1] $inst
+        odb::dbInst_destroy $inst
+        incr fill_removed
     }
 }
-set edited {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {LOCKED FIRM}} { continue }
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
-    lappend edited $inst
-}
-set removed 0
-foreach inst $edited {
-    set box [$inst getBBox]
-    set left   [expr {[$box xMin] - $window}]
-    set right  [expr {[$box xMax] + $window}]
-    set bottom [expr {[$box yMin] - $row_height}]
-    set top    [expr {[$box yMax] + $row_height}]
-    dict for {y fillers} $fill_rows {
-        if {$y < $bottom || $y >= $top} { continue }
-        set kept {}
-        foreach filler $fillers {
-            set fill_box [$filler getBBox]
-            if {[$fill_box xMax] > $left && [$fill_box xMin] < $right} {
-                odb::dbInst_destroy $filler
-                incr removed
-            } else {
-                lappend kept $filler
-            }
-        }
-        dict set fill_rows $y $kept
-    }
-}
-eco_say "$removed fill cells taken out beside them"
+eco_say "$fill_removed fill cells taken out"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -184,7 +158,8 @@ foreach {name net} $touched {
 global_route -end_incremental
 
 # The die is routed again from the global routes of this round, as the
-# flow routes it: with no fill and no wire, bounded by the flow's 20 passes.
+# flow routes it: with no fill (taken out above) and no wire, bounded by
+# the flow's 20 passes.
 # Incremental detailed routing around the kept wires was tried on a real
 # edit (run round2-trial): it stopped with DRT-1231 (a pin without an access
 # point) on queue-slot flops that the edit did not touch, taking off the
@@ -194,13 +169,6 @@ global_route -end_incremental
 # goes to a file while it runs, so that its last violation count can be read
 # back; a route that ends with violations, or whose count cannot be read,
 # stops the round, and its database is written beside the result for a look.
-set fill_removed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        odb::dbInst_destroy $inst
-        incr fill_removed
-    }
-}
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
@@ -210,7 +178,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-eco_say "the other $fill_removed fill cells and the wires of $destroyed signal and clock nets taken off"
+eco_say "the wires of $destroyed signal and clock nets taken off"
 
 set router_log $::env(DMEM_ECO_OUTPUT).drt.log
 utl::redirectFileBegin $router_log

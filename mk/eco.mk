@@ -15,8 +15,7 @@ ECO900_LAST         := $(lastword $(ECO900_CHAIN))
 
 # Period in ps, setup slack that a round aims at, hold slack that a swap or
 # repair must leave, and for a routed round its own hold margin, the slew
-# margin in percent of the limit and the width in um beside each new cell
-# from which fill cells are taken out. ECO900_VARIANT names the variant that
+# margin in percent of the limit. ECO900_VARIANT names the variant that
 # the rounds write, so that a trial with other margins has folders of its
 # own and leaves the revision's untouched.
 ECO900_PERIOD_PS    := 1111
@@ -24,11 +23,9 @@ ECO900_SETUP_MARGIN ?= 10
 ECO900_HOLD_MARGIN  ?= 5
 ECO900_ROUTED_HOLD_MARGIN ?= $(ECO900_HOLD_MARGIN)
 ECO900_SLEW_MARGIN  ?= 10
-ECO900_FILL_WINDOW  ?= 2.0
 ECO900_ENV = CORE_CLK_PERIOD_PS=$(ECO900_PERIOD_PS) DMEM_ECO_SETUP_MARGIN=$(ECO900_SETUP_MARGIN) \
 	DMEM_ECO_HOLD_MARGIN=$(ECO900_HOLD_MARGIN) DMEM_ECO_ROUTED_HOLD_MARGIN=$(ECO900_ROUTED_HOLD_MARGIN) \
-	DMEM_ECO_SLEW_MARGIN=$(ECO900_SLEW_MARGIN) \
-	DMEM_ECO_FILL_WINDOW=$(ECO900_FILL_WINDOW)
+	DMEM_ECO_SLEW_MARGIN=$(ECO900_SLEW_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Content stamps
