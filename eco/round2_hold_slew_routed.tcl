@@ -169,6 +169,13 @@ global_route -end_incremental
 # goes to a file while it runs, so that its last violation count can be read
 # back; a route that ends with violations, or whose count cannot be read,
 # stops the round, and its database is written beside the result for a look.
+#
+# Known to fail sign-off (run round2-trial, 44 cells edited): this router
+# run stores none of the small M2 patches that the flow's router stage
+# stores, so the deck finds short V1 enclosures and corner spacings and 13
+# wire ends are lost in the GDS; and with the whole die routed again, hold
+# at FF missed by 4.1 ps after the repair above. Not fit for use until a
+# routed edit passes sign-off.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }

@@ -51,6 +51,7 @@ clean-signoff  ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)       
 clean-signoff  views         n/a        n/a      n/a     n/a        n/a          49 read-backs each    d2c9830
 views-margins  views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
 round2-trial   ECO round 2   +8.31 (7)  0        +10.02  n/a        1,278 (15)   stopped (DRT-1231)    bef5b81
+round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (17)       3 checks fail (18)    3ef3416
 release-1.1    sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        bef5b81
 release-1.1    ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        bef5b81
 release-1.1    views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
@@ -71,6 +72,9 @@ release-1.1    views         n/a        n/a      n/a     n/a        n/a         
 (13) No wide rule, with the clock step after global routing: clock pins over 55 ps at TT (50.9 ps at worst, 43.9 ps on a register).
 (14) make signoff from a clean clone: clock pins over 50 ps at SS after the clock step on global-route parasitics (49.8 ps at worst); routed, 43.5 ps at TT at worst.
 (15) Round 2 with its margins raised, on a variant of its own: setup and hold after repair, before routing; router violations after the second pass of its second attempt.
+(16) Round 2 routed as the flow routes, on the same variant: the round's own setup at SS and 1.111 ns after routing; hold is sign-off's at FF.
+(17) Router violations at the end; sign-off's deck check fails (23,212 V1 enclosures short of M2, 2,167 corner spacings in 97 windows).
+(18) 44 cells edited and the die routed again in 7 passes; equiv, frozen and electrical pass; slack (hold -4.1 ps at FF on one scan input), drc and lvs (13 M2 wire ends missing from the GDS) fail.
 
 Records:
 
@@ -131,8 +135,11 @@ Records:
   let OpenSTA time through the clock gates, and the views' self-test, on
   run clean-signoff's databases.
 - ``round2-trial/round2-trial.rst``: round 2 made to edit on a variant of
-  its own; the DRT-1231 remedy's fix, and the router stopped before it
-  ended.
+  its own; the incremental routing and its DRT-1231 remedy, which never
+  finished, then the die routed again as the flow routes it, to 0
+  violations, with sign-off's checks on the result (slack, drc and lvs
+  fail),
+  and the released revision's rounds run again with no change.
 - ``release-1.1/release-1.1.rst``: make signoff from a clean clone for
   release 1.1, its stage times, both whole sign-offs, the views with the
   models' pessimism, and the release runs.

@@ -61,7 +61,7 @@ script is needed.
 | Hand-off views read back | every view read by its tool | 87 of 87 read-back items pass in each revision | release-1.1 | bef5b81 |
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model above the flat netlist's setup or hold slack, by port and edge, at SS and FF, under three sets of port conditions; largest pessimism 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), above 30 ps since the model's checks are single values over input transition; the rest 30.4 ps or less; no margin for the chip to add | release-1.1 | bef5b81 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints at SS and FF; setup 4,915.87 and hold 21.08 ps at SS against sign-off's 4,916.05 and 21.08, 5,348.59 and 6.12 ps at FF against 5,347.67 and 6.12 | release-1.1 | bef5b81 |
-| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%); the DRT-1231 remedy failed on escaped names (fixed in 51cd29a), then worked twice, but each DRT-1231 restarts routing and a second pin stopped the second attempt after passes of 1,512 and 1,278 violations; the third attempt was stopped at the session's end; not routed, not checked | round2-trial | bef5b81 |
+| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads); equiv, frozen, electrical pass; **slack fails** (hold -4.1 ps at FF, one scan input), **drc fails** (23,212 V1 enclosures short of M2 and 2,167 corner spacings: the router run inside the round stores none of the 160,313 patches that the flow's router stage stores) and **lvs fails** (13 M2 wire ends missing from the GDS) | round2-trial | 3ef3416 |
 | `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1 | bef5b81 |
 | Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | release-1.1 (release runs) | bef5b81 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
@@ -108,16 +108,25 @@ Round 1 swapped 34 cells to faster threshold voltages (0.042% of the
 found nothing to repair. Its whole sign-off gives SIGNOFF PASS with 28
 checks passing, equivalence and the frozen checks among them.
 
-Open: round 2's routed path (incremental detailed routing with the
-DRT-1231 remedy) has run on a real edit only in part (run round2-trial).
-With its margins raised on a variant of its own it edits 44 cells; its
-remedy failed on the router's escaped instance names, was fixed
-(51cd29a), and then took the named net's wires off twice. Each DRT-1231
-starts routing again from its first pass (11 to 21 minutes a pass, about
-43 GB), and another queue-slot flop's pin stopped the second attempt
-after passes of 1,512 and 1,278 violations; the third attempt was
-stopped at the session's end. The edit is not routed and sign-off's
-checks have not judged it.
+Open: round 2's routed path fails sign-off on a real edit (run
+round2-trial). With its margins raised on a variant of its own, round 2
+edits 44 cells. Incremental routing around the kept wires never
+finished: the router stopped with DRT-1231 on untouched queue-slot flops,
+taking off the named nets' wires met a new such pin each attempt, and a
+second router run in the same session kept the stopped one's 617
+violations through 20 passes. Round 2 now takes off all fill and every
+wire after its global routes and routes the die as the flow does (commits
+85f5040 and 3ef3416): 0 violations after 7 passes in 58 minutes on 12
+threads (40.6 GB). On that database sign-off's equiv, frozen and
+electrical checks pass, but slack fails (hold -4.1 ps at FF on one scan
+input, since routing the whole die again moves every net's parasitics
+after the round's hold repair), drc fails (23,212 V1 enclosures short of
+M2, and corner spacings on M2 and M3: the router run inside the round
+stores none of the small patches that the flow's router stage stores)
+and lvs fails (13 M2 wire ends written as 3 nm steps, which the GDS
+stream joins away). Round 2's routed path is not fit for use. Round 2
+makes no edit in the released revision, whose rounds, run again at
+3ef3416, give release 1.1's database byte for byte.
 
 Views: each revision's hand-off views are read back with 87 of 87 items
 passing (run release-1.1). The Liberty models are held to flat timing:
