@@ -170,12 +170,11 @@ global_route -end_incremental
 # back; a route that ends with violations, or whose count cannot be read,
 # stops the round, and its database is written beside the result for a look.
 #
-# Known to fail sign-off (run round2-trial, 44 cells edited): this router
-# run stores none of the small M2 patches that the flow's router stage
-# stores, so the deck finds short V1 enclosures and corner spacings and 13
-# wire ends are lost in the GDS; and with the whole die routed again, hold
-# at FF missed by 4.1 ps after the repair above. Not fit for use until a
-# routed edit passes sign-off.
+# Known to fail sign-off (run round2-trial, 44 cells edited): with the
+# whole die routed again, hold at FF missed by 4.1 ps after the repair
+# above; and the database, then written after extraction, held none of the
+# router's patches (see below; the order is fixed, not yet routed again).
+# Not fit for use until a routed edit passes sign-off.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
@@ -214,13 +213,19 @@ if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
 # Parasitics and result
 # ------------------------------------------------------------------------------
 
+# The database is written before extraction: extract_parasitics takes the
+# router's patches (the small RECT pieces, such as M2 end caps beside V1)
+# out of the wires in memory. Written after it, round 2's routed database
+# held none of them, and sign-off's deck found 23,212 short V1 enclosures
+# (run round2-trial); on the kit's gcd example the DEF held 507 patches
+# before extraction and none after it.
+write_db $::env(DMEM_ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(DMEM_ECO_OUTPUT).sdc
+eco_say "wrote $::env(DMEM_ECO_OUTPUT).odb"
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(DMEM_ECO_OUTPUT).spef
 read_spef -corner slow $::env(DMEM_ECO_OUTPUT).spef
 read_spef -corner fast $::env(DMEM_ECO_OUTPUT).spef
 eco_report "after routing and extraction"
-
-write_db $::env(DMEM_ECO_OUTPUT).odb
-write_sdc -no_timestamp $::env(DMEM_ECO_OUTPUT).sdc
-eco_say "wrote $::env(DMEM_ECO_OUTPUT).odb"
