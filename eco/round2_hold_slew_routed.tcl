@@ -172,9 +172,8 @@ global_route -end_incremental
 #
 # Known to fail sign-off (run round2-trial, 44 cells edited): with the
 # whole die routed again, hold at FF missed by 4.1 ps after the repair
-# above; and the database, then written after extraction, held none of the
-# router's patches (see below; the order is fixed, not yet routed again).
-# Not fit for use until a routed edit passes sign-off.
+# above, while equiv, frozen, electrical, drc and lvs passed. Not fit for
+# use until a routed edit passes sign-off.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }

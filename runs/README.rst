@@ -52,6 +52,7 @@ clean-signoff  views         n/a        n/a      n/a     n/a        n/a         
 views-margins  views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
 round2-trial   ECO round 2   +8.31 (7)  0        +10.02  n/a        1,278 (15)   stopped (DRT-1231)    bef5b81
 round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (17)       3 checks fail (18)    3ef3416
+round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (4)        slack fails (19)      0247243
 release-1.1    sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        bef5b81
 release-1.1    ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        bef5b81
 release-1.1    views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
@@ -75,6 +76,7 @@ release-1.1    views         n/a        n/a      n/a     n/a        n/a         
 (16) Round 2 routed as the flow routes, on the same variant: the round's own setup at SS and 1.111 ns after routing; hold is sign-off's at FF.
 (17) Router violations at the end; sign-off's deck check fails (23,212 V1 enclosures short of M2, 2,167 corner spacings in 97 windows).
 (18) 44 cells edited and the die routed again in 7 passes; equiv, frozen and electrical pass; slack (hold -4.1 ps at FF on one scan input), drc and lvs (13 M2 wire ends missing from the GDS) fail.
+(19) The same route with the database written before extraction: equiv, frozen, electrical, drc and lvs pass; slack fails (hold -4.1 ps at FF on one scan input).
 
 Records:
 
@@ -137,8 +139,8 @@ Records:
 - ``round2-trial/round2-trial.rst``: round 2 made to edit on a variant of
   its own; the incremental routing and its DRT-1231 remedy, which never
   finished, then the die routed again as the flow routes it, to 0
-  violations, with sign-off's checks on the result (slack, drc and lvs
-  fail),
+  violations, with sign-off's checks on the result (slack fails; drc
+  and lvs passed once the database was written before extraction),
   and the released revision's rounds run again with no change.
 - ``release-1.1/release-1.1.rst``: make signoff from a clean clone for
   release 1.1, its stage times, both whole sign-offs, the views with the

@@ -3,8 +3,8 @@
 .. ============================================================================
 
 =========================================================================
-Run round2-trial: round 2 on a real edit, routed clean, three checks fail
-=========================================================================
+Run round2-trial: round 2 on a real edit, routed clean, hold fails by 4.1 ps
+============================================================================
 
 Round 2 (``eco/round2_hold_slew_routed.tcl``) made no edit in the 900 MHz
 revision, so its routed path had never run. This run makes it edit, on a
@@ -19,13 +19,14 @@ touched: round 1 keeps its hold margin of 5 ps (``ECO900_HOLD_MARGIN``),
 and round 2 takes its own (``ECO900_ROUTED_HOLD_MARGIN``, by default the
 same 5 ps).
 
-Result, at commit 3ef3416: round 2 edits 44 cells, and the die routes to
-0 router violations in 7 passes. Of sign-off's checks on the routed
-database, equiv, frozen and electrical pass, and slack, drc and lvs
-**fail**: hold at FF misses by 4.1 ps on one scan input; the deck finds
-23,212 V1 enclosures short of M2 and 2,167 corner spacings in the 97
-windows that it ran; and 13 short M2 wire ends of the database are not
-in the GDS. Round 2's routed path is therefore not fit for use.
+Result, at commit 0247243 (eighth try): round 2 edits 44 cells, and the
+die routes to 0 router violations in 7 passes. Of sign-off's checks on
+the routed database, equiv, frozen, electrical, drc and lvs pass, and
+slack **fails**: hold at FF misses by 4.1 ps on one scan input, since
+routing the whole die again moves every net's parasitics after the
+round's hold repair. Round 2's routed path is therefore not fit for use
+yet. At the seventh try, drc and lvs failed as well, because the round
+wrote its database after extraction; that is fixed.
 
 Choice of margins
 -----------------
@@ -184,19 +185,47 @@ What the failures show
 - DRC: the flow's router stores its small M2 pieces (end caps beside
   V1 and the like) as patches: the released revision's DEF holds 160,313
   of them (``RECT ( -23 -9 0 9 )`` and such), and so does the base's
-  ``5_2_route.odb`` straight after its router stage. The database of the
-  router run inside round 2 holds none, and the deck's 23,212 short V1
-  enclosures and the corner spacings on M2 and M3 lie where such pieces
-  would be. Why the router, run from the round's session, leaves them
-  out was not found: its arguments differ from the flow stage's only in
-  the maze log and the per-pass reports, and the log lines of the two
-  runs differ only in counts.
+  ``5_2_route.odb`` straight after its router stage. Round 2's routed
+  database held none, and the deck's 23,212 short V1 enclosures and the
+  corner spacings on M2 and M3 are the kind of marker that such pieces
+  prevent. Cause: round 2 wrote its database after ``extract_parasitics``,
+  and extraction takes the patches out of the wires in memory. The probe
+  ``patches_probe.tcl`` (in this folder) shows it on the flow's gcd
+  example for the kit: its DEF holds 507 patches after routing, after
+  fill and after the supply connections, and none after extraction.
+  Commit 0247243 writes round 2's database before extraction.
 - GDS: the 13 places are wire ends that the router wrote as a short M2
   step with no extension, for example ``( 118560 * ) ( 118557 * 0 )`` in
   the DEF at the net ``_001021_``. KLayout's DEF reader joins such paths
   ("Joining path (or parts of it) because of short-edged begin or end
   segments", 13 warnings in the GDS merge log), and the joined shapes
   differ from the database's.
+
+Eighth try
+----------
+
+Eighth try, 06:40 UTC, commit 0247243 (database written before
+extraction), 12 threads; round 1's result was kept, since its stamp did
+not change. Round 2 repeated the seventh try's route exactly (29,329,
+4,704, 3,235, 82, 3, 3 and 0 violations; setup +12.53 ps and hold
+-4.15 ps in its own timing), and its DEF now holds 159,829 patches; the
+GDS merge log has no "Joining path" warning. Round 2 ended at 07:52:47.
+Sign-off's checks, 14 threads, 6 min 58 s::
+
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  electrical   13 of 13 items passed, 161 s
+    FAIL  slack        40 of 42 items passed, 162 s
+            fail hold/func/FF: -0.004149 ns (at least 0), request_xbar.row2[7]$_DFFE_PP_/QN to bank[4].channel.queue.slot[1].entry_data[3]$_DFF_P_/SI; 1 of 30082 endpoints miss, by 0.004149 ns in all
+            fail hold/shift/FF: -0.004149 ns (at least 0), request_xbar.row2[7]$_DFFE_PP_/QN to bank[4].channel.queue.slot[1].entry_data[3]$_DFF_P_/SI; 1 of 30082 endpoints miss, by 0.004149 ns in all
+    PASS  frozen       10 of 10 items passed, 168 s
+    PASS  lvs          7 of 7 items passed, 241 s
+    PASS  drc          3 of 3 items passed, 414 s
+            note: the deck ran on 97 of the die's 484 windows; --seed draws others
+    figures: period_ns=1.111 setup_slack_ns=0.012533 hold_slack_ns=-0.004149
+    SIGNOFF FAIL dmem_eco (not signed off): 5 passed; failed: slack; not run: ...
+
+So the 13 lost wire ends and the deck's markers came from the missing
+patches, and the hold miss is what is left.
 
 Released revision
 -----------------
@@ -212,14 +241,11 @@ same length as run clean-signoff's and differs from it only inside its
 Not done
 --------
 
-- Round 2's routed path fails sign-off on a real edit (hold at FF by
-  4.1 ps, 23,212 short V1 enclosures and other deck markers, and 13 M2
-  wire ends that the GDS loses). It must not be used until these are
-  fixed and a routed edit passes these checks.
-- The next things to try: write the round's edited database before
-  routing and route it with the flow's own router stage in a process of
-  its own, which stores its patches; and a hold margin that covers the
-  change from routing the die again, or a hold repair after routing.
-  None of them was run.
+- Round 2's routed path fails sign-off's slack check on a real edit
+  (hold at FF by 4.1 ps on one scan input). It must not be used until a
+  routed edit passes these checks.
+- The next things to try for hold: a hold margin that covers the change
+  from routing the die again, or a hold repair after routing followed by
+  incremental routing of the repaired nets. Neither was run.
 - The router needs about 41 GB and an hour for this die, so each try must
   run with nothing else heavy on the machine.

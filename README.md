@@ -61,7 +61,7 @@ script is needed.
 | Hand-off views read back | every view read by its tool | 87 of 87 read-back items pass in each revision | release-1.1 | bef5b81 |
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model above the flat netlist's setup or hold slack, by port and edge, at SS and FF, under three sets of port conditions; largest pessimism 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), above 30 ps since the model's checks are single values over input transition; the rest 30.4 ps or less; no margin for the chip to add | release-1.1 | bef5b81 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints at SS and FF; setup 4,915.87 and hold 21.08 ps at SS against sign-off's 4,916.05 and 21.08, 5,348.59 and 6.12 ps at FF against 5,347.67 and 6.12 | release-1.1 | bef5b81 |
-| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads); equiv, frozen, electrical pass; **slack fails** (hold -4.1 ps at FF, one scan input), **drc fails** (23,212 V1 enclosures short of M2 and 2,167 corner spacings: the router run inside the round stores none of the 160,313 patches that the flow's router stage stores) and **lvs fails** (13 M2 wire ends missing from the GDS) | round2-trial | 3ef3416 |
+| Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
 | `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1 | bef5b81 |
 | Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | release-1.1 (release runs) | bef5b81 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
@@ -124,7 +124,12 @@ after the round's hold repair), drc fails (23,212 V1 enclosures short of
 M2, and corner spacings on M2 and M3: the router run inside the round
 stores none of the small patches that the flow's router stage stores)
 and lvs fails (13 M2 wire ends written as 3 nm steps, which the GDS
-stream joins away). Round 2's routed path is not fit for use. Round 2
+stream joins away). The patches were lost because the round wrote its
+database after `extract_parasitics`, which takes them out of the wires
+in memory (shown on the kit's gcd example by `runs/round2-trial/patches_probe.tcl`);
+commit 0247243 writes it before, and with that the same route passes
+drc and lvs (159,829 patches); slack still fails on the hold miss. Round
+2's routed path is not fit for use until a routed edit passes. Round 2
 makes no edit in the released revision, whose rounds, run again at
 3ef3416, give release 1.1's database byte for byte.
 
