@@ -79,6 +79,7 @@ module dmem_store_buffer (
     reg            drain_valid0;
     reg            drain_valid1;
     reg            hold_state;
+    reg            hold_oldest;
     reg  [3:0]     head_wait;
     reg            head_old;
 
@@ -477,23 +478,30 @@ module dmem_store_buffer (
     // ------------------------------------------------------------------------
     // Hold state and counter events
     // ------------------------------------------------------------------------
+    // held0 and held1 give the drains priority (Ports and Registers 3.3).
+    // HOLD_CYCLES counts the cycles in which the oldest load in the check
+    // stage is covered on some but not all of its lanes: the slot-0 load if
+    // there is one, else the slot-1 load, whether or not it has its turn.
     wire held0 = load0 & hold0;
     wire held1 = load1 & hold1 & turn1 & (!load0 | (grant0 & !hold0));
+    wire oldest_held = load0 ? hold0 : (load1 & hold1);
 
     reg  [1:0] forward_count;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             hold_state    <= 1'b0;
+            hold_oldest   <= 1'b0;
             forward_count <= 2'd0;
         end else begin
             hold_state    <= held0 | held1;
+            hold_oldest   <= oldest_held;
             forward_count <= {1'b0, rob_forward[0]} + {1'b0, rob_forward[1]};
         end
     end
 
     assign forward_event = forward_count;
-    assign hold_event    = hold_state;
+    assign hold_event    = hold_oldest;
 
 endmodule
 

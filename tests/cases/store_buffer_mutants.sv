@@ -320,6 +320,7 @@ module store_buffer_mutants (
                        & (mutant.store_buffer.drain_valid0 == reference.store_buffer.drain_valid0)
                        & (mutant.store_buffer.drain_valid1 == reference.store_buffer.drain_valid1)
                        & (mutant.store_buffer.hold_state == reference.store_buffer.hold_state)
+                       & (mutant.store_buffer.hold_oldest == reference.store_buffer.hold_oldest)
                        & (mutant.store_buffer.head_wait == reference.store_buffer.head_wait)
                        & (mutant.store_buffer.head_old == reference.store_buffer.head_old)
                        & (mutant.store_buffer.forward_count == reference.store_buffer.forward_count)
