@@ -71,8 +71,10 @@ the reset has arrived, within 24 ``csr_clk`` cycles.
 While the core domain is held in reset, the register port keeps answering.
 Counter reads return 0, their reset value, without waiting for a snapshot,
 so a master that reads status before it releases the core is never
-blocked. A read waiting when ``core_rst_n`` falls completes within six
-``csr_clk`` cycles.
+blocked. A read waiting when ``core_rst_n`` falls completes within 6
+``csr_clk`` cycles of the fall when ``core_rst_n`` stays low for two
+``csr_clk`` periods or more, and otherwise within 24 ``csr_clk`` cycles of
+the release.
 
 
 4. DMA port and reset

@@ -467,10 +467,12 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` and holds them until a cycle in which ``csr_ack`` is high.
 That cycle completes the transfer, and for a read ``csr_rdata`` is valid in
 it. ``csr_ack`` comes from a flop and is high for exactly one cycle per
-transfer, at the earliest in the cycle after ``csr_req`` rises. A new
-request may start in the following cycle. ``csr_ack`` is low while the
-register domain is in reset, with the edges of section 6.1. ``csr_rdata``
-has no meaning in a cycle without ``csr_ack``.
+transfer, at the earliest in the cycle after ``csr_req`` rises. Every
+transfer is acknowledged in the cycle after its request starts, except as
+section 6 gives around a reset. A new request may start in the following
+cycle. ``csr_ack`` is low while the register domain is in reset, with the
+edges of section 6.1. ``csr_rdata`` has no meaning in a cycle without
+``csr_ack``.
 
 A write to a read-only or unmapped register is acknowledged and ignored.
 A read of an unmapped index returns 0.
@@ -497,13 +499,13 @@ Index  Name               Access  Reset            Meaning
 other  reserved           RO      0                reads 0, writes ignored
 =====  =================  ======  ===============  ===================================================
 
-``WATERMARK`` is reset by the register-domain reset. A write of a value
-above 16 stores 16, and bits 31 to 5 read as 0. The counters count
-``core_clk`` events in the core domain and are cleared by the core-domain
-reset. A load or store counts at the edge at which it is accepted, one per
-valid slot. ``STALL_CYCLES`` does not count the cycles in which
-``issue_stall`` is high because of a reset.
-Every count includes its event one ``core_clk`` cycle after it.
+``WATERMARK`` is reset by the register-domain reset. A write whose
+``csr_wdata``, as a 32-bit number, is above 16 stores 16, and bits 31 to 5
+read as 0. The counters count ``core_clk`` events in the core domain and
+are cleared by the core-domain reset. A load or store counts at the edge at
+which it is accepted, one per valid slot. ``STALL_CYCLES`` does not count
+the cycles in which ``issue_stall`` is high because of a reset. Every count
+includes its event one ``core_clk`` cycle after it.
 
 5.3 Crossing
 ------------
@@ -512,13 +514,14 @@ The register domain and the core domain exchange values by two four-phase
 handshakes with held data, which repeat continuously. One carries
 ``WATERMARK`` to the core domain, where the drain priority uses the core
 copy. The other carries a snapshot of the six counters to the register
-domain. A counter read returns the latest snapshot received, which is
-stale by at most one round. A testbench must accept any counter value
-between the true count at the last snapshot and the true count at the
-read. Around a core reset the window is wider, and while the core domain
-is in reset counter reads return 0 (6.2). In a quiet period the
-read equals the true count 24 ``csr_clk`` cycles after the last event. A
-write of ``WATERMARK`` reaches the core copy within the same 24 cycles.
+domain. A counter read returns the latest snapshot received, which the
+counters held at most 14 ``csr_clk`` cycles before ``csr_ack``. A testbench
+must accept any counter value between the true count at the last snapshot
+and the true count at the read. Around a core reset the window is wider,
+and while the core domain is in reset counter reads return 0 (6.2). In a
+quiet period the read equals the true count 24 ``csr_clk`` cycles after the
+last event. A write of ``WATERMARK`` reaches the core copy within the same
+24 cycles.
 
 The bound of 24 ``csr_clk`` cycles holds with ``core_clk`` at 1.156 ns or
 faster and ``csr_clk`` at 10 ns.
@@ -577,20 +580,21 @@ packet presented in the first cycle in which ``issue_stall`` is low is
 accepted, and so is a DMA request presented in the first cycle in which
 ``dma_req_ready`` is high.
 
-The register domain keeps running, and its ``WATERMARK`` value is kept.
-It sees the core reset, and a counter read that waits for a snapshot when
+The register domain keeps running, and its ``WATERMARK`` value is kept. It
+sees the core reset, and a counter read that waits for a snapshot when
 ``core_rst_n`` falls is acknowledged within 6 ``csr_clk`` cycles of the
-fall. From then on until the register domain sees the release, at most 4
-``csr_clk`` cycles after ``core_rst_n`` rises, every read is acknowledged
-in the cycle after the request. The counters read 0, and ``ID`` and
-``WATERMARK`` read as always. Writes are acknowledged as usual. Before the
-register domain sees the reset, a counter read may return a snapshot taken
-at any time up to the assertion of the reset. Once a counter read has
-returned 0, no read returns a count made before the reset, and after the
-release counter reads wait for a snapshot of the counts made after it.
-Within 24 ``csr_clk`` cycles after the reset is released the counter
-values read reach the counts made after the reset, and the core copy of
-``WATERMARK`` equals the register value.
+fall when ``core_rst_n`` stays low for two ``csr_clk`` periods or more, and
+otherwise within 24 ``csr_clk`` cycles of the release. From then on until
+the register domain sees the release, at most 4 ``csr_clk`` cycles after
+``core_rst_n`` rises, every read is acknowledged in the cycle after the
+request. The counters read 0, and ``ID`` and ``WATERMARK`` read as always.
+Writes are acknowledged as usual. Before the register domain sees the
+reset, a counter read may return a snapshot taken at any time up to the
+assertion of the reset. Once a counter read has returned 0, no read returns
+a count made before the reset, and after the release counter reads wait for
+a snapshot of the counts made after it. Within 24 ``csr_clk`` cycles after
+the reset is released the counter values read reach the counts made after
+the reset, and the core copy of ``WATERMARK`` equals the register value.
 
 The register domain may miss a reset while ``core_rst_n`` is low for less
 than two ``csr_clk`` periods. Such a reset does not make counters read 0.

@@ -474,6 +474,15 @@ three a counter snapshot can change within one ``core_clk`` period of its
 capture, and at two a stale acknowledge closes a watermark round
 (section 17.4).
 
+A counter read returns the snapshot that the core domain loaded when it
+raised the request of a round. The register domain captures it one step
+later and replaces it one round after that, and the read is acknowledged
+one edge later. That is 10 ``csr_clk`` and 6 ``core_clk`` cycles or 10.7
+``csr_clk`` cycles, and 13 and 8 or 13.9 with a late sample at every step.
+The specification states that the counters held the value read at most 14
+``csr_clk`` cycles before ``csr_ack``, with ``core_clk`` at 1.156 ns or
+faster and ``csr_clk`` at 10 ns. The margin is 0.08 cycle.
+
 A read waiting for a counter snapshot when ``core_rst_n`` falls is
 acknowledged within K = 6 ``csr_clk`` cycles of the fall. The last stage
 of the core reset synchronizer falls within three ``core_clk`` periods
