@@ -1387,7 +1387,10 @@ dma               DMA contention, responses held back, DMA order, DMA reads of
                   buffered stores, core and DMA on shared doublewords, DMA
                   reads of a bank whose core results wait for a ROB lane (R29)
 csr_watermark     register protocol, watermark limits and use, counter readback,
-                  full store buffer at watermark 16, R6 stream at 0 and 16
+                  full store buffer at watermark 16, exact ``HOLD_CYCLES``
+                  for a slot-1 load held beside a slot-0 load and behind a
+                  slot-0 store waiting for a full buffer, R6 stream at 0
+                  and 16
 core_reset        core-domain reset alone in mid-traffic at eight phases of
                   the clock, port closing and opening edges, access in the
                   first cycle after it, short resets swept over a counter
@@ -1409,17 +1412,20 @@ transfer shown at a port is one that the logic took. The checks that look
 inside the design (that each functional reset changes only at a clock
 edge, that the unit behind a port takes each transfer, that no SRAM is
 written while its logic is in reset, the SRAM write of drain_age and the
-result count of R29, and the head age limit of section 6.1) are in a
-probe module that ``make sim`` binds into the testbench. The sign-off
-bench keeps to the ports and runs without them.
+result count of R29, the head age limit of section 6.1, and the count of
+cycles in which the oldest load in check is partly covered, which the
+``HOLD_CYCLES`` cases must equal) are in a probe module that ``make sim``
+binds into the testbench. The sign-off bench keeps to the ports and runs
+without them.
 
 The head age check fails a run when, once the head store has waited 8
 cycles without a drain grant, a load lane takes its bank, or drain lane 0
 leaves its bank's free credit unused, or when a store spends more than 27
 cycles at the head. The drain_age run fails unless the limit was reached
-with a load asking for the bank. ``make sim-age-selftest`` applies two
-planted faults to a copy of the RTL (the limit raised to 200, and bank
-credits that never return) and passes only when the bench fails on each.
+with a load asking for the bank. ``make sim-age-selftest`` applies three
+planted faults to a copy of the RTL (the limit raised to 200, bank
+credits that never return, and ``HOLD_CYCLES`` counting the drain
+priority's hold flag) and passes only when the bench fails on each.
 Before this check existed, the bench passed with the limit at 200 and
 measured a store write of 205 cycles, within the bound of section 6.2.
 

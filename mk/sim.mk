@@ -90,14 +90,14 @@ sim-depth: ## workload run at BANK_QUEUE_DEPTH 3 to 6, each at 2 accesses a cycl
 	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
-# Head age check on patched RTL
+# Head age and hold count checks on patched RTL
 # ------------------------------------------------------------------------------
 
 # Each case patches a copy of rtl/, and each run that its 'Runs:' line names
 # must then fail with the message of its 'Fails:' line. A case that does not
 # apply exactly fails the target.
-sim-age-selftest: ## the head age check must fail on each patched copy of rtl/
-	@for case in tests/cases/age_limit_*.patch; do \
+sim-age-selftest: ## the head age and HOLD_CYCLES checks must fail on each patched copy of rtl/
+	@for case in tests/cases/age_limit_*.patch tests/cases/hold_cycles_*.patch; do \
 	    message=$$(sed -n 's/^# Fails: //p' $$case); \
 	    tests=$$(sed -n 's/^# Runs: //p' $$case); \
 	    [ -n "$$message" ] && [ -n "$$tests" ] || { echo "$$case: no 'Fails' or 'Runs' line"; exit 1; }; \

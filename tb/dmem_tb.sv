@@ -323,8 +323,9 @@ module dmem_tb;
 
   // The own simulation binds probes into this bench that look inside the
   // design. They set probes_present, count DMA takes beside a result
-  // backlog, take stores off bounded_stores once their SRAM holds them, and
-  // count the stores that reach the head age limit.
+  // backlog, take stores off bounded_stores once their SRAM holds them,
+  // count the stores that reach the head age limit, and count the cycles in
+  // which a load in the check stage is covered on some of its lanes.
   // The sign-off bench keeps to the ports and runs without them.
   bit             probes_present    = 1'b0;
   int             backlog_takes     = 0;
@@ -334,6 +335,9 @@ module dmem_tb;
   int             aged_stores       = 0;
   int             aged_contested    = 0;
   int             head_cycles_worst = 0;
+  int             held_cycles       = 0;
+  int             held_beside_load  = 0;
+  int             held_behind_store = 0;
 
   // ==========================================================================
   // Reference memory

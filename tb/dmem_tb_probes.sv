@@ -220,6 +220,60 @@ module dmem_tb_probes;
   end
 
   // ==========================================================================
+  // Held loads in the check stage
+  // ==========================================================================
+
+  // The cover of a load in the check stage is formed here from the valid
+  // bits, doubleword addresses and byte enables of the buffer entries, apart
+  // from the compare of the design. The oldest load in check is the slot-0
+  // load while it waits, else the slot-1 load. Two more counts mark a partly
+  // covered slot-1 load beside a slot-0 load that is not partly covered,
+  // which is no hold cycle, and behind a slot-0 store that waits for an
+  // entry of the full buffer, which is one.
+  logic [11:0] entry_doubleword [16];
+  logic [7:0]  entry_enables    [16];
+
+  generate
+    for (genvar g = 0; g < 16; g++) begin : buffer_store
+      assign entry_doubleword[g] = dmem_tb.dut.store_buffer.entry[g].addr_reg;
+      assign entry_enables[g]    = dmem_tb.dut.store_buffer.entry[g].be_reg;
+    end
+  endgenerate
+
+  function automatic bit partly_covered(input logic [11:0] dw, input logic [7:0] be);
+    logic [7:0] covered;
+    covered = 8'h00;
+    for (int e = 0; e < 16; e++)
+      if (dmem_tb.dut.store_buffer.valid[e] && entry_doubleword[e] == dw)
+        covered = covered | (entry_enables[e] & be);
+    return covered != 8'h00 && covered != be;
+  endfunction
+
+  always @(negedge dmem_tb.core_clk) begin
+    logic [1:0] pending;
+    logic [1:0] store;
+    bit         load0;
+    bit         load1;
+    bit         held0;
+    bit         held1;
+    if (dmem_tb.dut.store_buffer.reset_n === 1'b1) begin
+      pending = dmem_tb.dut.store_buffer.check_pending;
+      store   = dmem_tb.dut.store_buffer.check_store;
+      load0   = pending[0] && !store[0];
+      load1   = pending[1] && !store[1];
+      held0   = load0 && partly_covered(dmem_tb.dut.store_buffer.check_addr0, dmem_tb.dut.store_buffer.check_be0);
+      held1   = load1 && partly_covered(dmem_tb.dut.store_buffer.check_addr1, dmem_tb.dut.store_buffer.check_be1);
+
+      if (load0 ? held0 : held1)
+        dmem_tb.held_cycles = dmem_tb.held_cycles + 1;
+      if (load0 && !held0 && held1)
+        dmem_tb.held_beside_load = dmem_tb.held_beside_load + 1;
+      if (pending[0] && store[0] && dmem_tb.dut.store_buffer.count == 5'd16 && held1)
+        dmem_tb.held_behind_store = dmem_tb.held_behind_store + 1;
+    end
+  end
+
+  // ==========================================================================
   // DMA service beside a result backlog
   // ==========================================================================
 

@@ -1168,6 +1168,102 @@
                      watermark, rate));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Hold cycles
+  // --------------------------------------------------------------------------
+
+  // The rise of HOLD_CYCLES over one case is read in quiet periods on both
+  // sides. Where the probes are bound, it must also equal their count of
+  // cycles in which the oldest load in check is partly covered.
+  int          held_before;
+  int          beside_before;
+  int          behind_before;
+
+  task automatic start_hold_case(input int watermark);
+    set_watermark(watermark);
+    wait_csr_cycles(CSR_BOUND_CYCLES);
+    read_forward_hold(forward_before, hold_before);
+    wait_core_cycles(48);
+    held_before   = held_cycles;
+    beside_before = held_beside_load;
+    behind_before = held_behind_store;
+  endtask
+
+  task automatic expect_hold_cycles(input string name, input int expected);
+    int forward_after;
+    int hold_after;
+    int held;
+    read_forward_hold(forward_after, hold_after);
+    held = held_cycles - held_before;
+    if (probes_present)
+      $display("%s: HOLD_CYCLES +%0d, oldest load in check partly covered in %0d cycles, expected %0d",
+               name, hold_after - hold_before, held, expected);
+    else
+      $display("%s: HOLD_CYCLES +%0d, expected %0d", name, hold_after - hold_before, expected);
+    if (hold_after - hold_before != (probes_present ? held : expected))
+      fail($sformatf("HOLD_CYCLES rose by %0d over %s, expected %0d", hold_after - hold_before, name,
+                     probes_present ? held : expected));
+    if (probes_present && held != expected)
+      fail($sformatf("%s: the oldest load in check was partly covered in %0d cycles, expected %0d",
+                     name, held, expected));
+    forward_before = forward_after;
+    hold_before    = hold_after;
+  endtask
+
+  // Packet A {load Y, store Z} leaves its store in the buffer, since A's load
+  // takes bank 2, and packet B {load V, load Z} follows in the next cycle.
+  // In B's first check cycle V dispatches while Z, covered on lanes 0 to 3,
+  // is held behind it, which is not a hold cycle. Below the watermark the
+  // drain waits for the hold flag, so Z is then held alone for one cycle. At
+  // watermark 0 and 1 the store drains beside V and Z is never held alone.
+  task automatic held_beside_load_case(input int watermark, input int expected);
+    logic [11:0] y;
+    logic [11:0] z;
+    logic [11:0] v;
+    y = make_dw(2, 130 + watermark);
+    z = make_dw(2, 150 + watermark);
+    v = make_dw(7, 130 + watermark);
+    start_hold_case(watermark);
+    push(load_slot(y, 8'hFF, 1'b0, 0), store_slot(z, random64(), 8'h0F));
+    push(load_slot(v, 8'hFF, 1'b0, 0), load_slot(z, 8'hFF, 1'b1, 0));
+    wait_core_idle();
+    expect_hold_cycles($sformatf("slot-1 load held beside a slot-0 load at watermark %0d", watermark), expected);
+    if (probes_present && held_beside_load - beside_before != 1)
+      fail($sformatf("watermark %0d: the slot-1 load was held beside the slot-0 load in %0d cycles, expected 1",
+                     watermark, held_beside_load - beside_before));
+  endtask
+
+  // Thirty partial stores to bank 10 fill the buffer, since the bank writes
+  // them at half rate, and S then writes lanes 0 to 3 of Z in bank 3. Q's
+  // store takes the entry that the last drain freed, so in P's first check
+  // cycle the buffer holds 16 stores and P's store waits for an entry while
+  // P's load of Z, the oldest load in check, is held by S. Every cycle until
+  // S drains is a hold cycle, the one behind the waiting store included.
+  // The buffer then holds 14 stores of bank 10 ahead of S, which leave one
+  // every two cycles from P's first check cycle, and S drains beside the last
+  // of them, so the hold lasts 27 cycles. The store count is that of the
+  // default BANK_QUEUE_DEPTH of 3. Each further queue entry takes two more
+  // stores before the buffer fills, so depth 6 needs 36 for the same figure.
+  localparam int FULL_BUFFER_STORES = 30;
+  localparam int FULL_BUFFER_HOLD   = 27;
+
+  task automatic held_behind_full_buffer_case();
+    logic [11:0] z;
+    z = make_dw(3, 150);
+    start_hold_case(WATERMARK_MAX);
+    for (int i = 0; i < FULL_BUFFER_STORES / 2; i++)
+      push(store_slot(make_dw(10, 100 + 2 * i), random64(), 8'h5A),
+           store_slot(make_dw(10, 101 + 2 * i), random64(), 8'h3C));
+    push(store_slot(z, random64(), 8'h0F), no_slot());
+    push(store_slot(make_dw(13, 150), random64(), 8'hFF), load_slot(make_dw(12, 150), 8'hFF, 1'b0, 0));
+    push(store_slot(make_dw(12, 151), random64(), 8'hFF), load_slot(z, 8'hFF, 1'b0, 0));
+    wait_core_idle();
+    expect_hold_cycles("load held behind a store waiting for a full buffer", FULL_BUFFER_HOLD);
+    if (probes_present && held_behind_store - behind_before != 1)
+      fail($sformatf("full buffer: the slot-1 load was held behind a slot-0 store waiting for an entry in %0d cycles, expected 1",
+                     held_behind_store - behind_before));
+  endtask
+
   task automatic test_csr_watermark();
     logic [31:0] value;
     logic [31:0] writes [12];
@@ -1227,6 +1323,12 @@
     push(store_slot(make_dw(0, 0), random64(), 8'hFF), load_slot(make_dw(0, 1), 8'hFF, 1'b0, 0));
     push(load_slot(make_dw(0, 0), 8'hFF, 1'b0, 0), no_slot());
     wait_core_idle();
+
+    // Hold cycles of the oldest load in check
+    held_behind_full_buffer_case();
+    held_beside_load_case(WATERMARK_RESET, 1);
+    held_beside_load_case(0, 0);
+    held_beside_load_case(1, 0);
 
     // Throughput at both ends of the watermark range
     r6_stream(0);

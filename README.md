@@ -182,7 +182,7 @@ models (Debian package, installed by `make model-tools`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, in two lanes side by side: lock, design, bench, coverage and mutants on the RTL, `make sim` and the age-limit self-test, with the reset-cone and four-state checks and their self-tests; and the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
+| `make ci` | the landing checks, in two lanes side by side: lock, design, bench, coverage and mutants on the RTL, `make sim` and its planted-fault self-test, with the reset-cone and four-state checks and their self-tests; and the flow through placement with its checks, `signoff run --early` on the placed database, and the own floorplan check with its self-test |
 | `make sim` | every testbench run in Verilator, with the internal probes, and a summary |
 | `make sim-depth` | the workload run at every `BANK_QUEUE_DEPTH` from 3 to 6 |
 | `make model` | both Murphi models (outside CI, about 20 minutes on one thread) |
@@ -192,7 +192,7 @@ models (Debian package, installed by `make model-tools`).
 | `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine alone (run clean-signoff), 3 h 27 min with other jobs beside it (run release-1.1), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make proof-mutants` / `make proof-mutants-selftest` | proofs that the two mutants the benches leave alive change no output (about 13 minutes on one thread, outside CI); the self-test passes only when each check of the proofs fails on its bad input |
-| `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit; passes only when the bench fails on each |
+| `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit and in the `HOLD_CYCLES` event; passes only when the bench fails on each |
 | `make eco` / `make eco-check-ROUND` / `make eco-signoff` | the 900 MHz ECO rounds of `eco/` on the base's final database (variant `eco900`), a database after each round, then the final report and GDS; one round's equivalence, frozen, slack, clocks and bench checks and the goals against `signoff/dmem_eco.toml`; the whole sign-off of that configuration with the own checks. `ECO900_VARIANT=NAME` writes the rounds into a variant of their own, and `ECO900_ROUTED_HOLD_MARGIN` and `ECO900_SLEW_MARGIN` set round 2's margins, for a trial that leaves the revision untouched |
 | `make views REVISION=base` / `REVISION=eco` | the hand-off views of a revision (GDS, LEF abstract, Liberty per corner held to flat timing, netlist, SPEF per corner, SDC per mode) in `build/views/REVISION`, each read back by the tool that uses it; needs the revision's whole sign-off in `build/signoff/`, whose slack each mode's constraints must match |
 | `make views-selftest REVISION=base` | the view read-back on three bad cases of `tests/cases/views_*`; passes only when each fails its item |
