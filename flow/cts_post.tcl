@@ -102,6 +102,43 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Register clock pins on tree branches
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a register on a net that also drives tree
+# buffers, one stage ahead of the leaves. One such pin was clocked 79 ps
+# before the mean of the port registers, against a port skew limit of
+# 57.8 ps (run hold-count). Each goes onto a leaf buffer of its own.
+source [file join [file dirname [info script]] clock_leaf.tcl]
+set branch_radius  [expr {15 * [$block getDbUnitsPerMicron]}]
+set branch_pins    0
+set branch_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            incr buffers
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend sinks [list {*}[dmem_pin_center $iterm] $iterm]
+        }
+    }
+    if {$buffers == 0 || [llength $sinks] == 0} {
+        continue
+    }
+    incr branch_pins [llength $sinks]
+    incr branch_buffers [dmem_split_clock_sinks $net $sinks $branch_radius branch $sram_clock_buffer]
+}
+utl::info FLW 952 "$branch_pins register clock pins on tree branches moved to $branch_buffers leaf buffers"
+
+# ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
 

@@ -38,7 +38,7 @@ ROUTE_SETTINGS    = sed -n '/^\# Routing and finish$$/,$$p' flow/config.mk
 SDC_INPUTS        = constraints/dmem.sdc
 FLOORPLAN_INPUTS  = flow/core_area.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS      = flow/scan_stitch.tcl flow/io_pins.tcl flow/place_supply.tcl
-CTS_INPUTS        = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS        = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaf.tcl
 ROUTE_INPUTS      = flow/grt_pre.tcl flow/grt_post.tcl flow/clock_leaf.tcl flow/final_pre.tcl
 
 define content_stamp
