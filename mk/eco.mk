@@ -21,13 +21,13 @@ ECO900_LAST         := $(lastword $(ECO900_CHAIN))
 ECO900_PERIOD_PS    := 1111
 ECO900_SETUP_MARGIN ?= 10
 ECO900_HOLD_MARGIN  ?= 5
-ECO900_ROUTED_HOLD_MARGIN ?= $(ECO900_HOLD_MARGIN)
 
 # Round 2 routes the whole die again after any edit, which moved the hold
-# slack of one endpoint by 14 ps (run round2-trial). Its slew repair
-# therefore adds buffers only for pins over the sign-off limit of 320 ps.
-# Pins between the closing ECO's aim (288 ps) and the limit stay as the
-# base revision signs them off.
+# slack of one endpoint by 14 ps (run round2-trial). It therefore repairs
+# only misses of the sign-off limits: hold below 0 and slew over 320 ps.
+# Hold and slew within the limits but under the aims stay as the base
+# revision signs them off.
+ECO900_ROUTED_HOLD_MARGIN ?= 0
 ECO900_SLEW_MARGIN  ?= 0
 ECO900_ENV = CORE_CLK_PERIOD_PS=$(ECO900_PERIOD_PS) DMEM_ECO_SETUP_MARGIN=$(ECO900_SETUP_MARGIN) \
 	DMEM_ECO_HOLD_MARGIN=$(ECO900_HOLD_MARGIN) DMEM_ECO_ROUTED_HOLD_MARGIN=$(ECO900_ROUTED_HOLD_MARGIN) \
