@@ -138,12 +138,12 @@ figure = "period_core_clk_ns"
 max    = 1.111
 
 # Cells added, removed, resized (threshold-voltage swaps included) and moved,
-# as a share of the 81,749 standard cells with a signal pin in the start
-# database of run clean-signoff (taps, fillers and SRAMs left out), the count
+# as a share of the 82,288 standard cells with a signal pin in the start
+# database of run hold-count (taps, fillers and SRAMs left out), the count
 # that round 1 prints
 [[goal]]
 figure = "eco_touched_cells_pct"
-value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 81749"
+value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 82288"
 max    = 5.0
 
 # ==============================================================================
