@@ -132,8 +132,8 @@ test enable of every clock gate. In ``scan_mode`` each reset synchronizer
 passes its port straight through, so the chip controls the resets
 directly, and both resets must be held high while shifting. The chains
 are stitched again after the clock tree, so their length is that of the
-final database. In the final database of run clean-signoff, chains 0 to
-6 hold 2,023 to 2,025 flops and chain 7 holds 247, in both revisions.
+final database. In the final database of run hold-count, chains 0 to 6
+hold 2,023 to 2,025 flops and chain 7 holds 247, in both revisions.
 Each ``scan_out`` port is driven through a buffer and the chains invert,
 so the tester learns each chain's parity from a flush.
 
@@ -164,22 +164,22 @@ rail, measured from its M9 pins, with each of the sixteen SRAMs at 2.5 mW
 (40 mW in all) and the cells at the power of the workload run. At the
 chip the drop of the chip grid up to the block pins adds to the block's
 own, and both must fit in the 3% per rail of the specification. The
-figures below are those of the whole sign-off of each revision (runs
-clean-signoff), with every M9 pin shape held at the ideal
+figures below are those of the whole sign-off of each revision (run
+hold-count), with every M9 pin shape held at the ideal
 supply, and the remainder that they leave to the chip grid, taken from
 the unrounded drop and rounded down.
 
 ==============================================  ================  ==========================
 Figure                                          Base              ECO
 ==============================================  ================  ==========================
-Power on the workload, TT, 1.156 ns             100.6 mW          102.9 mW at 1.111 ns
+Power on the workload, TT, 1.156 ns             100.8 mW          103.0 mW at 1.111 ns
 of which SRAMs                                  79.8 mW           81.3 mW
 of which clock network                          6.2 mW            6.4 mW
 of which leakage at TT                          2.2 mW            2.2 mW
-Static drop on ``VDD``                          0.86% (6.02 mV)   0.88% (6.14 mV)
-Static drop on ``VSS``                          0.85% (5.98 mV)   0.88% (6.18 mV)
-Left to the chip grid within 3%, ``VDD``        2.13%             2.12%
-Left to the chip grid within 3%, ``VSS``        2.14%             2.11%
+Static drop on ``VDD``                          1.00% (7.02 mV)   1.04% (7.25 mV)
+Static drop on ``VSS``                          0.99% (6.94 mV)   1.03% (7.21 mV)
+Left to the chip grid within 3%, ``VDD``        1.99%             1.96%
+Left to the chip grid within 3%, ``VSS``        2.00%             1.96%
 ==============================================  ================  ==========================
 
 The SRAM power and so the drop rest on the kit's abstract SRAM model,
@@ -354,6 +354,12 @@ Timing model      OpenSTA, one instance in a top of      a pin for each port bit
 ================  =====================================  =====================================================
 
 
+On the layout of run hold-count the base revision's read-back fails
+``sdc/shift/signoff``. With the written shift constraints OpenSTA's worst
+slack at SS is setup 4,941.33 ps and hold 32.62 ps, against the whole
+sign-off's 4,954.40 ps and 28.68 ps. The views of that layout are
+therefore not handed off, and the models were not read back.
+
 10. Timing at the pins
 ======================
 
@@ -382,6 +388,13 @@ The ECO revision's column is the flat read-back of its views, made on
 the final database of the 900 MHz rounds (run clean-signoff). The whole
 sign-off of that database gives the same mean arrivals as the base's at
 every corner.
+
+On the layout of run hold-count, the whole sign-off of both revisions
+gives mean arrivals of 358.5, 264.3 and 212.0 ps for core_clk and 128.2,
+92.6 and 71.9 ps for csr_clk at SS, TT and FF. The views of that layout
+did not pass their read-back (section 9), so the flat figures of this
+section and of sections 10.2 and 10.3 are still those of the layouts of
+runs clean-signoff and release-1.1.
 
 10.2 Port windows
 -----------------

@@ -56,6 +56,13 @@ round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (4)       
 release-1.1    sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        bef5b81
 release-1.1    ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        bef5b81
 release-1.1    views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
+hold-count     global route  +46.2 (2)  0        +14.0   none       n/a          first layout (20)     eb2975b
+hold-count     sign-off      +26.4      0        +7.2    none       0 (4)        clocks fail (21)      eb2975b
+hold-count     global route  +45.4 (2)  0        +14.0   none       n/a          1 branch pin moved    9b78ca3
+hold-count     sign-off      +22.8      0        +4.1    none       0 (4)        28 checks pass        9b78ca3
+hold-count     ECO round 1   +4.9 (7)   0        +4.1    n/a        n/a          26 cells swapped      2b6cb83
+hold-count     ECO sign-off  +4.9 (7)   0        +4.1    none       0 (4)        29 checks pass        2b6cb83
+hold-count     views         n/a        n/a      n/a     n/a        n/a          1 read-back fails     2b6cb83
 =============  ============  =========  =======  ======  =========  ===========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -77,6 +84,8 @@ release-1.1    views         n/a        n/a      n/a     n/a        n/a         
 (17) Router violations at the end; sign-off's deck check fails (23,212 V1 enclosures short of M2, 2,167 corner spacings in 97 windows).
 (18) 44 cells edited and the die routed again in 7 passes; equiv, frozen and electrical pass; slack (hold -4.1 ps at FF on one scan input), drc and lvs (13 M2 wire ends missing from the GDS) fail.
 (19) The same route with the database written before extraction: equiv, frozen, electrical, drc and lvs pass; slack fails (hold -4.1 ps at FF on one scan input).
+(20) The RTL with the HOLD_CYCLES mend; the 900 MHz rounds on it were stopped in round 2 (run hold-count).
+(21) Port skew 79.1 ps against 57.8 ps at SS on one intake register that the tree builder left on a branch of the gated tree; every other check passes.
 
 Records:
 
@@ -145,5 +154,9 @@ Records:
 - ``release-1.1/release-1.1.rst``: make signoff from a clean clone for
   release 1.1, its stage times, both whole sign-offs, the views with the
   models' pessimism, and the release runs.
+- ``hold-count/hold-count.rst``: the ``HOLD_CYCLES`` mend and its test,
+  both revisions laid out again, the first layout's port skew miss and
+  the branch-pin fix in the clock tree, round 2 held to the sign-off
+  limits, both whole sign-offs, the views, and the layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

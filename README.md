@@ -14,7 +14,7 @@ The block is one flat level, `dmem`, on ASAP7 with OpenROAD-flow-scripts. The
 base revision closes at 865 MHz (1.156 ns); the 900 MHz revision (1.111 ns) is
 a timing ECO on the routed base database.
 
-![Floorplan of the final database of run clean-signoff: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
+![Floorplan of the final database of run hold-count: SRAMs, bank channels, cell utilization and the M7 to M9 straps](doc/dmem.png)
 
 ## Targets and results
 
@@ -25,63 +25,68 @@ script is needed.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Accesses per cycle, conflict-free stream | at least 2.0 | 2.000 | bench `test=workload` (landing checks) | f4a478c |
-| Accesses per cycle, two-bank stream | at least 2.0 | 2.000 | bench `test=bank_pairs` (landing checks) | f4a478c |
-| Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | f4a478c |
-| Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | f4a478c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; the two left alive are proved to change no output (`make proof-mutants`) | landing checks, with the queue-full case of the conflicts run | a90bd77 |
-| Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | a90bd77 |
-| Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | f4a478c |
-| Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | 7b4e5a1 |
-| Cells as synthesized | about 50,000, ceiling 100,000 | 76,406 at depth 3 | route-base | f4a478c |
+| Accesses per cycle, conflict-free stream | at least 2.0 | 2.000 | bench `test=workload` (landing checks) | 9b78ca3 |
+| Accesses per cycle, two-bank stream | at least 2.0 | 2.000 | bench `test=bank_pairs` (landing checks) | 9b78ca3 |
+| Conflict-free load latency (cycles) | at most 8 | 7 | bench `test=workload` (landing checks) | 9b78ca3 |
+| Throughput at `BANK_QUEUE_DEPTH` 3 to 6 | at least 2.0 | 2.000 at each | `make sim-depth` | d6fa9f3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20; the two left alive are proved to change no output (`make proof-mutants`) | landing checks | 9b78ca3 |
+| Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 9b78ca3 |
+| Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | d6fa9f3 |
+| Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | d6fa9f3 |
+| `HOLD_CYCLES`, oldest load in check | the exact count of the specification | 1, 0 and 0 cycles for a slot-1 load held beside a dispatching load at `WATERMARK` 8, 0 and 1, and 27 for a load held behind a store waiting for a full buffer; the counter before commit eb2975b gives 2, 1, 1 and 26, and `make sim-age-selftest` fails on it | bench `test=csr_watermark` | d6fa9f3 |
+| Cells as synthesized | about 50,000, ceiling 100,000 | 76,130 at depth 3 | hold-count (sign-off) | 9b78ca3 |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
-| SLVT share of cells | at most 35% | 5.7% of the final cells (4,663 of 81,749; ECO revision 4,678) | own check `make targets`, clean-signoff | d2c9830 |
-| Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +40.9 ps) | base-fix, base-rebuild | af5cf4c |
-| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.65 ps (repair table) | clean-signoff | d2c9830 |
-| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 1,446 hold buffers, and 15 after the clock step) | clean-signoff | d2c9830 |
-| Global routing overflow | none | none (27.35% of derated tracks) | clean-signoff | d2c9830 |
-| Detailed routing | no violation | 0 after nine passes (29,312 after the first), 56 min on 12 threads, 37.5 GB | clean-signoff | d2c9830 |
+| SLVT share of cells | at most 35% | 5.7% of the final cells (4,716 of 82,288; ECO revision 4,725) | own check `make targets`, hold-count | 9b78ca3 |
+| Placed WNS at SS, 1.156 ns, ideal clocks | at least -58 ps | 0 (worst core_clk path +34.7 ps) | landing checks (`place_report.txt`), hold-count | 9b78ca3 |
+| WNS at SS after global routing, 1.156 ns | 0 with 45 ps of margin | +45.36 ps (repair table) | hold-count | 9b78ca3 |
+| Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 2,277 hold buffers, and 30 after the clock step) | hold-count | 9b78ca3 |
+| Global routing overflow | none | none (27.12% of derated tracks) | hold-count | 9b78ca3 |
+| Detailed routing | no violation | 0 after seven passes (30,629 after the first), 1 h 12 min on 12 threads beside the landing checks, 38.2 GB | hold-count | 9b78ca3 |
 | Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass in both revisions | clean-signoff (sign-off) | d2c9830 |
-| Routed setup at SS, 1.156 ns | 0 | +31.5 ps | clean-signoff (sign-off) | d2c9830 |
-| Routed hold at FF, both modes | 0 | +6.1 ps; +16.6 ps at TT | clean-signoff (sign-off) | d2c9830 |
-| Slew / capacitance at SS | 320 ps / 23.0 fF | 286.1 ps / 14.8 fF, no pin over (16.5 fF at FF) | clean-signoff (sign-off) | d2c9830 |
-| Port buffers | every port | every port | clean-signoff (sign-off) | d2c9830 |
-| Clock slew at TT | 60 ps, with 5 ps to spare | 43.5 ps at worst (`reorder.entry[1].control_reg[11]/CLK`), 0 of 14,414 clock pins over 60; 74.6 ps before the clock fix (run base-rebuild) | clean-signoff (sign-off) | d2c9830 |
-| Clock insertion delay / skew, core_clk at SS | goal, no bound | 345 ps / 59 ps; port skew 16.8 ps (limit 57.8) | clean-signoff (sign-off) | d2c9830 |
-| Utilization, final | goal, sized from 56% at freeze | 53.1% (81,749 cells, 12,094 um2) | clean-signoff (sign-off) | d2c9830 |
-| Power on the workload | reported | 100.6 mW at 1.156 ns (SRAMs 79.8); 102.9 mW at 1.111 ns | clean-signoff (sign-off) | d2c9830 |
-| Static IR drop | at most 3% per rail | 0.86% (6.0 mV) / 0.88% (6.2 mV) | clean-signoff (sign-off), base / ECO | d2c9830 |
-| DRC / LVS | pass | pass (0 markers in judged rules) / pass, both revisions | clean-signoff (sign-off) | d2c9830 |
-| Scan shift, every chain | flushes | 2,025, 6 x 2,023 and 247 flops, no error, both revisions | own check `make scan-shift`, clean-signoff | d2c9830 |
-| Routed timing of the base at 1.111 ns (R11) | reported | setup -13.5 ps on 20 of 30,089 endpoints (-125.1 ps in all), from `intake.check_packet[179]` to bit 59 of the reorder entries; hold +6.1 ps | clean-signoff (`make timing-1111`, and round 1's start) | d2c9830 |
-| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +8.3 ps after round 1 (40 swaps on 34 cells to LVT or SLVT, 0.042% of 81,749 cells); round 2 found nothing to repair | clean-signoff | d2c9830 |
-| 900 MHz ECO, hold at FF, 1.111 ns | 0 | +6.1 ps | clean-signoff (sign-off) | d2c9830 |
-| 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, equiv and frozen among them; every figure as in run clean-signoff | release-1.1 | bef5b81 |
-| Base, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; every figure as in run clean-signoff | release-1.1 | bef5b81 |
-| Hand-off views read back | every view read by its tool | 87 of 87 read-back items pass in each revision | release-1.1 | bef5b81 |
-| Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model above the flat netlist's setup or hold slack, by port and edge, at SS and FF, under three sets of port conditions; largest pessimism 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), above 30 ps since the model's checks are single values over input transition; the rest 30.4 ps or less; no margin for the chip to add | release-1.1 | bef5b81 |
-| Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints at SS and FF; setup 4,915.87 and hold 21.08 ps at SS against sign-off's 4,916.05 and 21.08, 5,348.59 and 6.12 ps at FF against 5,347.67 and 6.12 | release-1.1 | bef5b81 |
+| Routed setup at SS, 1.156 ns | 0 | +22.8 ps | hold-count (sign-off) | 9b78ca3 |
+| Routed hold at FF, both modes | 0 | +4.1 ps; +16.2 ps at TT | hold-count (sign-off) | 9b78ca3 |
+| Slew / capacitance at SS | 320 ps / 23.0 fF | 280.8 ps / 13.2 fF, no pin over (14.9 fF at FF) | hold-count (sign-off) | 9b78ca3 |
+| Port buffers | every port | every port | hold-count (sign-off) | 9b78ca3 |
+| Clock slew at TT | 60 ps, with 5 ps to spare | 43.0 ps at worst (`reorder.entry[8].data_reg[55]/CLK`), 0 of 14,415 clock pins over 60 | hold-count (sign-off) | 9b78ca3 |
+| Clock insertion delay / skew, core_clk at SS | goal, no bound | 358 ps / 118 ps; port skew 48.9 ps (limit 57.8), 79.1 ps before the branch pin was moved (first layout of run hold-count) | hold-count (sign-off) | 9b78ca3 |
+| Utilization, final | goal, sized from 56% at freeze | 53.2% (82,288 cells, 12,149 um2) | hold-count (sign-off) | 9b78ca3 |
+| Power on the workload | reported | 100.8 mW at 1.156 ns (SRAMs 79.8); 103.0 mW at 1.111 ns | hold-count (sign-off) | 9b78ca3 |
+| Static IR drop | at most 3% per rail | 1.00% (7.0 mV) / 1.04% (7.3 mV) | hold-count (sign-off), base / ECO | 9b78ca3 |
+| DRC / LVS | pass | pass (0 markers in judged rules) / pass, both revisions | hold-count (sign-off) | 9b78ca3 |
+| Scan shift, every chain | flushes | 2,025, 5 x 2,023, 2,024 and 247 flops, no error, both revisions | own check `make scan-shift`, hold-count | 9b78ca3 |
+| Routed timing of the base at 1.111 ns (R11) | reported | setup -22.3 ps on 10 endpoints (-91.3 ps in all), most of them into the reorder entries' clock-gate enables from the return crossbar's select flops; hold +4.1 ps | hold-count (round 1's start; `make timing-1111` not run) | 9b78ca3 |
+| 900 MHz ECO, setup at SS, 1.111 ns | 0 | +4.9 ps after round 1 (26 swaps on 26 cells to LVT or SLVT, 0.032% of 82,288 cells), under the round's 10 ps aim on `intake.check_gate.gate/ENA`; round 2 found nothing under the sign-off limits | hold-count | 2b6cb83 |
+| 900 MHz ECO, hold at FF, 1.111 ns | 0 | +4.1 ps | hold-count (sign-off) | 2b6cb83 |
+| 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 29 checks pass, equiv, frozen and lock among them; power 103.0 mW, drop 1.04% | hold-count | 2b6cb83 |
+| Base, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, lock among them; the first layout of run hold-count failed clocks (port skew 79.1 ps) | hold-count | 9b78ca3 |
+| Hand-off views read back | every view read by its tool | **fails** in the base revision: `sdc/shift/signoff`, OpenSTA's worst shift slack at SS with the written shift constraints is setup 4,941.33 ps and hold 32.62 ps against sign-off's 4,954.40 and 28.68 ps (2 ps allowed); the read-back stopped there, so the models were not read back; 87 of 87 items passed on release 1.1's layout | hold-count; release-1.1 | 2b6cb83; bef5b81 |
+| Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | not read back on the layout of run hold-count; on release 1.1's layout no port of either model read above the flat netlist's setup or hold slack, and the largest pessimism was 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), the rest 30.4 ps or less | release-1.1 | bef5b81 |
+| Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | **misses** on the layout of run hold-count: 0 unconstrained endpoints at SS, but setup 4,941.33 and hold 32.62 ps at SS against sign-off's 4,954.40 and 28.68 | hold-count | 2b6cb83 |
 | Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
-| `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1 | bef5b81 |
-| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | release-1.1 (release runs) | bef5b81 |
+| `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1; run hold-count ran the same stages by hand | bef5b81 |
+| Release bars, both revisions | SIGNOFF PASS with `--release` | not run on the layout of run hold-count; PASS on release 1.1's layout (29 checks for `dmem`, 30 for `dmem_eco`) | release-1.1 (release runs) | bef5b81 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
 
-RTL freeze: the RTL is frozen at commit f4a478c. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit f4a478c. Commit eb2975b changed
+the event that `HOLD_CYCLES` counts after a failing test: it is now the
+oldest load in the check stage covered on some but not all lanes, where it
+was the drain priority's hold flag. Later RTL changes need a reason from a
+report, a review or a failing test.
 
-Closed: the specification with its review
-table (R1 to R31), RTL of every unit at full size, the testbench with its
-reference model (ten runs, every one passes) and an assertion of the
-store buffer's head age limit, both Murphi models (`make
-model`, every run passes), constraints for both modes, and the flow from
-synthesis to GDS as scripts: the designed floorplan, power grid, scan swap
-and stitching, a clock tree with the SRAM clocks on leaf buffers of their own
-and the chains stitched again by clock leaf, a clock step after global
+Closed: the specification with its review table (R1 to R31), RTL of every
+unit at full size, the testbench with its reference model (ten runs, every
+one passes, with exact `HOLD_CYCLES` cases in the csr_watermark run) and
+an assertion of the store buffer's head age limit, both Murphi models
+(`make model`, every run passes), constraints for both modes, and the flow
+from synthesis to GDS as scripts: the designed floorplan, power grid, scan
+swap and stitching, a clock tree with the SRAM clocks on leaf buffers of
+their own, register pins on tree branches moved onto leaf buffers of their
+own and the chains stitched again by clock leaf, a clock step after global
 routing, routing and finish stages, the closing ECO and the 900 MHz
 rounds. The landing checks pass: lock, design, bench, coverage and mutants
-on the RTL, every testbench run with its probes and the age-limit
+on the RTL, every testbench run with its probes and the planted-fault
 self-test, the reset-cone and four-state checks, the flow through
 placement with its own check, `signoff run --early` on the placed
 database, and the own floorplan check with its self-test. The benches
@@ -90,85 +95,73 @@ those two change no output (entry clock gates taken as enables, `scan_en`
 low, the `write_second` miter started from zeros). It takes about 13
 minutes, so it runs outside CI.
 
-Signed off: both revisions give SIGNOFF PASS. Run release-1.1 ran
-`make signoff SIGNOFF_FLAGS=--record` once in a clean clone of commit
-bef5b81 with an empty build folder, and it took 3 h 27 min on this
-machine with other jobs beside it. Its base and 900 MHz databases repeat
-run clean-signoff's (the same router violations after each of the nine
-passes, and every sign-off figure the same). The base routed to no
-violation (29,312 after the first pass), its closing ECO swapped one
-buffer, and its whole sign-off gives SIGNOFF PASS with 27 checks passing:
-setup +31.5 ps at SS, hold +6.1 ps at FF, worst clock pin 43.5 ps at TT
-(limit 60) and port skew 16.8 ps. The own scan shift, four-state and SLVT
-checks pass on both revisions. `signoff/pending` holds no item.
+Signed off: both revisions give SIGNOFF PASS on the layout of run
+hold-count, the first layout of the RTL with the `HOLD_CYCLES` mend
+(commit 9b78ca3, with the 900 MHz rounds at 2b6cb83). The run laid both
+revisions out again from synthesis in a clean clone with an empty build
+folder, with the stages started by hand (`make base-eco`, `make eco`, then
+each revision's whole sign-off with `--record`, its own checks and its
+views) so that the sign-offs overlapped. The base routed to no violation
+(seven passes, 30,629 violations after the first), its closing ECO swapped
+one buffer to SLVT, and its whole sign-off gives `SIGNOFF PASS dmem: 28
+passed`: setup +22.8 ps at SS, hold +4.1 ps at FF, worst clock pin 43.0 ps
+at TT (limit 60) and port skew 48.9 ps (limit 57.8 ps). The first layout
+of the same RTL (commit eb2975b) failed only on port skew (79.1 ps), since
+the tree builder had left one intake register on a branch of the gated
+tree, one buffer stage ahead of the leaves; commit 9b78ca3 moves such pins
+onto a leaf buffer of their own. The own scan shift, four-state and SLVT
+checks pass on both revisions. `signoff/pending` holds no sign-off item.
 
-The 900 MHz revision starts at setup -13.5 ps on 20 endpoints at 1.111 ns.
-Round 1 swapped 34 cells to faster threshold voltages (0.042% of the
-81,749 cells) and took setup to +8.3 ps with hold at +6.1 ps; round 2
-found nothing to repair. Its whole sign-off gives SIGNOFF PASS with 28
-checks passing, equivalence and the frozen checks among them.
+The 900 MHz revision starts at setup -22.3 ps on 10 endpoints at 1.111 ns.
+Round 1 swapped 26 cells to faster threshold voltages (0.032% of the
+82,288 cells) and took setup to +4.9 ps, under its 10 ps aim on
+`intake.check_gate.gate/ENA`, with hold at +4.1 ps; round 2 found nothing
+to repair. Round 2 repairs only misses of the sign-off limits, hold below
+0 and slew over 320 ps (commits 9940610 and 2b6cb83), since any edit makes
+it route the whole die again. The whole sign-off gives `SIGNOFF PASS
+dmem_eco: 29 passed`, equivalence and the frozen checks among them.
 
 Open: round 2's routed path fails sign-off on a real edit (run
-round2-trial). With its margins raised on a variant of its own, round 2
-edits 44 cells. Incremental routing around the kept wires never
-finished: the router stopped with DRT-1231 on untouched queue-slot flops,
-taking off the named nets' wires met a new such pin each attempt, and a
-second router run in the same session kept the stopped one's 617
-violations through 20 passes. Round 2 now takes off all fill and every
-wire after its global routes and routes the die as the flow does (commits
-85f5040 and 3ef3416): 0 violations after 7 passes in 58 minutes on 12
-threads (40.6 GB). On that database sign-off's equiv, frozen and
-electrical checks pass, but slack fails (hold -4.1 ps at FF on one scan
-input, since routing the whole die again moves every net's parasitics
-after the round's hold repair), drc fails (23,212 V1 enclosures short of
-M2, and corner spacings on M2 and M3: the router run inside the round
-stores none of the small patches that the flow's router stage stores)
-and lvs fails (13 M2 wire ends written as 3 nm steps, which the GDS
-stream joins away). The patches were lost because the round wrote its
-database after `extract_parasitics`, which takes them out of the wires
-in memory (shown on the kit's gcd example by `runs/round2-trial/patches_probe.tcl`);
-commit 0247243 writes it before, and with that the same route passes
-drc and lvs (159,829 patches); slack still fails on the hold miss. Round
-2's routed path is not fit for use until a routed edit passes. Round 2
-makes no edit in the released revision, whose rounds, run again at
-3ef3416, give release 1.1's database byte for byte.
+round2-trial, commit 0247243). With its margins raised it edits 44 cells
+and routes the whole die again to 0 violations, and drc, lvs, equiv,
+frozen and electrical pass, but hold at FF misses by 4.1 ps on one scan
+input, because the new routing moves every net's parasitics after the
+round's hold repair. The present layout does not need it. The scripts of
+that trial stay in the tree outside the build and CI: the `eco900_trial`
+variant runs at commit 0247243 as the record gives, and
+`runs/round2-trial/patches_probe.tcl` runs on the kit's gcd example.
 
-Views: each revision's hand-off views are read back with 87 of 87 items
-passing (run release-1.1). The Liberty models are held to flat timing:
-`flow/views/liberty_margins.py` folds each port's largest excess slack
-over three sets of port conditions, plus 0.5 ps, into the model that
-`write_timing_model` writes, with a second clock-to-output arc for the
-earliest delay, and the read-back fails any port that reads more slack
-in the model than in the flat netlist. The pessimism left is 30.4 ps or
-less for every kind but input setup and reset recovery, 38.9 ps and
-37.5 ps at SS, because the tool writes each check as one value for every
-input transition (integration notes, section 10.3); the chip adds no
-margin. The shift constraints hold `scan_en` on the loads of its tree
-instead of its port and leave the clock gates' test enable undecided,
-since OpenSTA otherwise passes no rising edge through the kit's clock
-gate; OpenSTA then times every endpoint in shift, within 2 ps of the
-whole sign-off's worst slack (section 9).
+Views: the hand-off views are not complete for the layout of run
+hold-count. `make views REVISION=base` fails its item `sdc/shift/signoff`:
+with the written shift constraints, OpenSTA's worst slack at SS is setup
+4,941.33 ps and hold 32.62 ps, against sign-off's 4,954.40 ps and 28.68
+ps, where 2 ps are allowed. The written file refers the port budgets to
+the register that the project's constraints find nearest the mean clock
+arrival, and OpenSTA finds it with `scan_en` held at 1, when no rising
+edge passes the kit's clock gate, so the registers behind the 81 gates are
+left out of that mean; sign-off's timer keeps them. This cause is read
+from the scripts and has not been confirmed by a run. The target stops at
+the first failed item, so the Liberty models of this layout were not read
+back. On release 1.1's layout every view passed its read-back (87 of 87
+items each, run release-1.1); the models are held to flat timing by
+`flow/views/liberty_margins.py`, which folds each port's largest excess
+slack over three sets of port conditions, plus 0.5 ps, into the model that
+`write_timing_model` writes, and the read-back fails any port that reads
+more slack in the model than in the flat netlist. The integration notes
+give the figures of views that passed, from run release-1.1, and the
+sign-off figures of run hold-count.
 
-Release 1.1 is commit bef5b81, built by run release-1.1 at that commit;
-the commits after it add the run's record and the documents and change
-no design, constraint, flow or view file. In the project's checkout, on
-that run's build folder, `signoff run signoff/dmem.toml --release` gives
-`SIGNOFF PASS dmem: 29 passed` and `signoff run signoff/dmem_eco.toml
---release` gives `SIGNOFF PASS dmem_eco: 30 passed`, with lock and record
-among the passed checks (antenna, rebuilt, levels and faults have nothing
-to judge, and the base freezes nothing). Release 1.0 is commit 544bf46,
-built by run clean-signoff at commit d2c9830, with the same databases and
-sign-off figures, and with the views as they were then (49 read-back
-items each, models that needed the chip's margins, and 7,130 endpoints
-untimed by OpenSTA in shift). The base revision (865 MHz) and
-the 900 MHz revision are handed off with the views of `make views`,
-described in `doc/integration.rst`.
+Releases: release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
+both of the layout before the `HOLD_CYCLES` mend. The release bars
+(`signoff run --release`) have not been run on the layout of run
+hold-count. The hand-off views of `make views` are described in
+`doc/integration.rst`; on the layout of run hold-count they do not yet
+pass their read-back, and `signoff/pending` lists that miss.
 
-The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all
-12 steps in 19 min 17 s from a clean clone of commit bef5b81 with an
-empty build folder and an empty home folder on this machine, beside the
-release run's detailed routing; alone they took 16 min 20 s (commit
-2316bf0).
+The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all 12
+steps in 21 min 20 s from a clean clone of commit 9b78ca3 with an empty
+build folder and an empty home folder on this machine, beside the detailed
+routing of run hold-count; alone they took 16 min 20 s (commit 2316bf0).
 
 ## Tools
 
