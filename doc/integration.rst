@@ -354,7 +354,7 @@ Timing model      OpenSTA, one instance in a top of      a pin for each port bit
 ================  =====================================  =====================================================
 
 
-On the layout of run hold-count the base revision's read-back fails
+On the layout of run hold-count the read-back of both revisions fails
 ``sdc/shift/signoff``. With the written shift constraints OpenSTA's worst
 slack at SS is setup 4,941.33 ps and hold 32.62 ps, against the whole
 sign-off's 4,954.40 ps and 28.68 ps. The views of that layout are

@@ -195,8 +195,11 @@ behind the gates are left out of it, while sign-off's timer keeps them.
 On release 1.1's layout the two means happened to agree within 2 ps.
 This is read from the scripts and was not confirmed by a run. The target
 stopped at the failure, so the delivered models' read-back did not run.
-``make views REVISION=eco`` was started after the ECO sign-off; its
-result is given below if it ended before this record was written.
+``make views REVISION=eco``, run after the ECO sign-off, fails the same
+item with the same figures. The two abstracts are identical byte for
+byte. The flat read-back that did run gives core_clk at SS a mean of
+358.5 ps with registers from 278.4 to 395.9 ps, and the written models'
+reset recovery excess rose to 321.8 ps at SS.
 
 Not done
 --------

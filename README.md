@@ -59,7 +59,7 @@ script is needed.
 | 900 MHz ECO, hold at FF, 1.111 ns | 0 | +4.1 ps | hold-count (sign-off) | 2b6cb83 |
 | 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 29 checks pass, equiv, frozen and lock among them; power 103.0 mW, drop 1.04% | hold-count | 2b6cb83 |
 | Base, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, lock among them; the first layout of run hold-count failed clocks (port skew 79.1 ps) | hold-count | 9b78ca3 |
-| Hand-off views read back | every view read by its tool | **fails** in the base revision: `sdc/shift/signoff`, OpenSTA's worst shift slack at SS with the written shift constraints is setup 4,941.33 ps and hold 32.62 ps against sign-off's 4,954.40 and 28.68 ps (2 ps allowed); the read-back stopped there, so the models were not read back; 87 of 87 items passed on release 1.1's layout | hold-count; release-1.1 | 2b6cb83; bef5b81 |
+| Hand-off views read back | every view read by its tool | **fails** in both revisions: `sdc/shift/signoff`, OpenSTA's worst shift slack at SS with the written shift constraints is setup 4,941.33 ps and hold 32.62 ps against sign-off's 4,954.40 and 28.68 ps (2 ps allowed); the read-back stopped there, so the models were not read back; 87 of 87 items passed on release 1.1's layout | hold-count; release-1.1 | 2b6cb83; bef5b81 |
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | not read back on the layout of run hold-count; on release 1.1's layout no port of either model read above the flat netlist's setup or hold slack, and the largest pessimism was 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), the rest 30.4 ps or less | release-1.1 | bef5b81 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | **misses** on the layout of run hold-count: 0 unconstrained endpoints at SS, but setup 4,941.33 and hold 32.62 ps at SS against sign-off's 4,954.40 and 28.68 | hold-count | 2b6cb83 |
 | Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
@@ -132,7 +132,8 @@ variant runs at commit 0247243 as the record gives, and
 `runs/round2-trial/patches_probe.tcl` runs on the kit's gcd example.
 
 Views: the hand-off views are not complete for the layout of run
-hold-count. `make views REVISION=base` fails its item `sdc/shift/signoff`:
+hold-count. `make views REVISION=base` and `REVISION=eco` each fail the item
+`sdc/shift/signoff`:
 with the written shift constraints, OpenSTA's worst slack at SS is setup
 4,941.33 ps and hold 32.62 ps, against sign-off's 4,954.40 ps and 28.68
 ps, where 2 ps are allowed. The written file refers the port budgets to
