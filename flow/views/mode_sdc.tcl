@@ -115,15 +115,60 @@ if {$mode eq "shift"} {
     }
     set_false_path -to $gates
     puts "shift: scan_en held on [llength $held] pins of its tree, SE of [llength $gates] clock gates left undecided with false paths"
+
+    # The port references of the mode's constraints were chosen while
+    # scan_en was held on the gates' SE, so the registers behind the gates
+    # were left out of each clock's mean arrival. With SE undecided they are
+    # clocked again: the reference is chosen anew from every register, as
+    # the block's sign-off chooses it, and the written file names it.
+    set chosen [array get ::clock_arrival::chosen]
+    array unset ::clock_arrival::chosen
+    set references {}
+    foreach clock [all_clocks] {
+        set name [get_property $clock name]
+        set words [at_mean_arrival $name]
+        if {[lindex $words 2] ne "-reference_pin"} {
+            error "shift: no reference register for $name with the clock gates open"
+        }
+        set before {}
+        foreach {key pin} $chosen {
+            if {[string match "$name,*" $key]} {
+                lappend before [get_full_name $pin]
+            }
+        }
+        if {[llength $before] != 1} {
+            error "shift: [llength $before] references of $name chosen by the mode's constraints, one expected: $before"
+        }
+        set after [get_full_name [lindex $words 3]]
+        dict set references $name [list [lindex $before 0] $after]
+        puts "shift: reference of $name [lindex $before 0] with the gates held, $after with every register"
+    }
 }
 
 write_sdc -no_timestamp -digits 4 $views/dmem_$mode.sdc
 
-# The reason for the holds of shift heads the written file.
+# The reason for the holds of shift heads the written file, and the
+# references chosen from every register replace those of the held gates.
 if {$mode eq "shift"} {
     set channel [open $views/dmem_$mode.sdc]
     set text [read $channel]
     close $channel
+    dict for {name pair} $references {
+        lassign $pair before after
+        set old "-reference_pin \[get_pins {$before}\]"
+        set new "-reference_pin \[get_pins {$after}\]"
+        set count 0
+        set start 0
+        while {[set start [string first $old $text $start]] >= 0} {
+            incr count
+            incr start [string length $old]
+        }
+        set text [string map [list $old $new] $text]
+        if {!$count} {
+            error "shift: the written constraints name no reference $before of $name"
+        }
+        puts "shift: $count port delays of $name now count from $after"
+    }
     set channel [open $views/dmem_$mode.sdc w]
     puts $channel "# Scan shift of dmem. scan_en is held at 1 on the scan flops through the
 # loads of its buffer tree, not on its port: the kit's clock gate describes its
