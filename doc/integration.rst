@@ -144,7 +144,7 @@ so the tester learns each chain's parity from a flush.
 The block uses one supply pair, ``VDD`` and ``VSS``, whose pins are straps
 on M9. M8 and M9 carry no signals. The supply pins of the abstract are
 listed below. The abstracts of the two revisions are identical byte for
-byte (run clean-signoff).
+byte (run hold-count).
 
 =======  ======  =====  =======================  =============  ================================
 Pin      Use     Layer  Straps                   Width          Place
@@ -214,7 +214,7 @@ and return signal except the store and load data. The block routes signals
 on M1 to M7 over its whole outline and holds its
 power straps on M8 and M9, so chip signals are not routed over it.
 
-The abstract of each revision (run clean-signoff) has the signal pins
+The abstract of each revision (run hold-count) has the signal pins
 counted below by side and layer, one shape each. Together with ``VDD``
 and ``VSS`` they are the 619 ports of the block.
 
@@ -304,7 +304,10 @@ been read on the routed database with the parasitics of both corners. The
 files hold plain commands and source no other file. A port budget keeps
 its reference to the clock pin of the register nearest the mean clock
 arrival, so that in a flat chip run the budget follows the clock that the
-chip brings to that register.
+chip brings to that register. In shift that register is chosen once the
+clock gates are open to the timer (below), so that the registers behind
+the gates count in the mean as they do in the block's sign-off, and both
+files name the same two registers.
 
 In ``shift`` the block's constraints hold ``scan_en`` at 1 on its port.
 The kit's clock gate describes its rising clock edge only in its
@@ -354,11 +357,18 @@ Timing model      OpenSTA, one instance in a top of      a pin for each port bit
 ================  =====================================  =====================================================
 
 
-On the layout of run hold-count the read-back of both revisions fails
-``sdc/shift/signoff``. With the written shift constraints OpenSTA's worst
-slack at SS is setup 4,941.33 ps and hold 32.62 ps, against the whole
-sign-off's 4,954.40 ps and 28.68 ps. The views of that layout are
-therefore not handed off, and the models were not read back.
+On the layout of run hold-count every item passes in both revisions, 87
+of 87 each. The worst slack that OpenSTA finds with the written
+constraints, then the whole sign-off's, in ps:
+
+=========  ======  ==================  ============  ==================  ============
+Mode       Corner  Base setup          Base hold     ECO setup           ECO hold
+=========  ======  ==================  ============  ==================  ============
+``func``   SS      22.75, 22.76        29.86, 28.68  4.92, 4.92          29.86, 28.68
+``func``   FF      242.36, 243.17      4.12, 4.12    219.86, 220.67      4.12, 4.12
+``shift``  SS      4,955.23, 4,954.40  29.86, 28.68  4,955.23, 4,954.40  29.86, 28.68
+``shift``  FF      5,321.57, 5,322.38  4.12, 4.12    5,321.57, 5,322.38  4.12, 4.12
+=========  ======  ==================  ============  ==================  ============
 
 10. Timing at the pins
 ======================
@@ -370,38 +380,31 @@ The insertion delay of each clock is the mean arrival of its rising edge
 at the register clock pins, midway between the early and the late arrival
 with 5% OCV, with clock gates and SRAM clock pins left out. It is given
 below for the base revision from the whole sign-off and from the flat
-read-back of the views (both of run clean-signoff), with the
+read-back of the views (both of run hold-count), with the
 earliest and latest register of the latter.
 
 ==========  ======  ================  ===========================  =================
 Clock       Corner  Sign-off (ps)     Views: mean, range (ps)      ECO
 ==========  ======  ================  ===========================  =================
-core_clk    SS      345.4             345.4, 317.5 to 376.8        345.4, 317.5 to 376.8
-core_clk    TT      253.3             not made                     not made
-core_clk    FF      202.3             202.3, 183.6 to 226.3        202.3, 183.6 to 226.3
-csr_clk     SS      126.8             126.8, 123.9 to 129.9        126.8, 123.9 to 129.9
-csr_clk     TT      91.3              not made                     not made
-csr_clk     FF      70.9              70.9, 68.6 to 73.2           70.9, 68.6 to 73.2
+core_clk    SS      358.5             358.5, 278.4 to 395.9        358.5, 278.4 to 395.9
+core_clk    TT      264.3             not made                     not made
+core_clk    FF      212.0             212.0, 168.0 to 237.2        212.0, 168.0 to 237.2
+csr_clk     SS      128.2             128.2, 125.8 to 130.2        128.2, 125.8 to 130.2
+csr_clk     TT      92.6              not made                     not made
+csr_clk     FF      71.9              71.9, 69.6 to 73.9           71.9, 69.6 to 73.9
 ==========  ======  ================  ===========================  =================
 
 The ECO revision's column is the flat read-back of its views, made on
-the final database of the 900 MHz rounds (run clean-signoff). The whole
+the final database of the 900 MHz rounds (run hold-count). The whole
 sign-off of that database gives the same mean arrivals as the base's at
 every corner.
-
-On the layout of run hold-count, the whole sign-off of both revisions
-gives mean arrivals of 358.5, 264.3 and 212.0 ps for core_clk and 128.2,
-92.6 and 71.9 ps for csr_clk at SS, TT and FF. The views of that layout
-did not pass their read-back (section 9), so the flat figures of this
-section and of sections 10.2 and 10.3 are still those of the layouts of
-runs clean-signoff and release-1.1.
 
 10.2 Port windows
 -----------------
 
 The windows below hold for every port of each group at the base revision.
 They are measured on the flat netlist with its SPEF and 5% OCV (run
-clean-signoff), against the clock edge at the block's clock pin, with no
+hold-count), against the clock edge at the block's clock pin, with no
 clock uncertainty, the BUFx2 driver on each input and 4 fF on each output.
 An input must be stable from its setup time before that edge until its
 hold time after it. An output changes between its shortest and longest
@@ -411,23 +414,23 @@ input to arrive after the edge.
 ====================  ==========================  ============  ============
 Ports                 Window                      SS (ps)       FF (ps)
 ====================  ==========================  ============  ============
-``req*`` inputs       setup, hold                 163.6, 200.6  90.5, 145.6
-``dma_*`` inputs      setup, hold                 189.2, 200.9  89.4, 142.7
-``csr_*`` inputs      setup, hold                 528.7, 25.4   267.6, 26.5
-``scan_in[6:0]``      setup, hold                 -66.7, 221.9  -44.5, 141.7
-``scan_in[7]``        setup, hold                 20.1, 31.7    1.5, 28.7
-``issue_stall``       clock to output, min, max   417.5, 487.9  247.9, 287.1
-``ret*`` outputs      clock to output, min, max   361.3, 520.0  216.6, 310.5
-``dma_*`` outputs     clock to output, min, max   357.4, 459.4  214.8, 270.1
-``csr_*`` outputs     clock to output, min, max   188.9, 254.9  105.3, 136.8
-``scan_out[6:0]``     clock to output, min, max   496.4, 644.3  292.3, 382.2
-``scan_out[7]``       clock to output, min, max   262.3, 303.5  145.7, 168.0
+``req*`` inputs       setup, hold                 151.8, 224.5  91.2, 157.9
+``dma_*`` inputs      setup, hold                 199.4, 219.7  83.7, 156.5
+``csr_*`` inputs      setup, hold                 630.8, 41.4   302.9, 32.9
+``scan_in[6:0]``      setup, hold                 -71.8, 236.0  -53.0, 159.4
+``scan_in[7]``        setup, hold                 36.2, 22.8    6.3, 24.7
+``issue_stall``       clock to output, min, max   444.1, 514.8  262.4, 300.3
+``ret*`` outputs      clock to output, min, max   378.1, 557.2  227.1, 337.0
+``dma_*`` outputs     clock to output, min, max   379.6, 494.4  227.8, 288.5
+``csr_*`` outputs     clock to output, min, max   189.1, 260.9  106.2, 140.8
+``scan_out[6:0]``     clock to output, min, max   477.9, 660.8  286.8, 389.7
+``scan_out[7]``       clock to output, min, max   253.2, 297.1  140.0, 159.8
 ====================  ==========================  ============  ============
 
 ``core_rst_n`` and ``csr_rst_n`` are bounded to one period of their clock
 from the pin to the reset synchronizer, with no hold check, as section 3
 describes. ``scan_en`` and ``scan_mode`` are static in ``func``. The
-ECO revision's windows are the same (run clean-signoff).
+ECO revision's windows are the same (run hold-count).
 
 10.3 Timing model against flat timing
 -------------------------------------
@@ -451,17 +454,17 @@ path, which also serves as the earliest delay. An output pin driven over
 a long net inside the block gets the net as a lumped capacitance, without
 its RC delay. Its check arcs are also single values, whatever the input
 transition. The largest excess slack of the written model over the flat
-netlist, over the ports of each kind (run release-1.1, base revision; the
+netlist, over the ports of each kind (run hold-count, base revision; the
 ECO revision's are the same):
 
 ====================================  ====================  ====================
 Written model, excess slack (ps)      SS: nom, str, weak    FF: nom, str, weak
 ====================================  ====================  ====================
-Input setup                           27.6, 26.7, 55.8      17.1, 16.6, 27.1
-Input hold                            29.2, 37.1, 11.6      18.6, 20.5, 8.9
-Output setup (max clock to output)    3.0, 14.6, 0.9        2.8, 19.5, 0.7
-Output hold (min clock to output)     21.1, 19.1, 20.9      11.0, 9.7, 11.1
-Reset recovery (pin to synchronizer)  289.2, 283.5, 320.5   187.9, 186.0, 197.6
+Input setup                           31.0, 29.8, 57.9      18.6, 18.0, 28.4
+Input hold                            34.0, 35.7, 10.2      18.7, 19.8, 7.4
+Output setup (max clock to output)    2.7, 16.8, 0.8        3.3, 24.4, 0.9
+Output hold (min clock to output)     20.4, 16.8, 21.1      9.9, 8.7, 10.2
+Reset recovery (pin to synchronizer)  321.8, 319.6, 353.6   206.0, 204.3, 215.9
 ====================================  ====================  ====================
 
 The delivered model carries, on each port and edge, the largest of its
@@ -476,26 +479,27 @@ failing on a model with one hold constraint lowered and on one without
 the second clock-to-output arc. The chip adds no margin of its own.
 
 What the delivered model gives away, flat slack minus model slack, the
-largest over the ports of each kind (run release-1.1; both revisions):
+largest over the ports of each kind (run hold-count; both revisions):
 
 ====================================  ====================  ====================
 Delivered model, pessimism (ps)       SS: nom, str, weak    FF: nom, str, weak
 ====================================  ====================  ====================
-Input setup                           33.0, 38.9, 0.5       13.1, 15.5, 0.5
-Input hold                            10.0, 0.5, 30.4       4.2, 1.8, 14.1
-Output setup (max clock to output)    12.9, 1.3, 15.0       19.3, 1.5, 21.6
-Output hold (min clock to output)     2.1, 12.4, 0.5        2.4, 18.6, 0.5
-Reset recovery                        31.8, 37.5, 0.5       10.2, 12.1, 0.5
+Input setup                           33.0, 38.1, 0.5       13.0, 14.0, 0.5
+Input hold                            8.1, 0.5, 31.2        3.7, 0.5, 13.9
+Output setup (max clock to output)    15.5, 1.4, 17.4       23.9, 1.7, 26.7
+Output hold (min clock to output)     2.1, 15.1, 0.5        2.9, 23.5, 0.5
+Reset recovery                        32.3, 34.5, 0.5       10.4, 12.1, 0.5
 ====================================  ====================  ====================
 
 Input setup and the reset's recovery arc are above the 30 ps aimed at, at
-SS with nominal and strong drivers (up to 38.9 ps and 37.5 ps). Their
-checks are single values in the model, one for every input transition,
-so the margin that the slow edges of the weak conditions need (up to
-55.8 ps of excess for input setup) stays in the check for the fast edges
-of the others, where the flat netlist has more slack. The same holds the
-other way round for input hold (30.4 ps under weak drivers, from the
-margin that fast edges need) and for the clock-to-output tables, whose
+SS with nominal and strong drivers (up to 38.1 ps and 34.5 ps), and so is
+input hold at SS under weak drivers (31.2 ps). The checks are single
+values in the model, one for every input transition, so the margin that
+the slow edges of the weak conditions need (up to 57.9 ps of excess for
+input setup) stays in the check for the fast edges of the others, where
+the flat netlist has more slack. The same holds the other way round for
+input hold, whose margin the fast edges need, and for the clock-to-output
+tables, whose
 one margin covers the outputs from 1 fF to 32 fF. A check table indexed
 by the input transition, and clock-to-output margins that vary over the
 load index, would remove most of it; the models do not have them yet.
@@ -505,8 +509,8 @@ The reset inputs carry no window of their own. Each model gives
 tool writes from the recovery check of the synchronizer's first flops,
 without the path from the pin to the NAND gate that no clock captures.
 The margin folded into it makes the arc at least the flat netlist's delay
-from the pin to the synchronizer (``core_rst_n`` 131.6 ps at SS and
-81.1 ps at FF, ``csr_rst_n`` 31.4 ps and 16.9 ps, nominal conditions), so
+from the pin to the synchronizer (``core_rst_n`` 109.1 ps at SS and
+71.0 ps at FF, ``csr_rst_n`` 31.8 ps and 17.0 ps, nominal conditions), so
 a chip that times its reset into the pin against the clock at the block's
 clock pin, as any synchronous input, holds the bound of section 10.2 with
 no extra constraint. Timing the block flat, with ``dmem.v``, the SPEF and

@@ -63,6 +63,7 @@ hold-count     sign-off      +22.8      0        +4.1    none       0 (4)       
 hold-count     ECO round 1   +4.9 (7)   0        +4.1    n/a        n/a          26 cells swapped      2b6cb83
 hold-count     ECO sign-off  +4.9 (7)   0        +4.1    none       0 (4)        29 checks pass        2b6cb83
 hold-count     views         n/a        n/a      n/a     n/a        n/a          1 read-back fails     2b6cb83
+hold-count     views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    0f43793
 =============  ============  =========  =======  ======  =========  ===========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -157,6 +158,8 @@ Records:
 - ``hold-count/hold-count.rst``: the ``HOLD_CYCLES`` mend and its test,
   both revisions laid out again, the first layout's port skew miss and
   the branch-pin fix in the clock tree, round 2 held to the sign-off
-  limits, both whole sign-offs, the views, and the layout picture.
+  limits, both whole sign-offs, the views with their shift reference
+  chosen over every register (87 of 87 read-back items each) and the
+  models' pessimism, with read-back excerpts, and the layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

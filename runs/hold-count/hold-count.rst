@@ -201,17 +201,63 @@ byte. The flat read-back that did run gives core_clk at SS a mean of
 358.5 ps with registers from 278.4 to 395.9 ps, and the written models'
 reset recovery excess rose to 321.8 ps at SS.
 
+Views again (commit 0f43793)
+----------------------------
+
+Both read-backs confirm the cause. The written shift file named
+``bank[4].channel.input_data[61]`` as core_clk's reference, where
+sign-off's shift mode and both written func files use a register of the
+mean over every register. ``flow/views/mode_sdc.tcl`` now chooses the
+reference again once ``SE`` of the 81 gates is undecided, and writes it
+into the shift file in place of the first::
+
+    shift: reference of core_clk bank[4].channel.input_data[61]$_SDFFCE_PN0P_/CLK with the gates held, store_buffer.entry[6].data_reg[23]$_DFF_P_/CLK with every register
+    shift: reference of csr_clk csr.rdata_reg[6]$_SDFFE_PN0P_/CLK with the gates held, csr.rdata_reg[6]$_SDFFE_PN0P_/CLK with every register
+    shift: 1078 port delays of core_clk now count from store_buffer.entry[6].data_reg[23]$_DFF_P_/CLK
+    shift: 152 port delays of csr_clk now count from csr.rdata_reg[6]$_SDFFE_PN0P_/CLK
+
+``make views REVISION=base`` and ``REVISION=eco``, side by side, each
+13 minutes (23:20 to 23:33)::
+
+    views base: 87 read-back items pass, 0 fail
+    views eco: 87 read-back items pass, 0 fail
+    PASS sdc/shift/signoff: worst setup 4955.23 ps against sign-off's 4954.40 ps, worst hold 29.86 ps against 28.68 ps at SS, within 2 ps each
+
+``make views-selftest REVISION=base`` fails each planted case::
+
+    tests/cases/views_model_early_arc_removed.py: FAIL liberty/bound: 3 port slacks of the model above the flat netlist's ...
+    tests/cases/views_model_hold_lowered.py: FAIL liberty/bound: 1 port slacks of the model above the flat netlist's {req0_valid hold_rise +48.29 ps}
+    tests/cases/views_shift_scan_en_port.tcl: FAIL sdc/shift/endpoints: 7137 unconstrained endpoints ...
+
+Largest pessimism of the delivered models (flat slack minus model slack,
+ps), the same in both revisions:
+
+====================================  ==================  ==================
+Kind                                  SS: nom, str, weak  FF: nom, str, weak
+====================================  ==================  ==================
+Input setup                           33.0, 38.1, 0.5     13.0, 14.0, 0.5
+Input hold                            8.1, 0.5, 31.2      3.7, 0.5, 13.9
+Output setup (max clock to output)    15.5, 1.4, 17.4     23.9, 1.7, 26.7
+Output hold (min clock to output)     2.1, 15.1, 0.5      2.9, 23.5, 0.5
+Reset recovery                        32.3, 34.5, 0.5     10.4, 12.1, 0.5
+====================================  ==================  ==================
+
+Against release 1.1's layout, input hold under weak drivers rose from
+30.4 to 31.2 ps, above the 30 ps aim; input setup (38.1 ps) and reset
+recovery (34.5 ps) stay above it. The integration notes (sections 9 and
+10) give the windows, insertion delays and the written models' excess of
+this run.
+
+Excerpts: ``readback_base.txt`` and ``readback_eco.txt`` (each revision's
+read-back report without the per-port window and comparison lines),
+``dmem_shift_head.sdc`` (the head of the written shift constraints) and
+``dmem_slow_head.lib`` (the head of the delivered slow model).
+
 Not done
 --------
 
-- The views of this layout are not handed off, and ``signoff/pending``
-  lists the read-back miss. The next step is to take the port reference
-  of the written shift constraints from the mean over every register,
-  then run both revisions' views again.
 - Round 1 leaves ``intake.check_gate.gate/ENA`` at +4.9 ps, under its
   10 ps aim. Hold is +4.1 ps at FF in both revisions.
-- ``make timing-1111`` and the release runs (``--release``) were not run
-  on this layout.
 
 Layout
 ------

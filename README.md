@@ -59,9 +59,9 @@ script is needed.
 | 900 MHz ECO, hold at FF, 1.111 ns | 0 | +4.1 ps | hold-count (sign-off) | 2b6cb83 |
 | 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 29 checks pass, equiv, frozen and lock among them; power 103.0 mW, drop 1.04% | hold-count | 2b6cb83 |
 | Base, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, lock among them; the first layout of run hold-count failed clocks (port skew 79.1 ps) | hold-count | 9b78ca3 |
-| Hand-off views read back | every view read by its tool | **fails** in both revisions: `sdc/shift/signoff`, OpenSTA's worst shift slack at SS with the written shift constraints is setup 4,941.33 ps and hold 32.62 ps against sign-off's 4,954.40 and 28.68 ps (2 ps allowed); the read-back stopped there, so the models were not read back; 87 of 87 items passed on release 1.1's layout | hold-count; release-1.1 | 2b6cb83; bef5b81 |
-| Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | not read back on the layout of run hold-count; on release 1.1's layout no port of either model read above the flat netlist's setup or hold slack, and the largest pessimism was 38.9 ps (input setup, SS, strong drivers) and 37.5 ps (reset recovery), the rest 30.4 ps or less | release-1.1 | bef5b81 |
-| Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | **misses** on the layout of run hold-count: 0 unconstrained endpoints at SS, but setup 4,941.33 and hold 32.62 ps at SS against sign-off's 4,954.40 and 28.68 | hold-count | 2b6cb83 |
+| Hand-off views read back | every view read by its tool | 87 of 87 items pass in both revisions (`make views`); `make views-selftest` fails each of its three planted cases | hold-count (views) | 0f43793 |
+| Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model reads above the flat netlist's setup or hold slack under any of the three port conditions; the largest pessimism is 38.1 ps (input setup, SS, strong drivers), 34.5 ps (reset recovery, SS, strong) and 31.2 ps (input hold, SS, weak), the rest 26.7 ps or less | hold-count (views) | 0f43793 |
+| Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints; setup 4,955.23 ps and hold 29.86 ps at SS against sign-off's 4,954.40 and 28.68; 5,321.57 and 4.12 ps at FF against 5,322.38 and 4.12; both revisions | hold-count (views) | 0f43793 |
 | Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
 | `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1; run hold-count ran the same stages by hand | bef5b81 |
 | Release bars, both revisions | SIGNOFF PASS with `--release` | not run on the layout of run hold-count; PASS on release 1.1's layout (29 checks for `dmem`, 30 for `dmem_eco`) | release-1.1 (release runs) | bef5b81 |
@@ -131,26 +131,18 @@ that trial stay in the tree outside the build and CI: the `eco900_trial`
 variant runs at commit 0247243 as the record gives, and
 `runs/round2-trial/patches_probe.tcl` runs on the kit's gcd example.
 
-Views: the hand-off views are not complete for the layout of run
-hold-count. `make views REVISION=base` and `REVISION=eco` each fail the item
-`sdc/shift/signoff`:
-with the written shift constraints, OpenSTA's worst slack at SS is setup
-4,941.33 ps and hold 32.62 ps, against sign-off's 4,954.40 ps and 28.68
-ps, where 2 ps are allowed. The written file refers the port budgets to
-the register that the project's constraints find nearest the mean clock
-arrival, and OpenSTA finds it with `scan_en` held at 1, when no rising
-edge passes the kit's clock gate, so the registers behind the 81 gates are
-left out of that mean; sign-off's timer keeps them. This cause is read
-from the scripts and has not been confirmed by a run. The target stops at
-the first failed item, so the Liberty models of this layout were not read
-back. On release 1.1's layout every view passed its read-back (87 of 87
-items each, run release-1.1); the models are held to flat timing by
-`flow/views/liberty_margins.py`, which folds each port's largest excess
+Views: `make views REVISION=base` and `REVISION=eco` pass all 87
+read-back items of each revision on the layout of run hold-count (commit
+0f43793), and `make views-selftest REVISION=base` fails each of its three
+planted cases. In the shift constraints the port budgets count from the
+register nearest the mean clock arrival of every register, as in
+sign-off, chosen once the 81 clock gates are open to OpenSTA. The models are held to flat timing
+by `flow/views/liberty_margins.py`, which folds each port's largest excess
 slack over three sets of port conditions, plus 0.5 ps, into the model that
 `write_timing_model` writes, and the read-back fails any port that reads
-more slack in the model than in the flat netlist. The integration notes
-give the figures of views that passed, from run release-1.1, and the
-sign-off figures of run hold-count.
+more slack in the model than in the flat netlist. The largest pessimism
+left is 38.1 ps (input setup, SS, strong drivers); the integration notes
+give the view figures of run hold-count.
 
 Releases: release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
 both of the layout before the `HOLD_CYCLES` mend. The release bars
