@@ -322,9 +322,10 @@ loads of its buffer tree, on the highest pin of each branch that reaches
 no clock gate and on each scan flop's ``SE`` where a branch does, and
 leaves ``SE`` of the 81 gates undecided, with false paths to them, since
 ``scan_en`` does not change while shift holds it. A comment at the head of
-the file says so. OpenSTA then times every endpoint in shift, and each
-mode's worst setup and hold agree with the whole sign-off's (section
-10.3).
+the file says so. The port budgets of the file count from the register
+chosen with the gates open, the same as in ``dmem_func.sdc``. OpenSTA then
+times every endpoint in shift, and each mode's worst setup and hold agree
+with the whole sign-off's within 2 ps (table below).
 
 The kit's SRAM has a LEF abstract and no layout, so the GDS holds an empty
 ``fakeram_256x64`` cell, placed sixteen times. The chip's GDS merge must
