@@ -10,61 +10,62 @@ Each run that decided something has a record here, failed ones too. The
 table below gives the stage that each run reached and its main figures.
 Setup figures are at SS and 1.156 ns unless stated, hold at FF.
 
-=============  ============  =========  =======  ======  =========  ===========  ====================  =======
-Run            Stage         WNS (ps)   TNS      Hold    Overflow   DRC          Area                  Commit
-=============  ============  =========  =======  ======  =========  ===========  ====================  =======
-synth-depth    synthesis     n/a        n/a      n/a     n/a        n/a          10,055 um2 of cells   1852d31
-place-base     placement     0          0        +4.5    1.05 est.  n/a          51.3% utilization     aa25aae
-cts-trial      clock tree    -401       -48,012  -71.7   n/a        n/a          no repair (second)    aa25aae
-cts-probes     clock tree    n/a        n/a      -60.5   n/a        n/a          3,751 hold buffers    33f67d1
-route-base     global route  +21.3      0        +10.0   none       n/a          82,888 cells          f4a478c
-route-base     detail route  n/a        n/a      n/a     n/a        36,504 (1)   stopped               f4a478c
-route-fix      global route  +43.3      0        +10.0   none       n/a          82,806 cells          b1c616e
-route-derate   global route  +19.2      0        -148.3  none       n/a          200 hold buffers      fc7ad93
-route-derate   global route  +46.0 (2)  0        +10.0   none       n/a          251 hold buffers (3)  fc7ad93
-route-first    global route  +46.0 (2)  0        +10.0   none       n/a          251 hold buffers      55f924c
-route-first    detail route  n/a        n/a      n/a     n/a        29,772 (1)   stopped in pass 2     55f924c
-place-spread   global route  +46.0 (2)  0        +10.0   none       n/a          494 hold buffers      05893ef
-gds-first      sign-off      +35.1      0        -3.4    none       0 (4)        53.3% utilization     05893ef
-base-eco       routed ECO    n/a        n/a      n/a     n/a        682 (5)      stopped (DRT-1231)    1f9ab4f
-base-eco       sign-off      +35.1      0        -0.5    none       0 (4)        22 cells swapped      53ea7ab
-base-fix       global route  +45.6 (2)  0        +14.0   none       n/a          82,323 cells          af5cf4c
-base-fix       detail route  n/a        n/a      n/a     n/a        29,421 (1)   stopped, pass 1 (6)   af5cf4c
-eco-trial      ECO round 1   +10.1 (7)  0        -0.5    n/a        n/a          27 cells swapped      3f5bde6
-eco-trial      sign-off      +10.1 (7)  0        -0.5    none       0 (4)        25 checks pass        3f5bde6
-views-base     views         n/a        n/a      n/a     n/a        n/a          49 read-backs pass    2a10c43
-base-rebuild   global route  +45.6 (2)  0        +14.0   none       n/a          82,323 cells          af5cf4c
-base-rebuild   sign-off      +35.6      0        +7.1    none       0 (4)        4 cells swapped       af5cf4c
-eco-900        ECO round 1   +10.4 (7)  0        +7.1    n/a        n/a          13 cells swapped      d45508e
-eco-900        sign-off      +10.4 (7)  0        +7.1    none       0 (4)        28 checks pass        d45508e
-views-rebuild  views         n/a        n/a      n/a     n/a        n/a          49 read-backs each    d45508e
-clock-wide     global route  +47.0 (2)  0        +14.0   none       n/a          2 clock pins (8)      2e973f8
-clock-wide     global route  +50.3 (2)  0        n/a     none       n/a          stopped in hold (9)   2e973f8
-clock-leaf     global route  +46.8 (2)  0        +14.0   none       n/a          2 clock pins (10)     71f0709
-clean-rebuild  global route  +45.4 (2)  0        +14.0   none       n/a          0 clock pins (11)     a90bd77
-clean-rebuild  detail route  n/a        n/a      n/a     n/a        21,538 (12)  stopped in pass 2     a90bd77
-clock-leaf     global route  +45.7 (2)  0        +14.0   none       n/a          0 clock pins (13)     a90bd77
-clean-signoff  global route  +45.7 (2)  0        +14.0   none       n/a          0 clock pins (14)     d2c9830
-clean-signoff  sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        d2c9830
-clean-signoff  ECO round 1   +8.3 (7)   0        +6.1    n/a        n/a          34 cells swapped      d2c9830
-clean-signoff  ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        d2c9830
-clean-signoff  views         n/a        n/a      n/a     n/a        n/a          49 read-backs each    d2c9830
-views-margins  views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
-round2-trial   ECO round 2   +8.31 (7)  0        +10.02  n/a        1,278 (15)   stopped (DRT-1231)    bef5b81
-round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (17)       3 checks fail (18)    3ef3416
-round2-trial   ECO round 2   +12.5 (16) 0        -4.1    n/a        0 (4)        slack fails (19)      0247243
-release-1.1    sign-off      +31.5      0        +6.1    none       0 (4)        1 cell swapped        bef5b81
-release-1.1    ECO sign-off  +8.3 (7)   0        +6.1    none       0 (4)        28 checks pass        bef5b81
-release-1.1    views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
-hold-count     global route  +46.2 (2)  0        +14.0   none       n/a          first layout (20)     eb2975b
-hold-count     sign-off      +26.4      0        +7.2    none       0 (4)        clocks fail (21)      eb2975b
-hold-count     global route  +45.4 (2)  0        +14.0   none       n/a          1 branch pin moved    9b78ca3
-hold-count     sign-off      +22.8      0        +4.1    none       0 (4)        28 checks pass        9b78ca3
-hold-count     ECO round 1   +4.9 (7)   0        +4.1    n/a        n/a          26 cells swapped      2b6cb83
-hold-count     ECO sign-off  +4.9 (7)   0        +4.1    none       0 (4)        29 checks pass        2b6cb83
-hold-count     views         n/a        n/a      n/a     n/a        n/a          1 read-back fails     2b6cb83
-hold-count     views         n/a        n/a      n/a     n/a        n/a          87 read-backs each    0f43793
-=============  ============  =========  =======  ======  =========  ===========  ====================  =======
+=============  ============  ==========  =======  ======  =========  ===========  ====================  =======
+Run            Stage         WNS (ps)    TNS      Hold    Overflow   DRC          Area                  Commit
+=============  ============  ==========  =======  ======  =========  ===========  ====================  =======
+synth-depth    synthesis     n/a         n/a      n/a     n/a        n/a          10,055 um2 of cells   1852d31
+place-base     placement     0           0        +4.5    1.05 est.  n/a          51.3% utilization     aa25aae
+cts-trial      clock tree    -401        -48,012  -71.7   n/a        n/a          no repair (second)    aa25aae
+cts-probes     clock tree    n/a         n/a      -60.5   n/a        n/a          3,751 hold buffers    33f67d1
+route-base     global route  +21.3       0        +10.0   none       n/a          82,888 cells          f4a478c
+route-base     detail route  n/a         n/a      n/a     n/a        36,504 (1)   stopped               f4a478c
+route-fix      global route  +43.3       0        +10.0   none       n/a          82,806 cells          b1c616e
+route-derate   global route  +19.2       0        -148.3  none       n/a          200 hold buffers      fc7ad93
+route-derate   global route  +46.0 (2)   0        +10.0   none       n/a          251 hold buffers (3)  fc7ad93
+route-first    global route  +46.0 (2)   0        +10.0   none       n/a          251 hold buffers      55f924c
+route-first    detail route  n/a         n/a      n/a     n/a        29,772 (1)   stopped in pass 2     55f924c
+place-spread   global route  +46.0 (2)   0        +10.0   none       n/a          494 hold buffers      05893ef
+gds-first      sign-off      +35.1       0        -3.4    none       0 (4)        53.3% utilization     05893ef
+base-eco       routed ECO    n/a         n/a      n/a     n/a        682 (5)      stopped (DRT-1231)    1f9ab4f
+base-eco       sign-off      +35.1       0        -0.5    none       0 (4)        22 cells swapped      53ea7ab
+base-fix       global route  +45.6 (2)   0        +14.0   none       n/a          82,323 cells          af5cf4c
+base-fix       detail route  n/a         n/a      n/a     n/a        29,421 (1)   stopped, pass 1 (6)   af5cf4c
+eco-trial      ECO round 1   +10.1 (7)   0        -0.5    n/a        n/a          27 cells swapped      3f5bde6
+eco-trial      sign-off      +10.1 (7)   0        -0.5    none       0 (4)        25 checks pass        3f5bde6
+views-base     views         n/a         n/a      n/a     n/a        n/a          49 read-backs pass    2a10c43
+base-rebuild   global route  +45.6 (2)   0        +14.0   none       n/a          82,323 cells          af5cf4c
+base-rebuild   sign-off      +35.6       0        +7.1    none       0 (4)        4 cells swapped       af5cf4c
+eco-900        ECO round 1   +10.4 (7)   0        +7.1    n/a        n/a          13 cells swapped      d45508e
+eco-900        sign-off      +10.4 (7)   0        +7.1    none       0 (4)        28 checks pass        d45508e
+views-rebuild  views         n/a         n/a      n/a     n/a        n/a          49 read-backs each    d45508e
+clock-wide     global route  +47.0 (2)   0        +14.0   none       n/a          2 clock pins (8)      2e973f8
+clock-wide     global route  +50.3 (2)   0        n/a     none       n/a          stopped in hold (9)   2e973f8
+clock-leaf     global route  +46.8 (2)   0        +14.0   none       n/a          2 clock pins (10)     71f0709
+clean-rebuild  global route  +45.4 (2)   0        +14.0   none       n/a          0 clock pins (11)     a90bd77
+clean-rebuild  detail route  n/a         n/a      n/a     n/a        21,538 (12)  stopped in pass 2     a90bd77
+clock-leaf     global route  +45.7 (2)   0        +14.0   none       n/a          0 clock pins (13)     a90bd77
+clean-signoff  global route  +45.7 (2)   0        +14.0   none       n/a          0 clock pins (14)     d2c9830
+clean-signoff  sign-off      +31.5       0        +6.1    none       0 (4)        1 cell swapped        d2c9830
+clean-signoff  ECO round 1   +8.3 (7)    0        +6.1    n/a        n/a          34 cells swapped      d2c9830
+clean-signoff  ECO sign-off  +8.3 (7)    0        +6.1    none       0 (4)        28 checks pass        d2c9830
+clean-signoff  views         n/a         n/a      n/a     n/a        n/a          49 read-backs each    d2c9830
+views-margins  views         n/a         n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
+round2-trial   ECO round 2   +8.31 (7)   0        +10.02  n/a        1,278 (15)   stopped (DRT-1231)    bef5b81
+round2-trial   ECO round 2   +12.5 (16)  0        -4.1    n/a        0 (17)       3 checks fail (18)    3ef3416
+round2-trial   ECO round 2   +12.5 (16)  0        -4.1    n/a        0 (4)        slack fails (19)      0247243
+release-1.1    sign-off      +31.5       0        +6.1    none       0 (4)        1 cell swapped        bef5b81
+release-1.1    ECO sign-off  +8.3 (7)    0        +6.1    none       0 (4)        28 checks pass        bef5b81
+release-1.1    views         n/a         n/a      n/a     n/a        n/a          87 read-backs each    bef5b81
+hold-count     global route  +46.2 (2)   0        +14.0   none       n/a          first layout (20)     eb2975b
+hold-count     sign-off      +26.4       0        +7.2    none       0 (4)        clocks fail (21)      eb2975b
+hold-count     global route  +45.4 (2)   0        +14.0   none       n/a          1 branch pin moved    9b78ca3
+hold-count     sign-off      +22.8       0        +4.1    none       0 (4)        28 checks pass        9b78ca3
+hold-count     ECO round 1   +4.9 (7)    0        +4.1    n/a        n/a          26 cells swapped      2b6cb83
+hold-count     ECO sign-off  +4.9 (7)    0        +4.1    none       0 (4)        29 checks pass        2b6cb83
+hold-count     views         n/a         n/a      n/a     n/a        n/a          1 read-back fails     2b6cb83
+hold-count     views         n/a         n/a      n/a     n/a        n/a          87 read-backs each    0f43793
+hold-count     release runs  n/a         n/a      n/a     n/a        n/a          29 / 30 checks pass   0f43793
+=============  ============  ==========  =======  ======  =========  ===========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
 (2) Repair table of global routing, not a separate timing report.
@@ -160,6 +161,7 @@ Records:
   the branch-pin fix in the clock tree, round 2 held to the sign-off
   limits, both whole sign-offs, the views with their shift reference
   chosen over every register (87 of 87 read-back items each) and the
-  models' pessimism, with read-back excerpts, and the layout picture.
+  models' pessimism, with read-back excerpts, the release runs of both
+  revisions, and the layout picture.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

@@ -2,9 +2,9 @@
 .. clean-rebuild.rst                  Rebuild with the clock fix, stopped
 .. ============================================================================
 
-=====================================================================
+======================================================================
 Run clean-rebuild: make signoff from a clean clone, stopped in routing
-=====================================================================
+======================================================================
 
 This run was to rebuild the base with the clock fix of run clock-leaf
 from a clean clone and an empty build folder, and to give both whole
@@ -26,17 +26,17 @@ a clean clone that the closure asks for.
 The table gives the stage times, on 8 threads and 12 for the detailed
 router.
 
-=======================  ==========  ==========================================
-Stage                    Time        Note
-=======================  ==========  ==========================================
-Synthesis                2 min 27 s
-Floorplan to placement   9 min 54 s  with two global routings beside it
-Tree step                3 min 15 s  3,594 hold buffers, as in run clock-wide
-Global routing           20 min 50 s failed twice in the new clock step (1)
-Detailed routing, pass 0 36 min      64,713 violations (29,421 in base-rebuild)
-Detailed routing, pass 1 52 min      21,538 violations (4,674 in base-rebuild)
-Detailed routing, pass 2 stopped     19,346 violations at 80% of the pass
-=======================  ==========  ==========================================
+========================  ===========  ==========================================
+Stage                     Time         Note
+========================  ===========  ==========================================
+Synthesis                 2 min 27 s
+Floorplan to placement    9 min 54 s   with two global routings beside it
+Tree step                 3 min 15 s   3,594 hold buffers, as in run clock-wide
+Global routing            20 min 50 s  failed twice in the new clock step (1)
+Detailed routing, pass 0  36 min       64,713 violations (29,421 in base-rebuild)
+Detailed routing, pass 1  52 min       21,538 violations (4,674 in base-rebuild)
+Detailed routing, pass 2  stopped      19,346 violations at 80% of the pass
+========================  ===========  ==========================================
 
 (1) The step after global routing first stopped on ``CTS_BUF_LIST``,
 which the flow clears before the routing stage, and then on ``EST-0104

@@ -41,8 +41,8 @@ r30L        aL with the tree-step split beyond 30 um         1           1      
 (3) ``store_buffer.entry[12].data_reg[30]``, on M2.
 (4) ``grt::FastRouteCore::getWireResistance``, signal 11, after 15 minutes.
 (5) The router gave up the wide rule net by net after 30 passes each
-(``GRT-0273 Disabled NDR (to reduce congestion)``, three nets of the
-reorder buffer's gated trees) and was stopped.
+    (``GRT-0273 Disabled NDR (to reduce congestion)``, three nets of the
+    reorder buffer's gated trees) and was stopped.
 (6) ``reorder.entry[14].control_reg[9]``.
 (7) ``store_buffer.entry[1].data_reg[35]``.
 

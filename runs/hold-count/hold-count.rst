@@ -2,9 +2,9 @@
 .. hold-count.rst                     HOLD_CYCLES mend, both revisions again
 .. ============================================================================
 
-===========================================================================
+==============================================================================
 Run hold-count: the HOLD_CYCLES mend laid out and signed off in both revisions
-===========================================================================
+==============================================================================
 
 ``HOLD_CYCLES`` counted the store buffer's drain-priority hold flag. That
 flag is set for a partly covered slot-1 load while an older slot-0 load
@@ -252,6 +252,24 @@ Excerpts: ``readback_base.txt`` and ``readback_eco.txt`` (each revision's
 read-back report without the per-port window and comparison lines),
 ``dmem_shift_head.sdc`` (the head of the written shift constraints) and
 ``dmem_slow_head.lib`` (the head of the delivered slow model).
+
+Release runs
+------------
+
+In the project's checkout at commit 0f43793, with ``build`` on this run's
+build folder, side by side from 23:37 to 00:10:
+
+- ``signoff run signoff/dmem.toml --release -j 6 --out build/signoff/rel-dmem``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``signoff run signoff/dmem_eco.toml --release -j 6 --out build/signoff/rel-dmem_eco``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dmem_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not done
 --------

@@ -2,7 +2,7 @@
 .. round2-trial.rst                   Round 2's routed path on a real edit
 .. ============================================================================
 
-=========================================================================
+============================================================================
 Run round2-trial: round 2 on a real edit, routed clean, hold fails by 4.1 ps
 ============================================================================
 

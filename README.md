@@ -64,7 +64,7 @@ script is needed.
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints; setup 4,955.23 ps and hold 29.86 ps at SS against sign-off's 4,954.40 and 28.68; 5,321.57 and 4.12 ps at FF against 5,322.38 and 4.12; both revisions | hold-count (views) | 0f43793 |
 | Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
 | `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1; run hold-count ran the same stages by hand | bef5b81 |
-| Release bars, both revisions | SIGNOFF PASS with `--release` | not run on the layout of run hold-count; PASS on release 1.1's layout (29 checks for `dmem`, 30 for `dmem_eco`) | release-1.1 (release runs) | bef5b81 |
+| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS on the layout of run hold-count: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | hold-count (release runs) | 0f43793 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -145,11 +145,11 @@ left is 38.1 ps (input setup, SS, strong drivers); the integration notes
 give the view figures of run hold-count.
 
 Releases: release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
-both of the layout before the `HOLD_CYCLES` mend. The release bars
-(`signoff run --release`) have not been run on the layout of run
-hold-count. The hand-off views of `make views` are described in
-`doc/integration.rst`; on the layout of run hold-count they do not yet
-pass their read-back, and `signoff/pending` lists that miss.
+both of the layout before the `HOLD_CYCLES` mend. On the layout of run
+hold-count the release bars pass for both revisions at commit 0f43793
+(`SIGNOFF PASS dmem: 29 passed`, `SIGNOFF PASS dmem_eco: 30 passed`), and
+the hand-off views of `make views`, described in `doc/integration.rst`,
+pass their read-back.
 
 The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all 12
 steps in 21 min 20 s from a clean clone of commit 9b78ca3 with an empty
