@@ -271,6 +271,17 @@ build folder, side by side from 23:37 to 00:10:
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS dmem_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Base at 1.111 ns
+----------------
+
+``make timing-1111`` (sign-off's slack check on the base's final
+database at 1.111 ns, 6 threads, 199 s) at commit 8631b37, the start of
+round 1 as sign-off times it::
+
+    FAIL  slack        41 of 42 items passed, 199 s
+            fail setup/func/SS: -0.022245 ns (at least 0), return_xbar.select1[3]$_SDFF_PN0_/QN to reorder.entry[12].gate.gate/ENA; 10 of 30091 endpoints miss, by 0.09128 ns in all
+    figures: period_ns=1.111 setup_slack_ns=-0.022245 hold_slack_ns=0.004121
+
 Not done
 --------
 
