@@ -275,7 +275,7 @@ Base at 1.111 ns
 ----------------
 
 ``make timing-1111`` (sign-off's slack check on the base's final
-database at 1.111 ns, 6 threads, 199 s) at commit 8631b37, the start of
+database at 1.111 ns, 6 threads, 199 s) at commit 6b05667, the start of
 round 1 as sign-off times it::
 
     FAIL  slack        41 of 42 items passed, 199 s

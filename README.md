@@ -54,7 +54,7 @@ script is needed.
 | Static IR drop | at most 3% per rail | 1.00% (7.0 mV) / 1.04% (7.3 mV) | hold-count (sign-off), base / ECO | 9b78ca3 |
 | DRC / LVS | pass | pass (0 markers in judged rules) / pass, both revisions | hold-count (sign-off) | 9b78ca3 |
 | Scan shift, every chain | flushes | 2,025, 5 x 2,023, 2,024 and 247 flops, no error, both revisions | own check `make scan-shift`, hold-count | 9b78ca3 |
-| Routed timing of the base at 1.111 ns (R11) | reported | setup -22.2 ps on 10 endpoints (-91.3 ps in all), most of them into the reorder entries' clock-gate enables from the return crossbar's select flops; hold +4.1 ps | hold-count (`make timing-1111`) | 8631b37 |
+| Routed timing of the base at 1.111 ns (R11) | reported | setup -22.2 ps on 10 endpoints (-91.3 ps in all), most of them into the reorder entries' clock-gate enables from the return crossbar's select flops; hold +4.1 ps | hold-count (`make timing-1111`) | 6b05667 |
 | 900 MHz ECO, setup at SS, 1.111 ns | 0 | +4.9 ps after round 1 (26 swaps on 26 cells to LVT or SLVT, 0.032% of 82,288 cells), under the round's 10 ps aim on `intake.check_gate.gate/ENA`; round 2 found nothing under the sign-off limits | hold-count | 2b6cb83 |
 | 900 MHz ECO, hold at FF, 1.111 ns | 0 | +4.1 ps | hold-count (sign-off) | 2b6cb83 |
 | 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 29 checks pass, equiv, frozen and lock among them; power 103.0 mW, drop 1.04% | hold-count | 2b6cb83 |
