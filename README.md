@@ -152,9 +152,9 @@ the hand-off views of `make views`, described in `doc/integration.rst`,
 pass their read-back.
 
 The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all 12
-steps in 21 min 20 s from a clean clone of commit 9b78ca3 with an empty
-build folder and an empty home folder on this machine, beside the detailed
-routing of run hold-count; alone they took 16 min 20 s (commit 2316bf0).
+steps in 15 min 55 s from a clean clone of commit 6b05667 with an empty
+build folder and an empty home folder on this machine, beside the synthesis
+and placement of a clean-clone `make signoff`.
 
 ## Tools
 
