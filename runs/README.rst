@@ -65,6 +65,11 @@ hold-count     ECO sign-off  +4.9 (7)    0        +4.1    none       0 (4)      
 hold-count     views         n/a         n/a      n/a     n/a        n/a          1 read-back fails     2b6cb83
 hold-count     views         n/a         n/a      n/a     n/a        n/a          87 read-backs each    0f43793
 hold-count     release runs  n/a         n/a      n/a     n/a        n/a          29 / 30 checks pass   0f43793
+release-1.2    detail route  n/a         n/a      n/a     n/a        0 (4)        as in hold-count      6b05667
+release-1.2    sign-off      +22.8       0        +4.1    none       0 (4)        1 cell swapped        6b05667
+release-1.2    ECO sign-off  +4.9 (7)    0        +4.1    none       0 (4)        28 checks pass        6b05667
+release-1.2    views         n/a         n/a      n/a     n/a        n/a          87 read-backs each    6b05667
+release-1.2    release runs  n/a         n/a      n/a     n/a        n/a          29 / 30 checks pass   64f2740
 =============  ============  ==========  =======  ======  =========  ===========  ====================  =======
 
 (1) Router violations after the first of its passes; the run was stopped.
@@ -163,5 +168,8 @@ Records:
   chosen over every register (87 of 87 read-back items each) and the
   models' pessimism, with read-back excerpts, the release runs of both
   revisions, and the layout picture.
+- ``release-1.2/release-1.2.rst``: make signoff from a clean clone for
+  release 1.2, its stage times, the same databases and views as run
+  hold-count, and the release runs, with read-back excerpts.
 - ``ci-first.rst``: the first run of the landing checks from a clean clone.
 - ``ci-pass.rst``: the landing checks after the fixes, all six steps passed.

@@ -63,8 +63,8 @@ script is needed.
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model reads above the flat netlist's setup or hold slack under any of the three port conditions; the largest pessimism is 38.1 ps (input setup, SS, strong drivers), 34.5 ps (reset recovery, SS, strong) and 31.2 ps (input hold, SS, weak), the rest 26.7 ps or less | hold-count (views) | 0f43793 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints; setup 4,955.23 ps and hold 29.86 ps at SS against sign-off's 4,954.40 and 28.68; 5,321.57 and 4.12 ps at FF against 5,322.38 and 4.12; both revisions | hold-count (views) | 0f43793 |
 | Round 2's routed path on a real edit | routes to 0 violations, then equiv, frozen, slack, electrical, drc and lvs | **open**: 44 cells edited (hold 10 ps, slew 20%), the die routed again as the flow routes it, 0 violations after 7 passes (58 min, 12 threads, 40.6 GB); equiv, frozen, electrical, drc and lvs pass; **slack fails**: hold -4.1 ps at FF on one scan input (setup +12.5 ps at 1.111 ns) | round2-trial | 0247243 |
-| `make signoff` from an empty folder | about 6 hours | 3 h 27 min from a clean clone: base verdict after 2 h 27 min, ECO verdict after 2 h 59 min, then both revisions' views; other jobs on the machine slowed global and detailed routing (22 min 42 s and 1 h 12 min 46 s, against 16 min 20 s and 56 min 22 s alone in run clean-signoff) | release-1.1; run hold-count ran the same stages by hand | bef5b81 |
-| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS on the layout of run hold-count: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them | hold-count (release runs) | 0f43793 |
+| `make signoff` from an empty folder | about 6 hours | 3 h 29 min from a clean clone of commit 6b05667: base verdict after 2 h 22 min, ECO verdict after 2 h 56 min, then both revisions' views, with the landing checks run twice beside it; every sign-off figure and the views as in run hold-count | release-1.2 | 6b05667 |
+| Release bars, both revisions | SIGNOFF PASS with `--release` | PASS on the layout of release 1.2: 29 checks for `dmem`, 30 for `dmem_eco`, lock and record among them (also on run hold-count's build) | release-1.2 (release runs); hold-count | 64f2740; 0f43793 |
 | Macro area | at least 11,235 um2 | 11,236 um2 placed | place-base | aa25aae |
 
 ## State
@@ -111,6 +111,9 @@ the tree builder had left one intake register on a branch of the gated
 tree, one buffer stage ahead of the leaves; commit 9b78ca3 moves such pins
 onto a leaf buffer of their own. The own scan shift, four-state and SLVT
 checks pass on both revisions. `signoff/pending` holds no sign-off item.
+Run release-1.2, `make signoff` from a clean clone of commit 6b05667,
+rebuilt both revisions to the same databases: the same router passes,
+the same swaps, every sign-off figure the same, and the same views.
 
 The 900 MHz revision starts at setup -22.2 ps on 10 endpoints at 1.111 ns.
 Round 1 swapped 26 cells to faster threshold voltages (0.032% of the
@@ -144,12 +147,14 @@ more slack in the model than in the flat netlist. The largest pessimism
 left is 38.1 ps (input setup, SS, strong drivers); the integration notes
 give the view figures of run hold-count.
 
-Releases: release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
-both of the layout before the `HOLD_CYCLES` mend. On the layout of run
-hold-count the release bars pass for both revisions at commit 0f43793
-(`SIGNOFF PASS dmem: 29 passed`, `SIGNOFF PASS dmem_eco: 30 passed`), and
-the hand-off views of `make views`, described in `doc/integration.rst`,
-pass their read-back.
+Releases: release 1.2 is commit 6b05667, the first of the layout with the
+`HOLD_CYCLES` mend, built by run release-1.2 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder).
+Its release bars pass for both revisions (`SIGNOFF PASS dmem: 29
+passed`, `SIGNOFF PASS dmem_eco: 30 passed`), and the hand-off
+views of `make views`, described in `doc/integration.rst`, pass their
+read-back. Release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
+both of the layout before the mend.
 
 The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all 12
 steps in 15 min 55 s from a clean clone of commit 6b05667 with an empty
@@ -175,7 +180,7 @@ models (Debian package, installed by `make model-tools`).
 | `make synth floorplan place cts grt route final gds` | the flow stages, each rerun when its inputs' content changes |
 | `make base-eco` | the closing ECO on the routed base database (threshold-voltage swaps, no routing), then the final report and GDS of the `base_eco` variant, which sign-off judges by default |
 | `make base-eco-dry` | the closing ECO's swaps, with nothing written |
-| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine alone (run clean-signoff), 3 h 27 min with other jobs beside it (run release-1.1), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
+| `make signoff` | everything from a clean checkout: the base to GDS with its closing ECO and `signoff run signoff/dmem.toml` with the own checks, then the 900 MHz rounds with `make eco-signoff`, then both revisions' views; 2 h 46 min on this machine alone (run clean-signoff), 3 h 29 min with the landing checks beside it (run release-1.2), outside CI; `SIGNOFF_FLAGS=--record` or `--release` passes a flag to both whole runs |
 | `make scan-shift four-state targets reset-cone` | the own checks, each with a `-selftest` target that must fail on its bad inputs |
 | `make proof-mutants` / `make proof-mutants-selftest` | proofs that the two mutants the benches leave alive change no output (about 13 minutes on one thread, outside CI); the self-test passes only when each check of the proofs fails on its bad input |
 | `make sim-age-selftest` | the testbench on copies of the RTL with planted faults in the head age limit and in the `HOLD_CYCLES` event; passes only when the bench fails on each |
