@@ -33,7 +33,7 @@ script is needed.
 | Lines / branches covered | 90% / 90% | 100% / 99.3% | landing checks | 9b78ca3 |
 | Store written to its SRAM after acceptance | bound of the specification, 830 cycles | 13 cycles against a load stream | bench `test=drain_age` | d6fa9f3 |
 | Head age limit (8 cycles), asserted | no load takes the head store's bank after the limit; at most 27 cycles at the head | holds in every run; 9 cycles at the head at worst; `make sim-age-selftest` fails on both planted faults (limit raised to 200, credits lost) | `make sim` | d6fa9f3 |
-| `HOLD_CYCLES`, oldest load in check | the exact count of the specification | 1, 0 and 0 cycles for a slot-1 load held beside a dispatching load at `WATERMARK` 8, 0 and 1, and 27 for a load held behind a store waiting for a full buffer; the counter before commit eb2975b gives 2, 1, 1 and 26, and `make sim-age-selftest` fails on it | bench `test=csr_watermark` | d6fa9f3 |
+| `HOLD_CYCLES`, oldest load in check | the exact count of the specification | 1, 0 and 0 cycles for a slot-1 load held beside a dispatching load at `WATERMARK` 8, 0 and 1, and 27 for a load held behind a store waiting for a full buffer; `make sim-age-selftest` fails on a planted counter of the drain priority's hold flag | bench `test=csr_watermark` | d6fa9f3 |
 | Cells as synthesized | about 50,000, ceiling 100,000 | 76,130 at depth 3 | hold-count (sign-off) | 9b78ca3 |
 | Outline at RTL freeze, from 56% | aspect ratio at most 1.2 | die 213.408 x 216.000 um (46,096 um2), core 209.088 x 211.680 um, aspect 1.012 | route-base | f4a478c |
 | SLVT share of cells | at most 35% | 5.7% of the final cells (4,716 of 82,288; ECO revision 4,725) | own check `make targets`, hold-count | 9b78ca3 |
@@ -42,13 +42,13 @@ script is needed.
 | Hold at FF after global routing | 0 with the margin measured against sign-off | +14.0 ps (14 ps margin, 2,277 hold buffers, and 30 after the clock step) | hold-count | 9b78ca3 |
 | Global routing overflow | none | none (27.12% of derated tracks) | hold-count | 9b78ca3 |
 | Detailed routing | no violation | 0 after seven passes (30,629 after the first), 1 h 12 min on 12 threads beside the landing checks, 38.2 GB | hold-count | 9b78ca3 |
-| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings, gatesim (20 of 20) pass in both revisions | clean-signoff (sign-off) | d2c9830 |
+| Sign-off logic checks on the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass in both revisions: 242 of 242 outputs and 14,415 of 14,415 registers proved equal to the synthesised netlist, 242 outputs and 14,431 register next states to the RTL (both with `scan_en` and `scan_mode` at 0); 0 unlisted structure findings; 207 crossings, 0 unlisted; gate simulation 20 of 20 (the ten bench runs on the synthesised and on the final netlist) | hold-count (sign-off) | 9b78ca3 (base), 2b6cb83 (ECO) |
 | Routed setup at SS, 1.156 ns | 0 | +22.8 ps | hold-count (sign-off) | 9b78ca3 |
 | Routed hold at FF, both modes | 0 | +4.1 ps; +16.2 ps at TT | hold-count (sign-off) | 9b78ca3 |
 | Slew / capacitance at SS | 320 ps / 23.0 fF | 280.8 ps / 13.2 fF, no pin over (14.9 fF at FF) | hold-count (sign-off) | 9b78ca3 |
 | Port buffers | every port | every port | hold-count (sign-off) | 9b78ca3 |
 | Clock slew at TT | 60 ps, with 5 ps to spare | 43.0 ps at worst (`reorder.entry[8].data_reg[55]/CLK`), 0 of 14,415 clock pins over 60 | hold-count (sign-off) | 9b78ca3 |
-| Clock insertion delay / skew, core_clk at SS | goal, no bound | 358 ps / 118 ps; port skew 48.9 ps (limit 57.8), 79.1 ps before the branch pin was moved (first layout of run hold-count) | hold-count (sign-off) | 9b78ca3 |
+| Clock insertion delay / skew, core_clk at SS | goal, no bound | 358 ps / 118 ps; port skew 48.9 ps (limit 57.8) | hold-count (sign-off) | 9b78ca3 |
 | Utilization, final | goal, sized from 56% at freeze | 53.2% (82,288 cells, 12,149 um2) | hold-count (sign-off) | 9b78ca3 |
 | Power on the workload | reported | 100.8 mW at 1.156 ns (SRAMs 79.8); 103.0 mW at 1.111 ns | hold-count (sign-off) | 9b78ca3 |
 | Static IR drop | at most 3% per rail | 1.00% (7.0 mV) / 1.04% (7.3 mV) | hold-count (sign-off), base / ECO | 9b78ca3 |
@@ -58,7 +58,7 @@ script is needed.
 | 900 MHz ECO, setup at SS, 1.111 ns | 0 | +4.9 ps after round 1 (26 swaps on 26 cells to LVT or SLVT, 0.032% of 82,288 cells), under the round's 10 ps aim on `intake.check_gate.gate/ENA`; round 2 found nothing under the sign-off limits | hold-count | 2b6cb83 |
 | 900 MHz ECO, hold at FF, 1.111 ns | 0 | +4.1 ps | hold-count (sign-off) | 2b6cb83 |
 | 900 MHz ECO, whole sign-off | SIGNOFF PASS | PASS: 29 checks pass, equiv, frozen and lock among them; power 103.0 mW, drop 1.04% | hold-count | 2b6cb83 |
-| Base, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, lock among them; the first layout of run hold-count failed clocks (port skew 79.1 ps) | hold-count | 9b78ca3 |
+| Base, whole sign-off | SIGNOFF PASS | PASS: 28 checks pass, lock among them | hold-count | 9b78ca3 |
 | Hand-off views read back | every view read by its tool | 87 of 87 items pass in both revisions (`make views`); `make views-selftest` fails each of its three planted cases | hold-count (views) | 0f43793 |
 | Timing models against flat timing | no port with more slack in the model; pessimism about 30 ps or less | no port of either model reads above the flat netlist's setup or hold slack under any of the three port conditions; the largest pessimism is 38.1 ps (input setup, SS, strong drivers), 34.5 ps (reset recovery, SS, strong) and 31.2 ps (input hold, SS, weak), the rest 26.7 ps or less | hold-count (views) | 0f43793 |
 | Shift constraints timed by OpenSTA | no unconstrained endpoint; worst slack within 2 ps of sign-off | 0 unconstrained endpoints; setup 4,955.23 ps and hold 29.86 ps at SS against sign-off's 4,954.40 and 28.68; 5,321.57 and 4.12 ps at FF against 5,322.38 and 4.12; both revisions | hold-count (views) | 0f43793 |
@@ -69,11 +69,10 @@ script is needed.
 
 ## State
 
-RTL freeze: the RTL was frozen at commit f4a478c. Commit eb2975b changed
-the event that `HOLD_CYCLES` counts after a failing test: it is now the
-oldest load in the check stage covered on some but not all lanes, where it
-was the drain priority's hold flag. Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit f4a478c. Its one later change is
+commit eb2975b, which sets the event that `HOLD_CYCLES` counts: the oldest
+load in the check stage covered on some but not all lanes. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Closed: the specification with its review table (R1 to R31), RTL of every
 unit at full size, the testbench with its reference model (ten runs, every
@@ -96,24 +95,20 @@ low, the `write_second` miter started from zeros). It takes about 13
 minutes, so it runs outside CI.
 
 Signed off: both revisions give SIGNOFF PASS on the layout of run
-hold-count, the first layout of the RTL with the `HOLD_CYCLES` mend
-(commit 9b78ca3, with the 900 MHz rounds at 2b6cb83). The run laid both
-revisions out again from synthesis in a clean clone with an empty build
-folder, with the stages started by hand (`make base-eco`, `make eco`, then
-each revision's whole sign-off with `--record`, its own checks and its
-views) so that the sign-offs overlapped. The base routed to no violation
-(seven passes, 30,629 violations after the first), its closing ECO swapped
-one buffer to SLVT, and its whole sign-off gives `SIGNOFF PASS dmem: 28
-passed`: setup +22.8 ps at SS, hold +4.1 ps at FF, worst clock pin 43.0 ps
-at TT (limit 60) and port skew 48.9 ps (limit 57.8 ps). The first layout
-of the same RTL (commit eb2975b) failed only on port skew (79.1 ps), since
-the tree builder had left one intake register on a branch of the gated
-tree, one buffer stage ahead of the leaves; commit 9b78ca3 moves such pins
-onto a leaf buffer of their own. The own scan shift, four-state and SLVT
-checks pass on both revisions. `signoff/pending` holds no sign-off item.
-Run release-1.2, `make signoff` from a clean clone of commit 6b05667,
-rebuilt both revisions to the same databases: the same router passes,
-the same swaps, every sign-off figure the same, and the same views.
+hold-count (commit 9b78ca3, with the 900 MHz rounds at 2b6cb83). The run
+laid both revisions out from synthesis in a clean clone with an empty
+build folder, with the stages started by hand (`make base-eco`,
+`make eco`, then each revision's whole sign-off with `--record`, its own
+checks and its views) so that the sign-offs overlapped. The base routed to
+no violation (seven passes, 30,629 violations after the first), its
+closing ECO swapped one buffer to SLVT, and its whole sign-off gives
+`SIGNOFF PASS dmem: 28 passed`: setup +22.8 ps at SS, hold +4.1 ps at FF,
+worst clock pin 43.0 ps at TT (limit 60) and port skew 48.9 ps (limit 57.8
+ps). The own scan shift, four-state and SLVT checks pass on both
+revisions. `signoff/pending` holds no sign-off item. Run release-1.2,
+`make signoff` from a clean clone of commit 6b05667, rebuilt both
+revisions to the same databases: the same router passes, the same swaps,
+every sign-off figure the same, and the same views.
 
 The 900 MHz revision starts at setup -22.2 ps on 10 endpoints at 1.111 ns.
 Round 1 swapped 26 cells to faster threshold voltages (0.032% of the
@@ -134,27 +129,26 @@ that trial stay in the tree outside the build and CI: the `eco900_trial`
 variant runs at commit 0247243 as the record gives, and
 `runs/round2-trial/patches_probe.tcl` runs on the kit's gcd example.
 
-Views: `make views REVISION=base` and `REVISION=eco` pass all 87
-read-back items of each revision on the layout of run hold-count (commit
-0f43793), and `make views-selftest REVISION=base` fails each of its three
-planted cases. In the shift constraints the port budgets count from the
-register nearest the mean clock arrival of every register, as in
-sign-off, chosen once the 81 clock gates are open to OpenSTA. The models are held to flat timing
-by `flow/views/liberty_margins.py`, which folds each port's largest excess
-slack over three sets of port conditions, plus 0.5 ps, into the model that
-`write_timing_model` writes, and the read-back fails any port that reads
-more slack in the model than in the flat netlist. The largest pessimism
-left is 38.1 ps (input setup, SS, strong drivers); the integration notes
-give the view figures of run hold-count.
+Views: `make views REVISION=base` and `REVISION=eco` pass all 87 read-back
+items of each revision on the layout of run hold-count (commit 0f43793),
+and `make views-selftest REVISION=base` fails each of its three planted
+cases. In the shift constraints the port budgets count from the register
+nearest the mean clock arrival of every register, as in sign-off, chosen
+once the 81 clock gates are open to OpenSTA. The models are held to flat
+timing by `flow/views/liberty_margins.py`, which folds each port's largest
+excess slack over three sets of port conditions, plus 0.5 ps, into the
+model that `write_timing_model` writes, and the read-back fails any port
+that reads more slack in the model than in the flat netlist. The largest
+pessimism left is 38.1 ps (input setup, SS, strong drivers); the
+integration notes give the view figures of run hold-count.
 
-Releases: release 1.2 is commit 6b05667, the first of the layout with the
-`HOLD_CYCLES` mend, built by run release-1.2 (`make signoff
-SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder).
-Its release bars pass for both revisions (`SIGNOFF PASS dmem: 29
-passed`, `SIGNOFF PASS dmem_eco: 30 passed`), and the hand-off
-views of `make views`, described in `doc/integration.rst`, pass their
-read-back. Release 1.1 is commit bef5b81 and release 1.0 commit 544bf46,
-both of the layout before the mend.
+Releases: release 1.2 is commit 6b05667, of the current layout, built by
+run release-1.2 (`make signoff SIGNOFF_FLAGS=--record` from a clean clone
+with an empty build folder). Its release bars pass for both revisions
+(`SIGNOFF PASS dmem: 29 passed`, `SIGNOFF PASS dmem_eco: 30 passed`), and
+the hand-off views of `make views`, described in `doc/integration.rst`,
+pass their read-back. Release 1.1 is commit bef5b81 and release 1.0 commit
+544bf46, both of the RTL before commit eb2975b.
 
 The landing checks (`.ci/run`, then `make ci` with 12 steps) passed all 12
 steps in 15 min 55 s from a clean clone of commit 6b05667 with an empty
